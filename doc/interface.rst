@@ -1,0 +1,492 @@
+Interface specification
+=======================
+
+dingo-l1d is the 128 KB, 8-way, 64-byte-line L1 data cache of an SMT4 core, with
+speculative versioning after the first design of *SCIN-Cache: Fast Speculative
+Versioning in Multithreaded Cores* (section 2.1). This document states what is seen
+at the ports and registers of the top ``dingo_l1d`` and of the hardened bank
+``l1d_bank``. The testbench and the reference model are written from it.
+
+Every core-clock port is valid/ready. A transfer happens at a rising edge of ``clk``
+at which both valid and ready are high. A source holds valid and the payload until
+the transfer. Ready may depend on nothing but registers.
+
+Address
+-------
+
+Accesses are 32 bytes and aligned, so ``PA[4:0]`` is ignored.
+
+============  ====  =============================================
+Field         Bits  Use
+============  ====  =============================================
+``PA[5]``     1     half line (data macro row = set * 2 + half)
+``PA[8:6]``   3     bank
+``PA[13:9]``  5     set within the bank (32 sets)
+``PA[43:14]`` 30    tag
+============  ====  =============================================
+
+A line is named by ``PA[43:6]``. Fill, eviction and probe addresses carry
+``PA[5:0]`` as zero and are read with ``PA[5:0]`` ignored.
+
+Top ports
+---------
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  ===  ==============================================
+Port              Dir    W    Meaning
+================  =====  ===  ==============================================
+``clk``           in     1    core clock, 900 MHz
+``rst_n``         in     1    core-domain reset, active low, synchronized inside
+``scan_en``       in     1    scan shift enable, 0 in functional mode
+``scan_in``       in     8    scan chain inputs
+``scan_out``      out    8    scan chain outputs (0 in functional RTL)
+``apb_pclk``      in     1    APB clock, 100 MHz, asynchronous to ``clk``
+``apb_presetn``   in     1    APB-domain reset, active low, synchronized inside
+================  =====  ===  ==============================================
+
+Load ports ``ld0_`` and ``ld1_``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both load ports are identical. ``ldN`` stands for ``ld0`` or ``ld1``.
+
+=====================  ===  ===  ================================================
+Port                   Dir  W    Meaning
+=====================  ===  ===  ================================================
+``ldN_req_valid``      in   1
+``ldN_req_ready``      out  1
+``ldN_req_addr``       in   44   physical address
+``ldN_req_ctx``        in   2    requesting context
+``ldN_req_spec``       in   1    speculative load: sets the context's read bit on a hit
+``ldN_req_nsro``       in   1    nonspeculative readout (matches N and C lines only)
+``ldN_rsp_valid``      out  1
+``ldN_rsp_ready``      in   1
+``ldN_rsp_data``       out  256  the 32 bytes at ``PA[43:5]``, byte 0 in bits 7:0
+``ldN_rsp_status``     out  2    0 hit, 1 miss, 2 retry, 3 error
+``ldN_rsp_conflict``   out  1    the hit matched a C line outside the context's c-ways
+=====================  ===  ===  ================================================
+
+Store port ``st_``
+~~~~~~~~~~~~~~~~~~
+
+===================  ===  ===  ==================================================
+Port                 Dir  W    Meaning
+===================  ===  ===  ==================================================
+``st_req_valid``     in   1
+``st_req_ready``     out  1
+``st_req_op``        in   2    0 store, 1 commit, 2 restore, 3 clear
+``st_req_addr``      in   44   store address (ignored by gang operations)
+``st_req_ctx``       in   2    requesting context
+``st_req_spec``      in   1    speculative store
+``st_req_data``      in   256  store data, byte 0 in bits 7:0
+``st_req_be``        in   32   byte enables; all ones is a full store
+``st_rsp_valid``     out  1
+``st_rsp_ready``     in   1
+``st_rsp_status``    out  3    0 done, 1 miss, 2 retry, 3 conflict, 4 failed commit, 5 error
+===================  ===  ===  ==================================================
+
+Speculation alerts ``spec_``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  ===  ==============================================
+Port                   Dir  W    Meaning
+=====================  ===  ===  ==============================================
+``spec_alert_valid``   out  1
+``spec_alert_ready``   in   1
+``spec_alert_ctx``     out  4    one bit per context that has been alerted
+=====================  ===  ===  ==============================================
+
+Alerts are collected in a pending mask. ``spec_alert_valid`` is high while the mask
+is not zero, and the transfer clears the bits that it carried. An alert that arrives
+in the cycle of the transfer stays pending. The alert causes are listed under
+*Conflicts and alerts*. ``CTRL.ALERT_EN`` = 0 keeps the mask at zero.
+
+L2 fill ``fill_``
+~~~~~~~~~~~~~~~~~
+
+=================  ===  ===  =======================================================
+Port               Dir  W    Meaning
+=================  ===  ===  =======================================================
+``fill_valid``     in   1
+``fill_ready``     out  1
+``fill_addr``      in   44   line address
+``fill_state``     in   2    MESI state granted: 1 S, 2 E, 3 M (0 is illegal)
+``fill_data``      in   256  beat data
+``fill_beat``      in   1    0 for bytes 0 to 31 of the line, 1 for bytes 32 to 63
+=================  ===  ===  =======================================================
+
+A line is two beats, beat 0 first, with the same address and state. Other traffic
+may be interleaved with nothing else on this port, so beat 1 follows beat 0 as the
+next transfer, but any number of idle cycles may separate them. The cache collects
+both beats before it starts the fill in the bank.
+
+L2 eviction ``evict_``
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  ===  =================================================
+Port               Dir  W    Meaning
+=================  ===  ===  =================================================
+``evict_valid``    out  1
+``evict_ready``    in   1
+``evict_addr``     out  44   line address
+``evict_dirty``    out  1    1: the data is newer than the L2's copy
+``evict_data``     out  256  beat data
+``evict_beat``     out  1    beat 0 then beat 1, back to back in port order
+=================  ===  ===  =================================================
+
+A line leaves as two beats in order. A dirty line that leaves the cache is always
+sent. A clean line in E leaves with ``evict_dirty`` = 0, a clean line in S leaves
+silently. The L2 must accept evictions while it has probes outstanding.
+
+L2 probe ``probe_``
+~~~~~~~~~~~~~~~~~~~
+
+======================  ===  ===  ======================================================
+Port                    Dir  W    Meaning
+======================  ===  ===  ======================================================
+``probe_req_valid``     in   1
+``probe_req_ready``     out  1
+``probe_req_addr``      in   44   line address
+``probe_req_op``        in   1    0 invalidate, 1 share
+``probe_rsp_valid``     out  1
+``probe_rsp_ready``     in   1
+``probe_rsp_addr``      out  44   the probed line address
+``probe_rsp_hit``       out  1    the line was present in N or C state
+``probe_rsp_state``     out  2    MESI state before the probe (3 for a dirty line)
+``probe_rsp_error``     out  1    an uncorrectable tag error was met in the set
+``probe_rsp_data``      out  256  line data when hit, else 0
+``probe_rsp_beat``      out  1    every answer is two beats, beat 0 then beat 1
+======================  ===  ===  ======================================================
+
+Answers to probes of different lines can return in any order. Answers to probes of
+one line return in request order.
+
+APB ``apb_``
+~~~~~~~~~~~~
+
+APB3 slave on ``apb_pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, and ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr`` out. Every access takes one wait-free access phase.
+``apb_pslverr`` is high for an address that is not in the register table.
+``apb_pready`` is low while ``apb_presetn`` is asserted.
+
+Registers
+---------
+
+Offsets are byte addresses on ``apb_paddr``. Unused bits read 0.
+
+=======  ==============  ======  ============  =====================================================
+Offset   Name            Access  Reset         Fields
+=======  ==============  ======  ============  =====================================================
+0x000    ``ID``          RO      0x4C314430    constant
+0x004    ``CTRL``        RW      0x00000003    bit 0 ALERT_EN, bit 1 SIG_EN
+0x008    ``SWAR``        RW      0x0000A50F    2 bits per way: the context whose s-way it is (way 0 in bits 1:0)
+0x00C    ``CWAR``        RW      0x0000FA50    2 bits per way: the context whose c-way it is
+0x010    ``STATUS``      RO/W1C  0x00000000    bit 0 UNCORR, bit 1 CORR (W1C); bit 8 CFG_BUSY (RO)
+0x014    ``ERR_ADDR_LO`` RO      0x00000000    PA[31:6] of the last uncorrectable error, in bits 31:6
+0x018    ``ERR_ADDR_HI`` RO      0x00000000    PA[43:32] in bits 11:0
+0x01C    ``ECC_INJECT``  RW      0x00000000    bits 5:0 first bit, bit 6 first enable, bits 13:8 second bit, bit 14 second enable
+=======  ==============  ======  ============  =====================================================
+
+The reset values of SWAR and CWAR are the 8-way 4-context allocation of Table I(b)
+and Table II(b) of the reference: context 0 has c-ways 0 and 1 and s-ways 2 and 3,
+context 1 c-ways 2, 3 and s-ways 4, 5, context 2 c-ways 4, 5 and s-ways 6, 7,
+context 3 c-ways 6, 7 and s-ways 0, 1.
+
+CTRL, SWAR, CWAR and ECC_INJECT are held in the APB domain and copied to ``clk``
+through a request/acknowledge handshake. ``STATUS.CFG_BUSY`` is 1 from the APB write
+until the new copy is in use in every bank. Software waits for it to fall. A new
+SWAR or CWAR is applied in all banks at one edge, while no bank sequence runs.
+Software changes a context's ways only while that context holds no S or C line.
+The cache does not check this rule.
+
+With a first or second enable set in the ``clk`` copy of ECC_INJECT, every tag macro
+write in every bank inverts the named bit (0 to 45) of the stored word. One enabled
+bit gives a correctable error on the next read, two give an uncorrectable one.
+Left enabled while the sequencer scrubs, it also stands in for a stuck bit.
+
+STATUS.UNCORR and STATUS.CORR are set, and ERR_ADDR is written, from events in the
+``clk`` domain that cross back through a second handshake. They appear within 40
+``apb_pclk`` cycles of the response that reports the error.
+
+Tag word and ECC
+----------------
+
+Each tag macro word holds ``{7'b0, check[6:0], mesi[1:0], tag[29:0]}`` with the tag
+in bits 29:0. The check bits are an extended Hamming code over the 32 data bits
+``{mesi, tag}``: single errors are corrected and double errors detected. The seven
+zero bits are part of the code word, so a flip there is a correctable error.
+A store never writes a tag word. The MESI field is written only by fills, probes,
+version creation and scrubbing. A line that is E with its dirty flop set reads as M.
+
+Lookup
+------
+
+Each way holds a version state: N (normal, 00), S (speculative, 01), C (clean, 10)
+and I (invalid, 11), as in Table IV of the reference. A way matches a request of
+context ``c`` when its tag equals the request's, its MESI state is not I, its version
+state is not I, and the version mask allows it:
+
+==========================  ======================  ==================
+Way ``w``                   Matches                 Conflict on
+==========================  ======================  ==================
+any way, with ``nsro`` = 1  N, C                    C, if CWAR[w] != c
+CWAR[w] = c                 N                       none
+SWAR[w] = c                 N, S, C                 C
+other ways                  N, C                    C
+==========================  ======================  ==================
+
+The rows are taken in order. The version protocol keeps at most one match per set.
+
+Load
+~~~~
+
+====================================  ============  =============================
+Lookup                                Status        Effect
+====================================  ============  =============================
+uncorrectable tag error in the set    error         the failing way is invalidated
+correctable tag error in the set      retry         the word is scrubbed
+match                                 hit           ``spec`` = 1 sets read bit ``c``
+no match                              miss          none
+====================================  ============  =============================
+
+A hit returns the matched line's 32 bytes, with ``ldN_rsp_conflict`` from the table
+above. ECC is taken first: a request that meets an error in any way of its set is
+answered only as the first two rows say.
+
+Store
+~~~~~
+
+=========================================  ========  ==========================================
+Lookup of context ``c``                    Status    Effect
+=========================================  ========  ==========================================
+tag error in the set                       as load   as load
+match N in E or M, ``spec`` = 0            done      bytes written, line dirty
+match N in E or M, ``spec`` = 1            retry     version creation for context ``c``
+match N in S                               miss      none
+match S, ``spec`` = 1                      done      bytes written, line dirty
+match S, ``spec`` = 0                      conflict  none
+match C                                    conflict  none
+no match                                   miss      none
+=========================================  ========  ==========================================
+
+A store that is done and whose line has read bits of other contexts alerts those
+contexts. With SIG_EN set, a done store is also checked against the read signatures
+of the other contexts.
+
+Version creation follows section 2.1.4 of the reference. A Normal line of a c-way of
+``c`` is copied to an s-way of ``c`` (the original becomes C, the copy S). One in an
+s-way of ``c`` is copied to a c-way of ``c`` (the copy becomes C, the original S).
+One in any other way is copied to a c-way (C) and an s-way (S) of ``c`` and then
+invalidated. The copies keep the line's MESI state, dirty flop and read bits. The
+way to fill among the context's two is chosen by the set's replacement state, and its
+old line leaves as a victim. The load-store unit sends the store again, which then
+matches the S line.
+
+Fill
+~~~~
+
+A fill of a line that is present as N updates that way's MESI state and data, and
+clears its dirty flop. A fill of a line that is present only as C and S is dropped.
+Otherwise the fill takes an invalid way if the set has one, else the least recently
+used way in N state by the set's tree-PLRU, else the least recently used way. The
+new line is N with no read bits and a clear dirty flop, in MESI ``fill_state``
+(M is taken as E with the dirty flop set).
+
+Victims
+~~~~~~~
+
+A victim in N leaves on the eviction port as above. A victim in S or C ends its pair
+as a restore (S to I, C to N), its own way is then taken, and the pair's context is
+alerted (a resource conflict). A C victim is written back when dirty. A victim whose
+line has read bits is reported to the read signatures of those contexts.
+
+Probe
+~~~~~
+
+A probe looks the line up with ``nsro`` = 1 and answers with the matched line's
+state and data. An invalidate probe turns every version of the line to I and alerts
+each context that had an S or C version or a read bit on it. A share probe turns the
+line to S (clean) and, if the line has an S and C pair, ends the pair as a restore
+and alerts its context. With SIG_EN set, an invalidate probe is also checked against
+every context's read signature.
+
+While a line is in the eviction queue and the L2 has not taken both its beats, a
+probe of that line is answered only after the eviction has left, with
+``probe_rsp_hit`` = 0, and a load or store of the line is answered with retry.
+
+Gang operations
+~~~~~~~~~~~~~~~
+
+``st_req_op`` of 1 to 3 applies Table III of the reference to the context's s-ways
+and c-ways in every set of every bank:
+
+========  ==========  ==========
+Op        s-way       c-way
+========  ==========  ==========
+commit    S to N      C to I
+restore   S to I      C to N
+clear     S to I      C to I
+========  ==========  ==========
+
+Every gang operation also clears the context's read bits and its read signature. A
+commit of a context whose conflict flag is set is executed as a restore and answered
+with status 4 (failed commit). The flag is set by every alert to that context,
+alerts still on their way from the banks included, and cleared by the context's
+gang operations.
+
+A gang operation is answered done (or failed commit) after it has taken effect in
+every bank. A load accepted after that response has been taken sees the new states.
+Loads keep flowing while a gang operation waits and executes. Every request is
+entirely before or after the gang operation.
+
+The load-store unit holds back a gang operation of a context until every earlier
+store of that context has been answered, and holds back a store until every older
+overlapping store has been answered done. This keeps a retried store from being
+overtaken by its own commit or by a younger store.
+
+Conflicts and alerts
+~~~~~~~~~~~~~~~~~~~~
+
+A context is alerted on ``spec_`` when:
+
+* a store of another context is done on a line with its read bit;
+* with SIG_EN, a done store of another context or an invalidate probe hits its read
+  signature;
+* an invalidate probe meets its read bit, or any probe meets its S or C line;
+* a victim ends one of its S and C pairs (resource conflict).
+
+The read signature of a context is 128 bits. A line with that context's read bit sets
+bit ``h`` when it leaves the cache, and a store or probe checks bit ``h``, with
+``h = PA[12:6] ^ PA[19:13] ^ PA[26:20] ^ PA[33:27] ^ PA[40:34] ^ {4'b0, PA[43:41]}``.
+
+Timing
+------
+
+Cycle 0 is the edge at which a port's request is accepted.
+
+* A load hit without bank conflict has its response valid from edge 5, so it can be
+  taken at edge 6.
+* Responses leave each core port in the order of its requests.
+* In every cycle the cache can accept two loads and one store to three different
+  banks, and with every ready high it sustains that rate, 86.4 GB/s at 1.111 ns.
+* A bank takes at most one request per cycle: L2 traffic first, then the oldest, and
+  among requests accepted in one cycle the store, then ld0, then ld1.
+* A request that meets a running bank sequence, or whose data macro access would
+  meet an earlier store's write, is answered with retry. The load-store unit sends a
+  retried request again.
+* A gang operation takes effect in every bank within 4 cycles of its command
+  register.
+
+Same address and same resource
+------------------------------
+
+=====================================================  ==============================================
+Case                                                   Outcome
+=====================================================  ==============================================
+ld0, ld1 and st to one bank in one cycle               st first, then ld0, then ld1, one a cycle
+ld0 and ld1 to one line in one cycle                   both hit, ld0 first
+store then load to one line, on two ports              the load sees the store if accepted after it;
+                                                       accepted in the same cycle, the store is first
+store then store to one line                           port order
+gang operation against requests in flight              each request entirely before or after it
+fill, probe or version creation on one line or set     in arrival order at the bank; a core request
+                                                       that meets the running sequence is retried
+fill beat 0 followed by a gang operation               the fill completes; the gang waits for it
+probe of a line in the eviction queue                  answered after the eviction, hit = 0
+load or store of a line in the eviction queue          retry
+two probes of different lines                          answers in any order, each with its address
+way-allocation write during traffic                    applied at one edge with no sequence running
+=====================================================  ==============================================
+
+Resets
+------
+
+Each domain's reset is synchronized inside, asserted at once and released at an edge
+of its own clock.
+
+* ``rst_n`` alone resets the core domain: every version state becomes I, so the cache
+  is empty, read bits, dirty flops, signatures, conflict flags, queues and the port
+  registers clear, and the L2 interface drops its partial fills, evictions and probe
+  answers. The APB registers keep their values. At the end of the reset the core
+  copies of CTRL, SWAR, CWAR and ECC_INJECT are reloaded from the APB registers, and
+  ``STATUS.CFG_BUSY`` is 1 until that completes.
+* ``apb_presetn`` alone resets the APB registers to their reset values. The core
+  copies keep their values until the next write of each register, and the cache keeps
+  working. STATUS bits cleared by the APB reset are set again only by new errors.
+* While ``rst_n`` is asserted, and until its synchronized release, every core-clock
+  ready and valid output is low. While ``apb_presetn`` is asserted ``apb_pready`` is
+  low. A request in the first cycle after the release is accepted.
+
+Bank ports
+----------
+
+The bank is placed eight times. Its pins are on its south edge. It is clocked by
+``clk`` and its reset is already synchronous.
+
+==================  ===  ===  =====================================================
+Port                Dir  W    Meaning
+==================  ===  ===  =====================================================
+``clk``             in   1
+``rst_n``           in   1    synchronous, from the top's reset synchronizer
+``scan_en``         in   1
+``scan_in``         in   4    four chains
+``scan_out``        out  4
+``req_valid``       in   1    a request, registered at the bank's pins
+``req_ready``       out  1    registered; the top issues only while it is high
+``req_op``          in   2    0 load, 1 store, 2 fill, 3 probe
+``req_src``         in   2    0 ld0, 1 ld1, 2 st, 3 L2
+``req_set``         in   5
+``req_half``        in   1    ``PA[5]``; for a fill, the beat
+``req_tag``         in   30
+``req_ctx``         in   2
+``req_spec``        in   1
+``req_nsro``        in   1    for a probe: 1 share, 0 invalidate
+``req_state``       in   2    fill MESI state
+``req_data``        in   256
+``req_be``          in   32
+``gang_valid``      in   1
+``gang_op``         in   2    1 commit, 2 restore, 3 clear, 0 load new SWAR and CWAR
+``gang_ctx``        in   2
+``cfg_swar``        in   16
+``cfg_cwar``        in   16
+``cfg_inject``      in   14   the ``clk`` copy of ECC_INJECT, packed as below
+``rsp_valid``       out  1    a core or L2 answer at the bank's fixed latency
+``rsp_src``         out  2    copy of ``req_src``
+``rsp_status``      out  3    store encoding; loads use 0 hit, 1 miss, 2 retry, 5 error
+``rsp_conflict``    out  1
+``rsp_data``        out  256  read data, or an L2 beat
+``alert_valid``     out  1
+``alert_ctx``       out  4
+``sig_valid``       out  1    a line with read bits left the bank
+``sig_line``        out  35   ``{tag, set}`` of that line
+``sig_ctx``         out  4    its read bits
+``ecc_error``       out  2    bit 0 correctable, bit 1 uncorrectable, one-cycle events
+``ecc_line``        out  35   ``{tag, set}`` of the failing word
+``busy``            out  1    a sequence is running or a request is in the pipeline
+``l2_req``          out  1    the sequencer asks for the eviction or probe channel
+``l2_chan``         out  1    0 eviction, 1 probe answer
+``l2_grant``        in   1    one-cycle grant, both beats reserved in the queue
+``l2_valid``        out  1    an L2 beat on ``rsp_data``
+``l2_beat``         out  1
+``l2_line``         out  35   ``{tag, set}`` of the line
+``l2_dirty``        out  1
+``l2_hit``          out  1
+``l2_state``        out  2
+``l2_error``        out  1
+==================  ===  ===  =====================================================
+
+``cfg_inject`` carries ``{second_en, second_bit[5:0], first_en, first_bit[5:0]}``,
+that is ECC_INJECT bits 14, 13:8, 6 and 5:0.
+
+A request entering at the bank's pins at edge 1 is answered on ``rsp_`` at edge 4,
+whatever it is. A fill is issued as two requests in consecutive cycles, beat 0 then
+beat 1, and the bank accepts beat 1 whatever its ready. An L2 request is answered once,
+at beat 0's slot for a fill, with ``rsp_src`` = 3 and status 0 (taken: the bank will
+complete it) or 2 (retry: nothing was done). The top keeps every fill line and probe
+until it is taken, and sends a retried one again ahead of later L2 traffic. A probe
+that was taken is answered later on the L2 channel.
+
+The sequencer uses ``rsp_data`` for L2 beats only in cycles in which no pipeline
+answer leaves, and ``l2_valid`` and ``rsp_valid`` are never high together.
