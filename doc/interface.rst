@@ -46,6 +46,11 @@ Port              Dir    W    Meaning
 ``apb_presetn``   in     1    APB-domain reset, active low, synchronized inside
 ================  =====  ===  ==============================================
 
+Chains 0 to 5 hold bank 0 to 5 and a part of the top's ``clk`` flops. Chain 6 holds
+banks 6 and 7 and a part of the top's ``clk`` flops. Chain 7 holds the top's
+``apb_pclk`` flops alone, so that every chain has one clock domain. Within a chain the
+banks' four chains follow one another in order.
+
 Load ports ``ld0_`` and ``ld1_``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -377,7 +382,10 @@ Cycle 0 is the edge at which a port's request is accepted.
   meet an earlier store's write, is answered with retry. The load-store unit sends a
   retried request again.
 * A gang operation takes effect in every bank within 4 cycles of its command
-  register.
+  register. The command register loads at edge G, each bank's gang register at G+1 and
+  the state flops at G+2.
+* ``CTRL.ALERT_EN`` gates only the ``spec_`` port. The conflict flags are set by every
+  alert whatever its value.
 
 Same address and same resource
 ------------------------------
@@ -406,6 +414,8 @@ Resets
 Each domain's reset is synchronized inside, asserted at once and released at an edge
 of its own clock.
 
+* A reset is held for at least 4 cycles of its own clock, with that clock running,
+  because the flops have synchronous resets.
 * ``rst_n`` alone resets the core domain: every version state becomes I, so the cache
   is empty, read bits, dirty flops, signatures, conflict flags, queues and the port
   registers clear, and the L2 interface drops its partial fills, evictions and probe
@@ -464,7 +474,7 @@ Port                Dir  W    Meaning
 ``sig_ctx``         out  4    its read bits
 ``ecc_error``       out  2    bit 0 correctable, bit 1 uncorrectable, one-cycle events
 ``ecc_line``        out  35   ``{tag, set}`` of the failing word
-``busy``            out  1    a sequence is running or a request is in the pipeline
+``busy``            out  1    a sequence is running or starting (plain requests in the pipeline do not count)
 ``l2_req``          out  1    the sequencer asks for the eviction or probe channel
 ``l2_chan``         out  1    0 eviction, 1 probe answer
 ``l2_grant``        in   1    one-cycle grant, both beats reserved in the queue

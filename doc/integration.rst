@@ -1,0 +1,96 @@
+Integration notes
+=================
+
+dingo-l1d is handed over as one hardened block, ``dingo_l1d``, of about 830 x 415 um in
+ASAP7. It contains eight placed copies of the hardened bank ``l1d_bank`` and 128 SRAM
+macros. The load-store unit and the L2 connect on the south edge and APB on the west
+edge. The ports, registers and ordering rules are in the *Interface specification*, and
+the structure and budgets in the *Design plan*.
+
+Views
+-----
+
+=============  ==================================================================
+View           Contents
+=============  ==================================================================
+GDS            ``dingo_l1d`` with the eight banks merged in
+LEF            abstract of ``dingo_l1d`` (outline, pins, obstructions, supply)
+Liberty        one timing view per corner, slow (SS, 0.63 V, 100 C) and fast
+               (FF, 0.77 V)
+Netlist        routed Verilog netlist of the top and of the bank
+SPEF           extracted parasitics of both levels, one file per level and corner
+SDC            constraints of the modes ``func`` and ``shift``
+=============  ==================================================================
+
+The bank's abstract and its one budget, the run records and the flat timing reports
+are handed over with them. The kit has no GDS for the SRAM macros
+(``fakeram7_64x256``, ``fakeram_32x46``). The GDS holds them as cells without layout,
+and their power and timing figures are estimates from typical-only views.
+
+Pins
+----
+
+Every load, store, speculation-alert, fill, eviction and probe pin sits on the south
+long edge, in the load-store unit's order: ld0, ld1, st and spec, then fill, evict and
+probe. The clock, reset and scan pins (``rst_n``, ``scan_en``, ``scan_in``, ``clk``,
+``scan_out``) sit between the spec and fill pins, with ``clk`` at the middle of the
+edge. The order is generated from the port tables of the *Interface specification*
+into ``flow/dingo_l1d/pin_order.txt``, and the core's floorplan takes it from there.
+The APB pins (``apb_pclk``, ``apb_presetn`` and the APB3 signals) are on the west edge,
+within the logic strip and beside the register block.
+
+The budgets in the *Design plan*, section Interfaces, count from the mean clock arrival
+at the cache's registers. They assume a ``BUFx4_ASAP7_75t_R`` driver on every input,
+and a load of 10 fF on the core-side and APB outputs and 20 fF on the L2 outputs.
+
+Clocking
+--------
+
+The clock tree of the cache starts at its ``clk`` pin and balances the top's flops
+against the banks' internal insertion delay. The core's tree must reach the ``clk`` pin
+early by the cache's insertion delay, which will be given here once it is measured. It
+has not been measured yet.
+
+``apb_pclk`` is a separate 100 MHz clock, asynchronous to ``clk``. Every crossing
+between the two is inside the cache.
+
+Resets
+------
+
+``rst_n`` resets the core-clock domain and ``apb_presetn`` the APB domain. Both are
+active low and synchronized inside the cache, and either can be asserted alone at any
+time. What each does to the other domain is given in the *Interface specification*,
+section Resets, with the shortest reset and the rule that the domain's clock runs
+while its reset is asserted.
+
+Scan
+----
+
+The cache has eight scan chains at its ports (``scan_in[7:0]``, ``scan_out[7:0]``),
+which pass through the banks' chains and the top's flops. ``scan_en`` = 1 selects
+shift, in which every clock runs at 100 MHz. Each chain holds flops of one clock domain,
+and chain 7 holds the APB-domain flops alone. The *Interface specification*, section
+Clock, reset and scan, gives which banks each chain passes through.
+The kit's scan flop has only an inverted output, so data may invert along a chain. The
+chain lengths will be given here once the chains are stitched.
+
+Power
+-----
+
+VDD and VSS are carried on the top's mesh on M8 and M9 and fed from the supply bumps on
+M9. Signals route on M1 to M7. The cache's own grids take the whole static IR-drop
+limit of 3%, counted from the bumps, as the *Design plan*, section Power, shares it out.
+
+The macros are estimated at 230 mW for the cache. The cells' power will come from the
+workload run on the routed netlist.
+
+Not yet closed
+--------------
+
+* Sign-off of the bank and of the top, and flat timing of all eight bank placements.
+* The rebudget of the bank's ports from flat timing.
+* The cache's clock insertion delay.
+* The top's IR-drop check with the banks' current, which runs only in a whole sign-off
+  run.
+* The cell power, the scan chain lengths, and the final outline, which follows the
+  first synthesis count and the top's congestion map.
