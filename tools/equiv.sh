@@ -1,0 +1,62 @@
+#!/bin/sh
+# Proves a netlist of the flow equal to the RTL: equiv.sh TOP NETLIST STAGES WORKDIR RTL...
+set -eu
+top=$1 netlist=$2 stages=$3 work=$4
+shift 4
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+
+# The checker refuses inputs in its working folder and paths through links, so the
+# inputs go one folder below a real working folder.
+mkdir -p "$work/in"
+work=$(realpath "$work")
+cp "$netlist" "$work/in/net.v"
+rm -rf "$work/in/stages"
+cp -r "$stages" "$work/in/stages"
+
+libs=""
+for vt in LVT RVT SLVT; do
+  for group in SEQ_${vt}_SS_nldm_220123.lib INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+               AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz; do
+    libs="$libs $platform/lib/NLDM/asap7sc7p5t_$group"
+  done
+done
+libs="$libs $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeram_32x46.lib"
+
+lib_args=""
+lib_list=""
+for lib in $libs; do
+  lib_args="$lib_args --lib $lib"
+  lib_list="$lib_list${lib_list:+, }'$lib'"
+done
+
+${GATESYN:-gatesyn} ref --top "$top" $lib_args -o "$work/in/ref.v" --findings "$work/ref_findings.txt" "$@" \
+  > "$work/ref.log" 2>&1
+
+# An x that the RTL leaves (a read past an end, a case without default) may take any
+# value in the netlist, which golden_x: dont_care allows.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref_findings.txt"; then
+  golden_x=dont_care
+fi
+
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 1200
+threads: ${THREADS:-8}
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$work"
+${EQCHECK:-eqcheck} --config job.yaml

@@ -1,0 +1,29 @@
+# Tools of the flow. Every level's make file includes this one and runs the tools only
+# through the names below.
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# SYNTHESIS
+# Run as $(SYNTH_RUN) with DESIGN_NAME, SYNTH_RTL_FILES, SYNTH_SDC, SYNTH_NETLIST and
+# SYNTH_REPORTS_DIR in the environment; SYNTH_BLACKBOXES, SYNTH_EXTRA_LIBS, SYNTH_EXTRA_LEFS
+# and SYNTH_STAGES_DIR are optional.
+SYNTH_RUN = env TMPDIR=/tmp NUM_CORES=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(GATESYN) $(abspath $(TOOLS_DIR))/synth.tcl
+
+# PLACE AND ROUTE
+# Arguments for make -f $(FLOW_HOME)/Makefile, which runs the flow's stages on the router.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+
+# A layout script of our own, run in a fresh session of the router: $(PNR_RUN) script.tcl
+PNR_RUN = env TMPDIR=/tmp $(LAYPNR) -exit -threads $(FLOW_THREADS)
+
+# EQUIVALENCE
+# Run as $(EQUIV_REF) and $(EQUIV_RUN) with the variables of tools/equiv.sh.
+EQUIV_RUN = env TMPDIR=/tmp GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
+  $(abspath $(TOOLS_DIR))/equiv.sh
