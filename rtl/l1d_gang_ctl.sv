@@ -1,0 +1,121 @@
+// Gang command register, its broadcast to the banks and the conflict flags.
+module l1d_gang_ctl
+  import l1d_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // STORE PORT HEAD
+  input  logic                     head_valid,
+  input  logic                     head_local,   // a gang operation
+  input  logic [1:0]               head_op,
+  input  logic [1:0]               head_ctx,
+  input  logic                     credit_ok,
+  input  logic                     stores_in_flight,
+  output logic                     gang_issue,   // takes the head
+  output logic                     gang_failed,  // commit turned into restore
+
+  // CONFIGURATION
+  input  logic                     cfg_request,
+  output logic                     cfg_done,
+
+  // QUIET CONDITIONS
+  input  logic [NUM_BANKS-1:0]     bank_busy,
+  input  logic                     l2_idle,
+  input  logic [SPEC_CONTEXTS-1:0] alert_now,
+  output logic                     hold_l2,
+  output logic                     hold_store,
+
+  // BROADCAST
+  output logic                     gang_valid,
+  output logic [1:0]               gang_op,
+  output logic [1:0]               gang_ctx,
+  output logic [SPEC_CONTEXTS-1:0] clear
+);
+
+  localparam int RUN_CYCLES = 4;
+
+  logic                     busy_before;
+  logic                     gang_wanted;
+  logic                     quiet;
+  logic                     start_cfg;
+  logic                     start_gang;
+  logic [RUN_CYCLES-1:0]    running;
+  logic                     cfg_running;
+  logic [SPEC_CONTEXTS-1:0] flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_before <= 1'b0;
+    end else begin
+      busy_before <= |bank_busy;
+    end
+  end
+
+  // START
+  // Stores and L2 requests are held first, so the only sequences left are
+  // those already running. Busy must stay low for two cycles, which lets an
+  // alert that leaves a bank one cycle after its sequence still reach the flag.
+  assign gang_wanted = head_valid && head_local && credit_ok;
+  assign quiet = (running == '0) && l2_idle && !stores_in_flight && !(|bank_busy) && !busy_before;
+  assign start_cfg = cfg_request && quiet;
+  assign start_gang = !cfg_request && gang_wanted && quiet;
+
+  assign hold_l2 = cfg_request || gang_wanted || (running != '0);
+  assign hold_store = cfg_request || (running != '0);
+
+  // A commit whose context was alerted, the alerts of this cycle included,
+  // is executed as a restore.
+  assign gang_failed = (head_op == ST_OP_COMMIT) && (flag[head_ctx] || alert_now[head_ctx]);
+  assign gang_issue = start_gang;
+
+  // COMMAND REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gang_valid <= 1'b0;
+      gang_op <= GANG_CONFIG;
+      gang_ctx <= '0;
+    end else begin
+      gang_valid <= start_cfg || start_gang;
+      if (start_cfg) begin
+        gang_op <= GANG_CONFIG;
+        gang_ctx <= '0;
+      end else if (start_gang) begin
+        gang_op <= gang_failed ? GANG_RESTORE : head_op;
+        gang_ctx <= head_ctx;
+      end
+    end
+  end
+
+  // The answer leaves once the operation has reached the state flops of
+  // every bank, four edges after the command register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= '0;
+      cfg_running <= 1'b0;
+    end else begin
+      running <= {running[RUN_CYCLES-2:0], start_cfg || start_gang};
+      if (start_cfg) begin
+        cfg_running <= 1'b1;
+      end else if (running[RUN_CYCLES-1]) begin
+        cfg_running <= 1'b0;
+      end
+    end
+  end
+
+  assign cfg_done = cfg_running && running[RUN_CYCLES-1];
+
+  // CONFLICT FLAGS
+  for (genvar context_index = 0; context_index < SPEC_CONTEXTS; context_index++) begin : g_flag
+    assign clear[context_index] = start_gang && (head_ctx == 2'(context_index));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear[context_index]) begin
+        flag[context_index] <= 1'b0;
+      end else if (alert_now[context_index]) begin
+        flag[context_index] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
