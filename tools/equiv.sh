@@ -5,6 +5,19 @@ top=$1 netlist=$2 stages=$3 work=$4
 shift 4
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
+# The netlist must come from the sources under proof. Synthesis keeps a copy of what it
+# read beside the netlist, and a source that differs from its copy stops the check here.
+sources=${netlist%.v}.sources
+if [ -d "$sources" ]; then
+  for source in "$@"; do
+    [ -f "$source" ] || continue
+    if ! cmp -s "$source" "$sources/$(basename "$source")"; then
+      echo "equiv.sh: $source is not the file that synthesis read; synthesize again" >&2
+      exit 4
+    fi
+  done
+fi
+
 # The checker refuses inputs in its working folder and paths through links, so the
 # inputs go one folder below a real working folder.
 mkdir -p "$work/in"

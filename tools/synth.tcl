@@ -42,7 +42,20 @@ foreach lef $extra_lefs { read_lef $lef }
 flow_source $platform/setRC.tcl
 
 # SOURCES
-read_rtl -top $top {*}[concat {*}[lmap box $blackboxes { list -blackbox $box }]] $rtl_files
+# Synthesis reads a copy of the sources, kept beside the netlist. The equivalence check
+# compares that copy with the files it proves against, so a netlist is never compared
+# with a reference of sources that were edited during or after its synthesis.
+set source_copy [file rootname $netlist].sources
+file delete -force $source_copy
+file mkdir $source_copy
+set read_files {}
+foreach source $rtl_files {
+  set copy $source_copy/[file tail $source]
+  if {[file exists $copy]} { error "two sources are named [file tail $source]" }
+  file copy $source $copy
+  lappend read_files $copy
+}
+read_rtl -top $top {*}[concat {*}[lmap box $blackboxes { list -blackbox $box }]] $read_files
 
 # STRUCTURE
 # Units stay as modules for the cell report, with logic optimised across their borders.
