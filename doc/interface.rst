@@ -251,10 +251,15 @@ Load
 Lookup                                Status        Effect
 ====================================  ============  =============================
 uncorrectable tag error in the set    error         the failing way is invalidated
-correctable tag error in the set      retry         the word is scrubbed
+correctable tag error in the set      retry         the word is scrubbed and read back
 match                                 hit           ``spec`` = 1 sets read bit ``c``
 no match                              miss          none
 ====================================  ============  =============================
+
+After a scrub the sequencer reads the word back. A word that still fails (a stuck bit)
+has its line written back if dirty and invalidated in the same sequence, so an access is
+retried at most once for one error. A probe that meets a correctable error starts the
+same sequence and is retried once.
 
 A hit returns the matched line's 32 bytes, with ``ldN_rsp_conflict`` from the table
 above. ECC is taken first: a request that meets an error in any way of its set is
@@ -411,8 +416,9 @@ way-allocation write during traffic                    applied at one edge with 
 Resets
 ------
 
-Each domain's reset is synchronized inside, asserted at once and released at an edge
-of its own clock.
+Each domain's reset passes a two-flop synchronizer on its own clock, for assertion and
+release alike. The domain's logic enters reset at the second edge after the input is
+asserted and leaves it at the second edge after the input is released.
 
 * A reset is held for at least 4 cycles of its own clock, with that clock running,
   because the flops have synchronous resets.
@@ -425,9 +431,9 @@ of its own clock.
 * ``apb_presetn`` alone resets the APB registers to their reset values. The core
   copies keep their values until the next write of each register, and the cache keeps
   working. STATUS bits cleared by the APB reset are set again only by new errors.
-* While ``rst_n`` is asserted, and until its synchronized release, every core-clock
-  ready and valid output is low. While ``apb_presetn`` is asserted ``apb_pready`` is
-  low. A request in the first cycle after the release is accepted.
+* While the core domain is in reset every core-clock ready and valid output is low, and
+  while the APB domain is in reset ``apb_pready`` is low. A request in the first cycle
+  after the domain leaves reset is accepted.
 
 Bank ports
 ----------

@@ -466,7 +466,8 @@ module l1d_bank_ctl
       s2_flush <= s1_flush || seq_start;
       s3_valid <= s2_valid;
       s3_flush <= s2_flush || seq_start;
-      s3_data_conflict <= s2_valid && (|(select_d & select_q & {8{store_cand}}));
+      // A full store reads nothing at edge 3, so it follows a store to its line at full rate.
+      s3_data_conflict <= read_need && (|(select_d & select_q & {8{store_cand}}));
       s3_gang_late <= gang_apply && (s2_ctx == gang_ctx);
     end
     s2_op <= s1_op;
