@@ -142,7 +142,10 @@ Port               Dir  W    Meaning
 
 A line leaves as two beats in order. A dirty line that leaves the cache is always
 sent. A clean line in E leaves with ``evict_dirty`` = 0, a clean line in S leaves
-silently. The L2 must accept evictions while it has probes outstanding.
+silently. The L2 must accept evictions while it has probes outstanding. The L2 keeps the
+cache as a sharer of a line after the line has left it, and sends an invalidate probe
+before another agent writes the line, because the read signatures see a remote write
+only through that probe.
 
 L2 probe ``probe_``
 ~~~~~~~~~~~~~~~~~~~
@@ -332,19 +335,25 @@ Gang operations
 ``st_req_op`` of 1 to 3 applies Table III of the reference to the context's s-ways
 and c-ways in every set of every bank:
 
-========  ==========  ==========
+========  ==========  ==========================================
 Op        s-way       c-way
-========  ==========  ==========
+========  ==========  ==========================================
 commit    S to N      C to I
 restore   S to I      C to N
-clear     S to I      C to I
-========  ==========  ==========
+clear     S to I      C to I, or C to N when its dirty flop is set
+========  ==========  ==========================================
+
+A dirty C line holds the only copy of the committed data, so clear keeps it as N
+where Table III of the reference would drop it.
 
 Every gang operation also clears the context's read bits and its read signature. A
 commit of a context whose conflict flag is set is executed as a restore and answered
 with status 4 (failed commit). The flag is set by every alert to that context,
-alerts still on their way from the banks included, and cleared by the context's
-gang operations.
+alerts still on their way from the banks included, and by a speculative load of the
+context answered with ``ldN_rsp_conflict``. It is cleared by the context's gang
+operations. The gang command register is loaded only after every store accepted
+before the gang operation has been answered and no alert is on its way from the banks,
+and the failed-commit decision reads the flag at that edge.
 
 A gang operation is answered done (or failed commit) after it has taken effect in
 every bank. A load accepted after that response has been taken sees the new states.
@@ -352,9 +361,12 @@ Loads keep flowing while a gang operation waits and executes. Every request is
 entirely before or after the gang operation.
 
 The load-store unit holds back a gang operation of a context until every earlier
-store of that context has been answered, and holds back a store until every older
-overlapping store has been answered done. This keeps a retried store from being
-overtaken by its own commit or by a younger store.
+store of that context has been answered with a status other than retry, and holds back
+a store until every older overlapping store has been answered done. This keeps a
+retried store from being overtaken by its own commit or by a younger store. It also
+holds back speculative loads of a context from sending the context's gang operation
+until its answer has been taken, so that no such load is ordered before the gang
+operation while the core counts it in the next transaction.
 
 Conflicts and alerts
 ~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +377,11 @@ A context is alerted on ``spec_`` when:
 * with SIG_EN, a done store of another context or an invalidate probe hits its read
   signature;
 * an invalidate probe meets its read bit, or any probe meets its S or C line;
-* a victim ends one of its S and C pairs (resource conflict).
+* a victim ends one of its S and C pairs (resource conflict);
+* version creation for a store of another context copies a line with its read bit.
+
+A speculative load answered with conflict sets its own context's conflict flag but
+does not use the ``spec_`` port.
 
 The read signature of a context is 128 bits. A line with that context's read bit sets
 bit ``h`` when it leaves the cache, and a store or probe checks bit ``h``, with
