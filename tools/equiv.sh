@@ -52,6 +52,18 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref_findings.txt"; t
   golden_x=dont_care
 fi
 
+# Every clock of the design is listed. With more than one, the control rule is off, so
+# glitches and crossings are left to the crossing check of the sign-off run.
+clock_list=""
+for clock in ${EQUIV_CLOCKS:-clk}; do
+  clock_list="$clock_list${clock_list:+, }'$clock'"
+done
+control_rule=""
+if [ "$(echo ${EQUIV_CLOCKS:-clk} | wc -w)" -gt 1 ]; then
+  control_rule="
+control_rule: off"
+fi
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -62,8 +74,8 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [$clock_list]
+constants: {scan_en: 0}$control_rule
 hints: ['in/stages']
 budget_wall_s: 1200
 threads: ${THREADS:-8}

@@ -11,6 +11,7 @@ set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 set extra_libs [expr {[info exists ::env(SYNTH_EXTRA_LIBS)] ? $::env(SYNTH_EXTRA_LIBS) : ""}]
 set extra_lefs [expr {[info exists ::env(SYNTH_EXTRA_LEFS)] ? $::env(SYNTH_EXTRA_LEFS) : ""}]
 set stages [expr {[info exists ::env(SYNTH_STAGES_DIR)] ? $::env(SYNTH_STAGES_DIR) : ""}]
+set extra_dont_use [expr {[info exists ::env(SYNTH_DONT_USE)] ? $::env(SYNTH_DONT_USE) : ""}]
 set platform $::env(PLATFORM_DIR)
 file mkdir $reports
 
@@ -31,7 +32,7 @@ foreach lib $extra_libs { read_liberty $lib }
 
 # Scan flops replace the plain ones after the floorplan, so every flop must have a scan twin.
 # DFFHQx4 has none, and the scan flops have no asynchronous reset.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*} $extra_dont_use]
 
 # WIRES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
