@@ -393,7 +393,8 @@ Timing
 Cycle 0 is the edge at which a port's request is accepted.
 
 * A load hit without bank conflict has its response valid from edge 5, so it can be
-  taken at edge 6.
+  taken at edge 6. The limit is a response valid no later than edge 6, which leaves one
+  spare cycle for a register stage on the top's request or response path.
 * Responses leave each core port in the order of its requests.
 * In every cycle the cache can accept two loads and one store to three different
   banks, and with every ready high it sustains that rate, 86.4 GB/s at 1.111 ns.

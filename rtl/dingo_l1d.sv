@@ -99,6 +99,7 @@ module dingo_l1d
   localparam int LOAD_PAYLOAD_W = 2 + 1 + 1 + 39;
   localparam int STORE_PAYLOAD_W = 2 + 2 + 1 + 39 + DATA_W + BE_W;
   localparam int STORE_TAG_W = 1 + 1 + 1 + 2 + 7;
+  localparam int LOAD_TAG_W = 1 + 2 + 1;
 
   // RESETS
   logic core_rst_n;
@@ -253,11 +254,15 @@ module dingo_l1d
   assign {store_tag_gang, store_tag_failed, store_tag_retry, store_tag_ctx, store_tag_hash} = store_tag;
 
   logic [LOAD_PAYLOAD_W-1:0] load_head [2];
-  logic [1:0]                load_tag;
+  logic [LOAD_TAG_W-1:0]     load_issue_tag [2];
+  logic [LOAD_TAG_W-1:0]     load_tag [2];
+  logic [1:0]                load_tag_retry;
+  logic [1:0]                load_tag_spec;
+  logic [1:0][1:0]           load_tag_ctx;
 
   l1d_lsu_port #(
     .PAYLOAD_W (LOAD_PAYLOAD_W),
-    .TAG_W     (1)
+    .TAG_W     (LOAD_TAG_W)
   ) u_ld0_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -278,7 +283,7 @@ module dingo_l1d
     .second_source  (second_source[1]),
     .credit_ok      (credit_ok[1]),
     .issue          (issue[1]),
-    .issue_tag      (head_in_evict[1]),
+    .issue_tag      (load_issue_tag[0]),
     .inflight_valid (inflight_valid[1]),
     .inflight_tag   (load_tag[0]),
     .inflight_bank  (inflight_bank[1]),
@@ -287,7 +292,7 @@ module dingo_l1d
 
   l1d_lsu_port #(
     .PAYLOAD_W (LOAD_PAYLOAD_W),
-    .TAG_W     (1)
+    .TAG_W     (LOAD_TAG_W)
   ) u_ld1_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -308,7 +313,7 @@ module dingo_l1d
     .second_source  (second_source[2]),
     .credit_ok      (credit_ok[2]),
     .issue          (issue[2]),
-    .issue_tag      (head_in_evict[2]),
+    .issue_tag      (load_issue_tag[1]),
     .inflight_valid (inflight_valid[2]),
     .inflight_tag   (load_tag[1]),
     .inflight_bank  (inflight_bank[2]),
@@ -318,6 +323,8 @@ module dingo_l1d
   for (genvar load = 0; load < 2; load++) begin : g_load_fields
     assign {head_ctx[load+1], head_spec[load+1], load_nsro[load], head_addr[load+1]} = load_head[load];
     assign head_line[load+1] = head_addr[load+1][ADDR_W-1:6];
+    assign load_issue_tag[load] = {head_spec[load+1], head_ctx[load+1], head_in_evict[load+1]};
+    assign {load_tag_spec[load], load_tag_ctx[load], load_tag_retry[load]} = load_tag[load];
   end
 
   // CROSSBAR
@@ -472,6 +479,7 @@ module dingo_l1d
   logic                 ld0_valid;
   logic                 ld1_valid;
   logic                 st_valid;
+  logic [1:0]           load_conflict;
 
   l1d_rsp_mux u_rsp_mux (
     .clk              (clk),
@@ -491,7 +499,7 @@ module dingo_l1d
     .l2_error         (bank_l2_error),
     .expect_valid     (inflight_valid),
     .expect_bank      (inflight_bank),
-    .retry_now        ({load_tag[1], load_tag[0], store_tag_retry}),
+    .retry_now        ({load_tag_retry, store_tag_retry}),
     .gang_now         (inflight_valid[0] && store_tag_gang),
     .gang_failed      (store_tag_failed),
     .ld0_rsp_valid    (ld0_valid),
@@ -509,6 +517,7 @@ module dingo_l1d
     .st_rsp_status    (st_rsp_status),
     .rsp_taken        (rsp_taken),
     .store_done       (store_done),
+    .load_conflict    (load_conflict),
     .evict_owner      (evict_owner),
     .probe_owner      (probe_owner),
     .answer_valid     (answer_valid),
@@ -602,6 +611,18 @@ module dingo_l1d
   );
 
   // GANG OPERATIONS
+  // A speculative load answered with conflict sets its own context's flag.
+  logic [SPEC_CONTEXTS-1:0] spec_conflict;
+
+  always_comb begin
+    spec_conflict = '0;
+    for (int load = 0; load < 2; load++) begin
+      if (load_conflict[load] && load_tag_spec[load]) begin
+        spec_conflict[load_tag_ctx[load]] = 1'b1;
+      end
+    end
+  end
+
   l1d_gang_ctl u_gang_ctl (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -618,6 +639,7 @@ module dingo_l1d
     .bank_busy        (bank_busy),
     .l2_idle          (l2_idle),
     .alert_now        (alert_now),
+    .load_conflict    (spec_conflict),
     .hold_l2          (hold_l2),
     .hold_store       (hold_store),
     .gang_valid       (gang_valid),
@@ -677,19 +699,22 @@ module dingo_l1d
   );
 
   // PORT HANDSHAKES
-  // Every ready and valid is gated with the synchronized reset, which asserts
-  // with its input, to take them low at once.
-  assign ld0_req_ready = port_ready[1] & core_rst_n;
-  assign ld1_req_ready = port_ready[2] & core_rst_n;
-  assign st_req_ready = port_ready[0] & core_rst_n;
-  assign ld0_rsp_valid = ld0_valid & core_rst_n;
-  assign ld1_rsp_valid = ld1_valid & core_rst_n;
-  assign st_rsp_valid = st_valid & core_rst_n;
-  assign spec_alert_valid = spec_alert_valid_q & core_rst_n;
-  assign fill_ready = fill_ready_q & core_rst_n;
-  assign probe_req_ready = probe_req_ready_q & core_rst_n;
-  assign evict_valid = evict_valid_q & core_rst_n;
-  assign probe_rsp_valid = probe_rsp_valid_q & core_rst_n;
+  // Every ready and valid is low while the domain's synchronized reset is.
+  logic core_open;
+
+  assign core_open = core_rst_n;
+
+  assign ld0_req_ready = port_ready[1] & core_open;
+  assign ld1_req_ready = port_ready[2] & core_open;
+  assign st_req_ready = port_ready[0] & core_open;
+  assign ld0_rsp_valid = ld0_valid & core_open;
+  assign ld1_rsp_valid = ld1_valid & core_open;
+  assign st_rsp_valid = st_valid & core_open;
+  assign spec_alert_valid = spec_alert_valid_q & core_open;
+  assign fill_ready = fill_ready_q & core_open;
+  assign probe_req_ready = probe_req_ready_q & core_open;
+  assign evict_valid = evict_valid_q & core_open;
+  assign probe_rsp_valid = probe_rsp_valid_q & core_open;
   assign apb_pready = apb_rst_n;
 
 endmodule

@@ -32,35 +32,14 @@ module l1d_conflict
   logic [SIG_BITS-1:0] signature [SPEC_CONTEXTS];
 
   // BANK INPUT REGISTERS
-  // Bank reports are registered as they arrive, because the banks of the far
+  // Bank reports are registered as they arrive, and the line is hashed on its
+  // way in because seven bits travel more easily than thirty-five. A second
+  // register carries them along the strip, because the banks of the far
   // columns leave no time for logic in the cycle of their wires.
-  logic [NUM_BANKS-1:0]     raw_valid;
-  logic [LINE_W-1:0]        raw_line    [NUM_BANKS];
-  logic [SPEC_CONTEXTS-1:0] raw_ctx     [NUM_BANKS];
+  logic [NUM_BANKS-1:0]     arrive_valid;
+  logic [6:0]               arrive_hash [NUM_BANKS];
+  logic [SPEC_CONTEXTS-1:0] arrive_ctx  [NUM_BANKS];
   logic [SPEC_CONTEXTS-1:0] alert_in    [NUM_BANKS];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      raw_valid <= '0;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        alert_in[bank] <= '0;
-      end
-    end else begin
-      raw_valid <= sig_valid;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        alert_in[bank] <= {SPEC_CONTEXTS{bank_alert_valid[bank]}} & bank_alert_ctx[bank];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      raw_line[bank] <= sig_line[bank];
-      raw_ctx[bank] <= sig_ctx[bank];
-    end
-  end
-
-  // REPORT REGISTER
   logic [NUM_BANKS-1:0]     report_valid;
   logic [6:0]               report_hash [NUM_BANKS];
   logic [SPEC_CONTEXTS-1:0] report_ctx  [NUM_BANKS];
@@ -69,21 +48,27 @@ module l1d_conflict
     logic [6:0] hash;
 
     l1d_sig_hash u_hash (
-      .line ({raw_line[bank], 3'(bank)}),
+      .line ({sig_line[bank], 3'(bank)}),
       .hash (hash)
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        arrive_valid[bank] <= 1'b0;
         report_valid[bank] <= 1'b0;
+        alert_in[bank] <= '0;
       end else begin
-        report_valid[bank] <= raw_valid[bank];
+        arrive_valid[bank] <= sig_valid[bank];
+        report_valid[bank] <= arrive_valid[bank];
+        alert_in[bank] <= {SPEC_CONTEXTS{bank_alert_valid[bank]}} & bank_alert_ctx[bank];
       end
     end
 
     always_ff @(posedge clk) begin
-      report_hash[bank] <= hash;
-      report_ctx[bank] <= raw_ctx[bank];
+      arrive_hash[bank] <= hash;
+      arrive_ctx[bank] <= sig_ctx[bank];
+      report_hash[bank] <= arrive_hash[bank];
+      report_ctx[bank] <= arrive_ctx[bank];
     end
   end
 

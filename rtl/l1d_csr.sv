@@ -55,16 +55,19 @@ module l1d_csr
   logic        core_side_rst_n;
 
   // RESETS ACROSS DOMAINS
+  // These two synchronizers keep running through an APB reset. Reset with it,
+  // they would read 0 for two cycles after its release, and CFG_BUSY could
+  // fall before a pending reload of the core copies had even been seen.
   l1d_sync u_core_reset_sync (
     .clk      (apb_pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in (~rst_n),
     .sync_out (core_reset_seen)
   );
 
   l1d_sync u_stale_sync (
     .clk      (apb_pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in (cfg_stale),
     .sync_out (cfg_stale_seen)
   );

@@ -23,6 +23,7 @@ module l1d_gang_ctl
   input  logic [NUM_BANKS-1:0]     bank_busy,
   input  logic                     l2_idle,
   input  logic [SPEC_CONTEXTS-1:0] alert_now,
+  input  logic [SPEC_CONTEXTS-1:0] load_conflict, // a speculative load answered with conflict
   output logic                     hold_l2,
   output logic                     hold_store,
 
@@ -35,6 +36,7 @@ module l1d_gang_ctl
 
   localparam int RUN_CYCLES = 4;
 
+  logic [NUM_BANKS-1:0]     busy_in;        // bank busy, registered at arrival
   logic                     busy_before;
   logic                     gang_wanted;
   logic                     quiet;
@@ -44,11 +46,15 @@ module l1d_gang_ctl
   logic                     cfg_running;
   logic [SPEC_CONTEXTS-1:0] flag;
 
+  // Busy is taken only from registers next to the banks, so that a far bank's
+  // output never reaches the store port in the cycle it leaves the bank.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      busy_in <= '0;
       busy_before <= 1'b0;
     end else begin
-      busy_before <= |bank_busy;
+      busy_in <= bank_busy;
+      busy_before <= |busy_in;
     end
   end
 
@@ -56,8 +62,12 @@ module l1d_gang_ctl
   // Stores and L2 requests are held first, so the only sequences left are
   // those already running. Busy must stay low for two cycles, which lets an
   // alert that leaves a bank one cycle after its sequence still reach the flag.
+  // The registered copy shows a sequence one cycle late. A store or L2 request
+  // that starts one is covered by the in-flight and idle terms until then, and
+  // the ECC sequence of a load writes no state flop before a gang loaded in
+  // that cycle has landed.
   assign gang_wanted = head_valid && head_local && credit_ok;
-  assign quiet = (running == '0) && l2_idle && !stores_in_flight && !(|bank_busy) && !busy_before;
+  assign quiet = (running == '0) && l2_idle && !stores_in_flight && !(|busy_in) && !busy_before;
   assign start_cfg = cfg_request && quiet;
   assign start_gang = !cfg_request && gang_wanted && quiet;
 
@@ -106,13 +116,26 @@ module l1d_gang_ctl
   assign cfg_done = cfg_running && running[RUN_CYCLES-1];
 
   // CONFLICT FLAGS
+  // A load's own conflict comes late from its bank and is registered first. Its
+  // gang operation cannot be sent before the answer has been taken, which is at
+  // least one edge after the answer enters the response queue.
+  logic [SPEC_CONTEXTS-1:0] load_conflict_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_conflict_q <= '0;
+    end else begin
+      load_conflict_q <= load_conflict;
+    end
+  end
+
   for (genvar context_index = 0; context_index < SPEC_CONTEXTS; context_index++) begin : g_flag
     assign clear[context_index] = start_gang && (head_ctx == 2'(context_index));
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear[context_index]) begin
         flag[context_index] <= 1'b0;
-      end else if (alert_now[context_index]) begin
+      end else if (alert_now[context_index] || load_conflict_q[context_index]) begin
         flag[context_index] <= 1'b1;
       end
     end

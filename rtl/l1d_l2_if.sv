@@ -194,6 +194,46 @@ module l1d_l2_if
     end
   end
 
+  // BEAT STAGE
+  // Beats from the channel owners are registered before any logic, because the
+  // outputs of the north banks reach the strip late. The data registers load
+  // every cycle, since only a beat with its valid is used.
+  logic              evict_beat_valid;
+  logic              evict_beat_last;
+  logic [37:0]       evict_beat_line;
+  logic              evict_beat_dirty;
+  logic [DATA_W-1:0] evict_beat_data;
+  logic              probe_beat_valid;
+  logic              probe_beat_last;
+  logic [37:0]       probe_beat_line;
+  logic              probe_beat_hit;
+  logic [1:0]        probe_beat_state;
+  logic              probe_beat_error;
+  logic [DATA_W-1:0] probe_beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_beat_valid <= 1'b0;
+      probe_beat_valid <= 1'b0;
+    end else begin
+      evict_beat_valid <= evict_in_valid;
+      probe_beat_valid <= probe_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    evict_beat_last <= evict_in_beat;
+    evict_beat_line <= evict_in_line;
+    evict_beat_dirty <= evict_in_dirty;
+    evict_beat_data <= evict_in_data;
+    probe_beat_last <= probe_in_beat;
+    probe_beat_line <= probe_in_line;
+    probe_beat_hit <= probe_in_hit;
+    probe_beat_state <= probe_in_state;
+    probe_beat_error <= probe_in_error;
+    probe_beat_data <= probe_in_data;
+  end
+
   // EVICTION QUEUE LINES
   // Lines whose beats the L2 has not taken yet. The grant rule keeps at most
   // two lines in the queue.
@@ -205,7 +245,7 @@ module l1d_l2_if
   logic        line_pop;
   logic        probe_blocked;
 
-  assign line_push = evict_in_valid && !evict_in_beat;
+  assign line_push = evict_beat_valid && !evict_beat_last;
   assign line_pop = evict_valid && evict_ready && evict_beat;
 
   always_ff @(posedge clk) begin
@@ -233,7 +273,7 @@ module l1d_l2_if
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       if (line_push && line_write == index[0]) begin
-        line_addr[index] <= evict_in_line;
+        line_addr[index] <= evict_beat_line;
       end
     end
   end
@@ -241,12 +281,22 @@ module l1d_l2_if
   // The probe compare is registered, and a new probe waits one cycle for it.
   // A line that enters the list in the same cycle belongs to a running
   // sequence of its bank. That bank's ready is low, and the late compare
-  // cannot let the probe through to it.
+  // cannot let the probe through to it. Beat 0 in the stage counts as a line
+  // of the list already, because its bank may take requests again in the
+  // cycle after beat 1 leaves it.
   logic probe_matches;
+  logic stage_line;
+
+  assign stage_line = evict_beat_valid && !evict_beat_last;
 
   always_comb begin
     head_in_evict = '0;
-    probe_matches = 1'b0;
+    probe_matches = stage_line && (evict_beat_line == probe_line);
+    for (int port = 0; port < 3; port++) begin
+      if (stage_line && evict_beat_line == head_line[port]) begin
+        head_in_evict[port] = 1'b1;
+      end
+    end
     for (int index = 0; index < 2; index++) begin
       for (int port = 0; port < 3; port++) begin
         if (line_valid[index] && line_addr[index] == head_line[port]) begin
@@ -341,7 +391,7 @@ module l1d_l2_if
   assign idle = (send_state == SEND_IDLE);
 
   // CHANNEL GRANTS
-  // A bank holds at most one channel, from its grant until its beat 1 arrives.
+  // A bank holds at most one channel, from its grant until its beat 1 leaves the stage.
   logic [2:0] evict_used;
   logic [2:0] answer_used;
   logic [2:0] evict_turn;
@@ -384,9 +434,25 @@ module l1d_l2_if
     return index;
   endfunction
 
+  // The banks' requests are registered as they arrive and the round robin
+  // reads only registers. A granted bank drops its request two edges after the
+  // grant, while it still holds the channel, so the late copy cannot win twice.
+  logic [NUM_BANKS-1:0] chan_req_q;
+  logic [NUM_BANKS-1:0] chan_probe_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chan_req_q <= '0;
+      chan_probe_q <= '0;
+    end else begin
+      chan_req_q <= chan_req;
+      chan_probe_q <= chan_probe;
+    end
+  end
+
   assign holds = evict_owner | probe_owner;
-  assign evict_cand = chan_req & ~chan_probe & ~holds;
-  assign probe_cand = chan_req & chan_probe & ~holds;
+  assign evict_cand = chan_req_q & ~chan_probe_q & ~holds;
+  assign probe_cand = chan_req_q & chan_probe_q & ~holds;
   assign evict_pick = round_robin(evict_cand, evict_turn);
   assign probe_pick = round_robin(probe_cand, probe_turn);
   assign evict_pick_index = encode(evict_pick);
@@ -406,13 +472,13 @@ module l1d_l2_if
       if (evict_grant) begin
         evict_owner <= evict_pick;
         evict_turn <= evict_pick_index + 3'd1;
-      end else if (evict_in_valid && evict_in_beat) begin
+      end else if (evict_beat_valid && evict_beat_last) begin
         evict_owner <= '0;
       end
       if (probe_grant) begin
         probe_owner <= probe_pick;
         probe_turn <= probe_pick_index + 3'd1;
-      end else if (probe_in_valid && probe_in_beat) begin
+      end else if (probe_beat_valid && probe_beat_last) begin
         probe_owner <= '0;
       end
     end
@@ -429,8 +495,8 @@ module l1d_l2_if
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (evict_in_valid),
-    .in_data   ({evict_in_line, evict_in_dirty, evict_in_beat, evict_in_data}),
+    .in_valid  (evict_beat_valid),
+    .in_data   ({evict_beat_line, evict_beat_dirty, evict_beat_last, evict_beat_data}),
     .out_valid (evict_valid),
     .out_ready (evict_ready),
     .out_data  (evict_out),
@@ -449,8 +515,9 @@ module l1d_l2_if
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (probe_in_valid),
-    .in_data   ({probe_in_line, probe_in_hit, probe_in_state, probe_in_error, probe_in_beat, probe_in_data}),
+    .in_valid  (probe_beat_valid),
+    .in_data   ({probe_beat_line, probe_beat_hit, probe_beat_state, probe_beat_error, probe_beat_last,
+                 probe_beat_data}),
     .out_valid (probe_rsp_valid),
     .out_ready (probe_rsp_ready),
     .out_data  (answer_out),
@@ -465,10 +532,10 @@ module l1d_l2_if
   assign probe_rsp_data = answer_out[DATA_W-1:0];
 
   // CHECKS
-  answer_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  answer_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     answer_valid |-> (send_state == SEND_WAIT && !answer_seen));
 
-  line_list_room : assert property (@(posedge clk) disable iff (!rst_n)
+  line_list_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     line_push |-> !(line_valid[line_write]));
 
 endmodule

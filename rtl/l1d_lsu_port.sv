@@ -177,10 +177,10 @@ module l1d_lsu_port #(
   assign inflight_any = |stage_valid;
 
   // CHECKS
-  issue_needs_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  issue_needs_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue |-> (head_valid && credit_ok));
 
-  credit_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+  credit_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= COUNT_W'(CREDITS));
 
 endmodule

@@ -1,21 +1,18 @@
-// Reset synchronizer that asserts with its input and releases on the clock.
+// Reset synchronizer whose output is a register of its own clock.
 module l1d_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   output logic rst_out_n
 );
 
-  logic released;
-
-  // The stages clear synchronously while the clock runs, so the input is ANDed
-  // back in to make the assertion immediate.
+  // Assertion and release both pass the two stages, so the output follows the
+  // input at the second edge either way, and the reset port reaches only the
+  // first stage. The stages have no reset of their own.
   l1d_sync u_release (
     .clk      (clk),
-    .rst_n    (rst_in_n),
-    .async_in (1'b1),
-    .sync_out (released)
+    .rst_n    (1'b1),
+    .async_in (rst_in_n),
+    .sync_out (rst_out_n)
   );
-
-  assign rst_out_n = rst_in_n & released;
 
 endmodule

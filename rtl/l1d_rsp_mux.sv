@@ -43,6 +43,7 @@ module l1d_rsp_mux
   output logic [2:0]            st_rsp_status,
   output logic [2:0]            rsp_taken,     // st, ld0, ld1
   output logic                  store_done,
+  output logic [1:0]            load_conflict, // ld0, ld1 answered with conflict
 
   // L2 INTERFACE
   input  logic [NUM_BANKS-1:0]  evict_owner,
@@ -161,6 +162,9 @@ module l1d_rsp_mux
   logic [2:0] st_final;
   logic       st_in_valid;
 
+  assign load_conflict[0] = expect_valid[1] && ld0_conflict && !retry_now[1];
+  assign load_conflict[1] = expect_valid[2] && ld1_conflict && !retry_now[2];
+
   assign st_in_valid = expect_valid[0];
   assign store_done = expect_valid[0] && !gang_now && (st_status == RSP_DONE) && !retry_now[0];
 
@@ -238,16 +242,16 @@ module l1d_rsp_mux
   // CHECKS
   // Every bank answers at its fixed latency, so each destination sees exactly
   // the bank its record names.
-  ld0_from_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  ld0_from_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     to_ld0 == (expect_valid[1] ? expect_bank[1] : '0));
-  ld1_from_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  ld1_from_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     to_ld1 == (expect_valid[2] ? expect_bank[2] : '0));
-  st_from_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  st_from_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     to_st == ((expect_valid[0] && !gang_now) ? expect_bank[0] : '0));
-  one_bank_l2 : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(to_l2));
-  beats_have_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  one_bank_l2 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(to_l2));
+  beats_have_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (l2_valid & ~(evict_owner | probe_owner)) == '0);
-  no_beat_with_answer : assert property (@(posedge clk) disable iff (!rst_n)
+  no_beat_with_answer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (l2_valid & rsp_valid) == '0);
 
 endmodule

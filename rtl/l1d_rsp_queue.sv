@@ -105,7 +105,7 @@ module l1d_rsp_queue #(
   assign used = stored + {2'b00, out_valid};
 
   // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && !take_entry && stored == 3'(ENTRIES)));
 
 endmodule

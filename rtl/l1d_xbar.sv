@@ -173,7 +173,7 @@ module l1d_xbar
   assign l2_issued = |l2_go;
 
   // CHECKS
-  one_bank_per_head : assert property (@(posedge clk) disable iff (!rst_n)
+  one_bank_per_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(head_bank[0]) && $onehot0(head_bank[1]) && $onehot0(head_bank[2]));
 
 endmodule
