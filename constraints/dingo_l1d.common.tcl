@@ -1,0 +1,108 @@
+# CLOCKS
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# SCAN ENABLE
+# The flow leaves scan_en free so that shift paths get hold repair in the same run.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports {fill_* evict_* probe_*} -filter "direction == output"]
+
+# Port delays count from the mean clock arrival at the registers of this level.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival apb_pclk]
+
+# The port budgets hold in functional mode. In shift mode only the scan ports carry data,
+# and they are bounded below.
+if {$mode ne "shift"} {
+    # LOAD-STORE UNIT PORTS
+    set lsu_ports [get_ports {ld0_* ld1_* st_* spec_*}]
+    set_input_delay {*}$core_clock -max 445 [get_ports $lsu_ports -filter "direction == input"]
+    set_input_delay {*}$core_clock -min 0 [get_ports $lsu_ports -filter "direction == input"]
+    set_output_delay {*}$core_clock -max 445 [get_ports $lsu_ports -filter "direction == output"]
+    set_output_delay {*}$core_clock -min 0 [get_ports $lsu_ports -filter "direction == output"]
+
+    # L2 PORTS
+    set l2_ports [get_ports {fill_* evict_* probe_*}]
+    set_input_delay {*}$core_clock -max 555 [get_ports $l2_ports -filter "direction == input"]
+    set_input_delay {*}$core_clock -min 0 [get_ports $l2_ports -filter "direction == input"]
+    set_output_delay {*}$core_clock -max 555 [get_ports $l2_ports -filter "direction == output"]
+    set_output_delay {*}$core_clock -min 0 [get_ports $l2_ports -filter "direction == output"]
+
+    # APB PORTS
+    set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_presetn}]
+    set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+    set_input_delay {*}$apb_clock -max 4000 $apb_inputs
+    set_input_delay {*}$apb_clock -min 0 $apb_inputs
+    set_output_delay {*}$apb_clock -max 4000 $apb_outputs
+    set_output_delay {*}$apb_clock -min 0 $apb_outputs
+}
+
+# UNBUDGETED PORTS
+# The scan ports have no budget of the cache, and in shift mode no port has one. Half a
+# period bounds each side of these ports, and their hold belongs to the tester's timing.
+set port_bound [expr {$core_period / 2}]
+if {$mode eq "flow"} {
+    # The layout times the scan ports like clocked ports, so that it repairs the hold of
+    # the shift paths as well.
+    set_input_delay {*}$core_clock -max $port_bound [get_ports {scan_in* scan_en}]
+    set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
+    set_output_delay {*}$core_clock -max $port_bound [get_ports scan_out*]
+    set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+} else {
+    if {$mode eq "shift"} {
+        set bounded_inputs [get_ports -filter "direction == input" {ld0_* ld1_* st_* spec_* fill_* evict_* probe_* scan_in*}]
+        set bounded_inputs [concat $bounded_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]]
+        set bounded_outputs [all_outputs]
+    } else {
+        set bounded_inputs [get_ports scan_in*]
+        set bounded_outputs [get_ports scan_out*]
+    }
+    set_max_delay -ignore_clock_latency -from $bounded_inputs $port_bound
+    set_max_delay -ignore_clock_latency -to $bounded_outputs $port_bound
+    set_false_path -hold -from $bounded_inputs
+    set_false_path -hold -to $bounded_outputs
+}
+
+# RESETS
+# rst_n asserts at any time and is released through a synchronizer in each domain, so
+# it has no input delay and only a bound on its spread. One core period keeps the
+# assertion inside one cycle of every register and bank.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+set_false_path -hold -from [get_ports rst_n]
+
+# apb_presetn keeps its APB budget inside its own domain. Its paths into the core
+# domain end on a synchronizer and get the crossing bound below on top of that budget.
+# In shift mode it has no budget and is bounded like rst_n.
+if {$mode eq "shift"} {
+    set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] $core_period
+    set_false_path -hold -from [get_ports apb_presetn]
+} else {
+    set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] -to [get_clocks clk] [expr {4000 + $core_period}]
+}
+
+# CLOCK CROSSINGS
+# Every path between clk and apb_pclk either ends on a two-flop synchronizer or carries
+# handshake data that stays still until its request has passed one. A bound of one core
+# period keeps the data ahead of the synchronized request. Hold has no meaning between
+# the unrelated edges.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk] $core_period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

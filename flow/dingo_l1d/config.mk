@@ -1,0 +1,61 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/dingo_l1d
+
+export DESIGN_NAME = dingo_l1d
+export DESIGN_NICKNAME = dingo_l1d
+export PLATFORM = asap7
+
+# SYNTHESIS
+# flow/top.mk puts the synthesized netlist, with l1d_bank as a black box, in place of
+# the flow's own synthesis.
+export SDC_FILE = $(PROJECT_DIR)/constraints/dingo_l1d.flow.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# CORNERS
+# The bank's own views stand for it at each corner.
+BANK_VIEWS ?= $(PROJECT_DIR)/build/l1d_bank/abstract
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/l1d_bank.lef
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/l1d_bank_slow.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/l1d_bank_fast.lib
+
+# FLOORPLAN
+# Four columns of banks, two rows over a 90 um logic strip, and the remaining width
+# shared by the two ends. The strip was 75 um deep until the global-route map of the
+# placed top showed its buses overflowing M2, M4 and M6. The outline grew with it to
+# stay 2:1.
+export DIE_AREA = 0 0 860 430
+export CORE_AREA = 1.08 1.08 858.92 428.92
+export STRIP_HEIGHT = 90
+
+# Channels are drawn 0.1 um under the 12 um limit, because a bank snapped onto the
+# tracks can move by up to a track pitch.
+export BANK_CHANNEL = 11.9
+export PIN_ORDER_FILE = $(TOP_FLOW_DIR)/pin_order.txt
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+
+# Rows stop 6 um short of every bank side. That closes both channels to cells, so the
+# north banks' buses have the channel between the rows to themselves, and leaves a lane
+# for pin access under the south row.
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 6
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# PLACEMENT
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# RUN
+export NUM_CORES ?= 4

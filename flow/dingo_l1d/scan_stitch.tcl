@@ -1,0 +1,153 @@
+# SCAN STITCH
+# Chains 0 to 6 run from scan_in[k] through a strip of the top's core-domain flops into
+# bank k, and chain 6 goes on through bank 7. Chain 7 holds the APB-domain flops alone,
+# so that no chain crosses between the clocks.
+set block [ord::get_db_block]
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        incr placed
+    }
+}
+if {$placed == 0} {
+    global_placement -density $::env(PLACE_DENSITY) -skip_initial_place
+}
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its clock pin traces back to.
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    switch -- $port {
+        clk { lappend core_flops [list $x $y $inst] }
+        apb_pclk { lappend apb_flops [list $x $y $inst] }
+        default { utl::error FLW 151 "scan flop [$inst getName] has no clock port (found '$port')" }
+    }
+}
+
+# ORDER
+# The core flops are cut into seven strips from west to east, and each strip goes to the
+# chain whose first bank stands above it. A strip is walked north along its west half
+# and back south along its east half, so it starts and ends near the south edge.
+proc walk {flops} {
+    set flops [lsort -integer -index 0 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set north [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
+    return [lmap entry [concat $north $south] { lindex $entry 2 }]
+}
+
+set core_flops [lsort -integer -index 0 $core_flops]
+set strip_order {0 4 1 5 2 6 3}
+set size [expr {int(ceil([llength $core_flops] / double([llength $strip_order])))}]
+set chains [dict create]
+foreach chain $strip_order {
+    set strip [dict size $chains]
+    set members [lrange $core_flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+    dict set chains $chain [walk $members]
+}
+
+# STITCH
+proc output_net {block inst} {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+        $output connect $net
+    }
+    return $net
+}
+
+proc link {block previous flops} {
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $block $inst]
+    }
+    return $previous
+}
+
+# Core chains: the top's strip goes between the scan input and the first bank.
+dict for {chain flops} $chains {
+    set bank [$block findInst "g_bank\[$chain\].u_bank"]
+    if {$bank eq "NULL"} {
+        utl::error FLW 152 "bank instance g_bank\[$chain\].u_bank not found"
+    }
+    set bank_in [$bank findITerm "scan_in\[0\]"]
+    set head [$bank_in getNet]
+    if {$head eq "NULL" || [llength [$head getBTerms]] == 0} {
+        utl::error FLW 153 "scan_in\[0\] of bank $chain is not fed from a scan input port"
+    }
+    $bank_in disconnect
+    $bank_in connect [link $block $head $flops]
+    utl::info FLW 154 "Chain $chain: [llength $flops] top flops ahead of bank $chain"
+}
+
+# APB chain: the port's tie cell goes once the last flop drives the scan output.
+set scan_in [$block findBTerm "scan_in\[7\]"]
+set scan_out [$block findBTerm "scan_out\[7\]"]
+set head [$scan_in getNet]
+if {$head eq "NULL"} {
+    set head [odb::dbNet_create $block scan_in_7]
+    $scan_in connect $head
+}
+# A chain must not end on the first stage of a synchronizer.
+set apb_chain [walk $apb_flops]
+if {[llength $apb_chain] > 1 && [string match *first_stage* [[lindex $apb_chain end] getName]]} {
+    set apb_chain [concat [lrange $apb_chain 0 end-2] [lindex $apb_chain end] [lindex $apb_chain end-1]]
+}
+set tail [link $block $head $apb_chain]
+set old_net [$scan_out getNet]
+$scan_out disconnect
+$scan_out connect $tail
+if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$old_net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old_net
+    }
+}
+utl::info FLW 155 "Chain 7: [llength $apb_flops] APB flops"

@@ -1,0 +1,106 @@
+TOP_BUILD := build/dingo_l1d
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/dingo_l1d/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/dingo_l1d/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/dingo_l1d/base
+TOP_THREADS ?= 4
+
+# The bank is a black box here. Its placed abstract gives the layout its outline and pins
+# and gives synthesis and placed timing its arcs.
+TOP_BANK_VIEWS ?= build/l1d_bank/abstract
+TOP_BANK_LEF := $(TOP_BANK_VIEWS)/l1d_bank.lef
+TOP_BANK_SLOW := $(TOP_BANK_VIEWS)/l1d_bank_slow.lib
+TOP_BANK_FAST := $(TOP_BANK_VIEWS)/l1d_bank_fast.lib
+
+TOP_RTL_FILES ?= rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC_FILES := constraints/dingo_l1d.flow.sdc constraints/dingo_l1d.common.tcl
+TOP_CELL_ESTIMATE := 17000
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# The full adder has one drive strength, too weak for the signature hash's wires.
+TOP_SYNTH_DONT_USE := FAx1*
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/dingo_l1d/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
+  BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  $(FLOW_TOOL_VARS)
+
+define top_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+TOP_TARGETS := top-synth top-floorplan top-place top-place-check top-floorplan-check
+.PHONY: $(TOP_TARGETS) top-pin-order top-clean FORCE
+$(TOP_TARGETS) $(TOP_BUILD)/%: FLOW_THREADS = $(TOP_THREADS)
+
+# PIN ORDER
+flow/dingo_l1d/pin_order.txt: doc/interface.rst scripts/pin_order.py
+	python3 scripts/pin_order.py
+
+top-pin-order: flow/dingo_l1d/pin_order.txt
+
+# SYNTHESIS
+TOP_NETLIST := $(TOP_BUILD)/synth/dingo_l1d.v
+
+$(TOP_STAMPS)/synth.hash: FORCE
+	$(call top_stamp,$@,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(wildcard $(TOP_BANK_SLOW)),$(TOP_THREADS) $(TOP_SYNTH_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.hash
+	@mkdir -p $(dir $@) $(TOP_REPORTS)/synth $(TOP_LOGS)
+	DESIGN_NAME=dingo_l1d SYNTH_RTL_FILES="$(TOP_RTL_FILES)" SYNTH_SDC=constraints/dingo_l1d.flow.sdc \
+	SYNTH_BLACKBOXES=l1d_bank SYNTH_EXTRA_LIBS="$(wildcard $(TOP_BANK_SLOW))" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
+	SYNTH_EXTRA_LEFS="$(wildcard $(TOP_BANK_LEF))" \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS_DIR=$(TOP_REPORTS)/synth \
+	$(SYNTH_RUN) > $(TOP_LOGS)/1_1_synth.log 2>&1 || { tail -20 $(TOP_LOGS)/1_1_synth.log; exit 1; }
+	python3 flow/scripts/cell_report.py $@ --estimate $(TOP_CELL_ESTIMATE) | tee $(TOP_REPORTS)/synth/cells.txt
+
+top-synth: $(TOP_NETLIST)
+
+# FLOORPLAN
+TOP_FLOORPLAN_INPUTS := flow/dingo_l1d/config.mk flow/dingo_l1d/pin_order.txt flow/dingo_l1d/pins.tcl \
+  flow/dingo_l1d/macros.tcl flow/dingo_l1d/pdn.tcl flow/scripts/scan_swap.tcl
+
+$(TOP_STAMPS)/floorplan.hash: $(TOP_NETLIST) FORCE
+	$(call top_stamp,$@,$< $(TOP_SDC_FILES) $(TOP_FLOORPLAN_INPUTS) $(TOP_BANK_LEF) $(TOP_BANK_SLOW),$(TOP_DONT_USE))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/dingo_l1d.flow.sdc)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call top_stamp,$@,$< flow/dingo_l1d/config.mk flow/dingo_l1d/scan_stitch.tcl flow/dingo_l1d/repair_placed.tcl,)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
+	$(TOP_FLOW) do-place
+
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# PLACED TIMING, CONGESTION AND DEF
+$(TOP_STAMPS)/place_check.hash: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call top_stamp,$@,$< $(TOP_SDC_FILES) flow/dingo_l1d/placed_report.tcl $(TOP_BANK_FAST),)
+
+$(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_check.hash
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_DB=$(TOP_RESULTS)/3_place.odb \
+	LEVEL_SDC=constraints/dingo_l1d.flow.sdc LEVEL_REPORTS=$(TOP_REPORTS)/placed LEVEL_DEF=$@.tmp \
+	BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) BANK_FAST=$(TOP_BANK_FAST) \
+	$(PNR_RUN) flow/dingo_l1d/placed_report.tcl > $(TOP_LOGS)/3_7_place_check.log 2>&1 \
+	  || { grep -E "FAIL|ERROR" $(TOP_LOGS)/3_7_place_check.log; exit 1; }
+	mv $@.tmp $@
+	head -20 $(TOP_REPORTS)/placed/placed_timing.rpt
+
+top-place-check: $(TOP_RESULTS)/3_place.def
+
+# FLOORPLAN AND SCAN TARGETS
+top-floorplan-check: $(TOP_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --level dingo_l1d --def $< --config flow/dingo_l1d/config.mk \
+	  --pin-order flow/dingo_l1d/pin_order.txt --lef $(TOP_BANK_LEF)
+
+top-clean:
+	rm -rf $(TOP_BUILD)

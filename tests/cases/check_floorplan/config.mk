@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5

@@ -1,0 +1,58 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "check_floorplan"
+
+
+def run_check(def_file, *extra):
+    command = [
+        sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+        "--level", "dingo_l1d",
+        "--def", str(def_file),
+        "--config", str(CASES / "config.mk"),
+        "--pin-order", str(CASES / "pin_order.txt"),
+        "--lef", str(CASES / "cells.lef"),
+        "--no-platform",
+        *extra,
+    ]
+    result = subprocess.run(command, capture_output=True, text=True, env={"PATH": "/usr/bin:/bin"})
+    return result.returncode, result.stdout
+
+
+def test_good_floorplan_passes():
+    code, output = run_check(CASES / "top_good.def")
+    assert code == 0, output
+    assert "FAIL" not in output
+    assert "PASS scan chains: 8 chains" in output
+
+
+def test_bad_floorplan_fails():
+    code, output = run_check(CASES / "top_bad.def")
+    assert code == 1, output
+    for check in ("keep-outs", "pin sides", "macro orientation", "channels", "scan chains"):
+        assert f"FAIL {check}:" in output
+    assert "bank 6 is N, expected FN" in output
+    assert "north of bank 3: 13.000 um" in output
+    assert "scan_in[3] is out of order" in output
+
+
+def test_missing_stitch_fails_only_in_ci(tmp_path):
+    unstitched = tmp_path / "unstitched.def"
+    text = (CASES / "top_good.def").read_text()
+    unstitched.write_text(text.replace(" ( u_flop SI )", "").replace(" ( u_flop QN )", ""))
+
+    code, output = run_check(unstitched)
+    assert code == 0, output
+    assert "SKIP scan chains: the stitch has not run yet" in output
+
+    code, output = run_check(unstitched, "--ci")
+    assert code == 1, output
+    assert "FAIL scan chains: the stitch has not run yet" in output
+
+
+def test_pin_order_matches_specification():
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "pin_order.py"), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
