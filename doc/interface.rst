@@ -423,7 +423,9 @@ store then store to one line                           port order
 gang operation against requests in flight              each request entirely before or after it
 fill, probe or version creation on one line or set     in arrival order at the bank; a core request
                                                        that meets the running sequence is retried
-fill beat 0 followed by a gang operation               the fill completes; the gang waits for it
+fill beat 0 followed by a gang operation               both complete; a fill waiting for its beat 1
+                                                       is not yet in a bank, so the gang does not
+                                                       wait for it
 probe of a line in the eviction queue                  answered after the eviction, hit = 0
 load or store of a line in the eviction queue          retry
 two probes of different lines                          answers in any order, each with its address

@@ -1,0 +1,3566 @@
+`timescale 1ns/1ps
+
+module dingo_l1d_tb;
+
+  // ENCODINGS
+  localparam logic [2:0] ST_DONE = 3'd0;
+  localparam logic [2:0] ST_MISS = 3'd1;
+  localparam logic [2:0] ST_RETRY = 3'd2;
+  localparam logic [2:0] ST_CONFLICT = 3'd3;
+  localparam logic [2:0] ST_FAILED = 3'd4;
+  localparam logic [2:0] ST_ERROR = 3'd5;
+
+  localparam logic [1:0] OP_STORE = 2'd0;
+  localparam logic [1:0] OP_COMMIT = 2'd1;
+  localparam logic [1:0] OP_RESTORE = 2'd2;
+  localparam logic [1:0] OP_CLEAR = 2'd3;
+
+  localparam logic [1:0] MESI_S = 2'd1;
+  localparam logic [1:0] MESI_E = 2'd2;
+  localparam logic [1:0] MESI_M = 2'd3;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_SWAR = 12'h008;
+  localparam logic [11:0] REG_CWAR = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_ERR_LO = 12'h014;
+  localparam logic [11:0] REG_ERR_HI = 12'h018;
+  localparam logic [11:0] REG_INJECT = 12'h01C;
+
+  localparam int PORT_LD0 = 0;
+  localparam int PORT_LD1 = 1;
+  localparam int PORT_ST = 2;
+
+  localparam int ALERT_WAIT = 300;       // cycles an expected alert may take, backpressure included
+  localparam int STALE_MISS_WINDOW = 40; // a miss of a request accepted this soon after its fill is not refilled
+
+  // RUN SETTINGS
+  real    period_ns;
+  string  test_name;
+  int     seed;
+
+  // CLOCKS
+  logic clk;
+  logic apb_pclk;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at a fractional offset so that its edges drift against clk.
+  initial begin
+    apb_pclk = 1'b0;
+    #3.37;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // DUT PORTS
+  logic         rst_n;
+  logic         apb_presetn;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  logic         ld_req_valid [2];
+  logic         ld_req_ready [2];
+  logic [43:0]  ld_req_addr [2];
+  logic [1:0]   ld_req_ctx [2];
+  logic         ld_req_spec [2];
+  logic         ld_req_nsro [2];
+  logic         ld_rsp_valid [2];
+  logic         ld_rsp_ready [2];
+  logic [255:0] ld_rsp_data [2];
+  logic [1:0]   ld_rsp_status [2];
+  logic         ld_rsp_conflict [2];
+
+  logic         st_req_valid;
+  logic         st_req_ready;
+  logic [1:0]   st_req_op;
+  logic [43:0]  st_req_addr;
+  logic [1:0]   st_req_ctx;
+  logic         st_req_spec;
+  logic [255:0] st_req_data;
+  logic [31:0]  st_req_be;
+  logic         st_rsp_valid;
+  logic         st_rsp_ready;
+  logic [2:0]   st_rsp_status;
+
+  logic         spec_alert_valid;
+  logic         spec_alert_ready;
+  logic [3:0]   spec_alert_ctx;
+
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [43:0]  fill_addr;
+  logic [1:0]   fill_state;
+  logic [255:0] fill_data;
+  logic         fill_beat;
+
+  logic         evict_valid;
+  logic         evict_ready;
+  logic [43:0]  evict_addr;
+  logic         evict_dirty;
+  logic [255:0] evict_data;
+  logic         evict_beat;
+
+  logic         probe_req_valid;
+  logic         probe_req_ready;
+  logic [43:0]  probe_req_addr;
+  logic         probe_req_op;
+  logic         probe_rsp_valid;
+  logic         probe_rsp_ready;
+  logic [43:0]  probe_rsp_addr;
+  logic         probe_rsp_hit;
+  logic [1:0]   probe_rsp_state;
+  logic         probe_rsp_error;
+  logic [255:0] probe_rsp_data;
+  logic         probe_rsp_beat;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  dingo_l1d dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .apb_pclk         (apb_pclk),
+    .apb_presetn      (apb_presetn),
+    .ld0_req_valid    (ld_req_valid[0]),
+    .ld0_req_ready    (ld_req_ready[0]),
+    .ld0_req_addr     (ld_req_addr[0]),
+    .ld0_req_ctx      (ld_req_ctx[0]),
+    .ld0_req_spec     (ld_req_spec[0]),
+    .ld0_req_nsro     (ld_req_nsro[0]),
+    .ld0_rsp_valid    (ld_rsp_valid[0]),
+    .ld0_rsp_ready    (ld_rsp_ready[0]),
+    .ld0_rsp_data     (ld_rsp_data[0]),
+    .ld0_rsp_status   (ld_rsp_status[0]),
+    .ld0_rsp_conflict (ld_rsp_conflict[0]),
+    .ld1_req_valid    (ld_req_valid[1]),
+    .ld1_req_ready    (ld_req_ready[1]),
+    .ld1_req_addr     (ld_req_addr[1]),
+    .ld1_req_ctx      (ld_req_ctx[1]),
+    .ld1_req_spec     (ld_req_spec[1]),
+    .ld1_req_nsro     (ld_req_nsro[1]),
+    .ld1_rsp_valid    (ld_rsp_valid[1]),
+    .ld1_rsp_ready    (ld_rsp_ready[1]),
+    .ld1_rsp_data     (ld_rsp_data[1]),
+    .ld1_rsp_status   (ld_rsp_status[1]),
+    .ld1_rsp_conflict (ld_rsp_conflict[1]),
+    .st_req_valid     (st_req_valid),
+    .st_req_ready     (st_req_ready),
+    .st_req_op        (st_req_op),
+    .st_req_addr      (st_req_addr),
+    .st_req_ctx       (st_req_ctx),
+    .st_req_spec      (st_req_spec),
+    .st_req_data      (st_req_data),
+    .st_req_be        (st_req_be),
+    .st_rsp_valid     (st_rsp_valid),
+    .st_rsp_ready     (st_rsp_ready),
+    .st_rsp_status    (st_rsp_status),
+    .spec_alert_valid (spec_alert_valid),
+    .spec_alert_ready (spec_alert_ready),
+    .spec_alert_ctx   (spec_alert_ctx),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_addr        (fill_addr),
+    .fill_state       (fill_state),
+    .fill_data        (fill_data),
+    .fill_beat        (fill_beat),
+    .evict_valid      (evict_valid),
+    .evict_ready      (evict_ready),
+    .evict_addr       (evict_addr),
+    .evict_dirty      (evict_dirty),
+    .evict_data       (evict_data),
+    .evict_beat       (evict_beat),
+    .probe_req_valid  (probe_req_valid),
+    .probe_req_ready  (probe_req_ready),
+    .probe_req_addr   (probe_req_addr),
+    .probe_req_op     (probe_req_op),
+    .probe_rsp_valid  (probe_rsp_valid),
+    .probe_rsp_ready  (probe_rsp_ready),
+    .probe_rsp_addr   (probe_rsp_addr),
+    .probe_rsp_hit    (probe_rsp_hit),
+    .probe_rsp_state  (probe_rsp_state),
+    .probe_rsp_error  (probe_rsp_error),
+    .probe_rsp_data   (probe_rsp_data),
+    .probe_rsp_beat   (probe_rsp_beat),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr)
+  );
+
+  // REQUESTS AND RESULTS
+  typedef struct {
+    int           id;
+    int           port;
+    logic [1:0]   op;
+    logic [43:0]  addr;
+    logic [1:0]   ctx;
+    logic         spec;
+    logic         nsro;
+    logic [255:0] data;
+    logic [31:0]  be;
+    bit           auto_retry;
+    bit           auto_miss;
+    bit           generated;    // made by the random generator
+    bit           check_latency;
+    longint       not_before;
+    longint       accept;
+    int           retries;
+    int           misses;
+  } req_t;
+
+  typedef struct {
+    bit           done;
+    logic [2:0]   status;
+    logic [255:0] data;
+    logic         conflict;
+    longint       accept;
+    longint       answered;
+    int           retries;
+    int           misses;
+    int           responses;
+    logic [2:0]   first_status;
+    longint       first_accept;
+    longint       first_answered;
+  } result_t;
+
+  // Keyed by port number: a fixed array of queues loses elements on delete in Verilator.
+  req_t    send_q [int][$];
+  req_t    flight_q [int][$];
+  result_t results [int];
+  int      next_id;
+
+  // REFERENCE STATE OF EACH LINE
+  // A snapshot is taken after every store or gang operation that changes a line, stamped
+  // with the accept cycle, so that a load is judged against the state its own accept saw.
+  typedef struct {
+    longint       stamp;
+    longint       gang_end;     // nonzero: a gang operation, in effect from stamp to gang_end
+    logic [511:0] committed;
+    int           owner;        // context of the speculative version, -1 for none
+    logic [511:0] spec;
+    bit [3:0]     maybe;        // contexts that may hold a version pair without a done store
+  } snap_t;
+
+  typedef longint ctx_times_t [4];
+
+  snap_t        history [logic [37:0]][$];
+  logic [511:0] l2mem [logic [37:0]];
+  ctx_times_t   read_at [logic [37:0]];
+
+  typedef struct {
+    req_t         req;
+    logic [255:0] data;
+    logic         conflict;
+    longint       answered;
+  } load_check_t;
+
+  typedef struct {
+    bit           is_probe;
+    logic [37:0]  line;
+    logic [511:0] data;
+    bit           hit;
+    logic [511:0] l2_after;
+    longint       at;
+  } line_check_t;
+
+  load_check_t load_checks [$];
+  line_check_t line_checks [$];
+
+  // CONTEXT STATE
+  bit     suspect [4];            // an alert came, so its speculative lines may be lost
+  longint last_alert [4];
+  longint alert_due [4];
+  longint alert_cause [4];
+  longint loss_at [4];
+  longint epoch_start [4];        // accept cycle of the last answered gang operation
+  longint failed_due [4];
+  longint last_gang_answer [4];
+  longint conflict_load_at [4];   // last speculative load of the context answered with conflict
+  bit     gang_pending [4];        // posted and not answered
+  bit     gang_sent [4];           // accepted and not answered
+  int     alerts_seen [4];
+  bit     alert_enabled;
+  bit     sig_enabled;
+  bit     alert_check_strict;     // alert ready never low, so a done commit after an alert is wrong
+  logic [3:0] alert_log_mask [$];
+  longint     alert_log_at [$];
+
+  // L2 MODEL
+  typedef struct {
+    logic [37:0] line;
+    logic [1:0]  state;
+    int          gap;             // idle cycles between the beats, -1 for random
+  } fill_t;
+
+  typedef struct {
+    int          id;
+    logic [37:0] line;
+    bit          op;
+    bit          check;
+    longint      not_before;
+    longint      accept;
+  } probe_t;
+
+  typedef struct {
+    bit           valid;
+    bit           hit;
+    logic [1:0]   state;
+    bit           error;
+    logic [511:0] data;
+    longint       at;
+  } probe_answer_t;
+
+  fill_t         fill_q [$];
+  bit            fill_queued [logic [37:0]];
+  longint        fill_done_at [logic [37:0]];
+  req_t          parked [logic [37:0]][$];
+  fill_t         fill_cur;
+  bit            fill_active;
+  bit            fill_next_beat;
+  int            fill_gap_left;
+  logic [511:0]  fill_line_data;
+  int            fill_gap_max;
+  int            fill_idle_pct;
+  int            load_fill_state;   // -1 random, else the MESI state granted to a load miss
+
+  probe_t        probe_q [$];
+  probe_t        probe_out [logic [37:0]][$];
+  probe_answer_t probe_answers [int];
+  int            next_probe_id;
+  bit            answer_mid;
+  logic [43:0]   answer_addr0;
+  bit            answer_hit0;
+  logic [1:0]    answer_state0;
+  bit            answer_error0;
+  logic [255:0]  answer_data0;
+  bit            probe_error_allowed;
+
+  bit            evict_mid;
+  logic [43:0]   evict_addr0;
+  bit            evict_dirty0;
+  logic [255:0]  evict_data0;
+  longint        evict_seen_at [logic [37:0]];
+  bit            evict_seen_dirty [logic [37:0]];
+  int            evict_count;
+
+  // DRIVEN VALUES AND HANDSHAKE SETTINGS
+  int     req_idle_pct;
+  int     ld_rsp_ready_pct;
+  int     st_rsp_ready_pct;
+  int     evict_ready_pct;
+  int     probe_rsp_ready_pct;
+  int     alert_ready_pct;
+  bit     evict_hold;
+  bit     error_status_allowed;
+
+  // RANDOM TRAFFIC SETTINGS
+  bit            rand_on;
+  int            rand_ld_pct;
+  int            rand_st_pct;
+  int            rand_spec_pct;
+  int            rand_probe_pct;
+  int            rand_gang_per_mille;
+  logic [37:0]   pool [$];
+  int            ld_busy [logic [37:0]];
+  int            st_busy [logic [37:0]];
+  int            st_ctx_busy [4];
+  bit            gang_inflight;
+
+  // MONITORS
+  longint cycle;
+  bit     engine_seeded;
+  bit     checks_on;
+  int     reset_cycles;
+  int     errors;
+  int     responses_seen;
+  longint last_progress;
+  longint hit_latency_max;
+  longint window_from;
+  longint window_to;
+  longint window_bytes;
+  int     fill_gap_force;
+
+  // Previous samples for the hold rule of the cache's own sources
+  bit           prev_ld_stall [2];
+  logic [258:0] prev_ld_payload [2];
+  bit           prev_st_stall;
+  logic [2:0]   prev_st_payload;
+  bit           prev_evict_stall;
+  logic [301:0] prev_evict_payload;
+  bit           prev_answer_stall;
+  logic [304:0] prev_answer_payload;
+  bit           prev_alert_stall;
+  logic [3:0]   prev_alert_payload;
+
+  int     apb_waits_allowed;
+
+  // Values for the next cycle, applied away from the clock edge
+  bit           next_ld_req_valid [2];
+  logic [43:0]  next_ld_req_addr [2];
+  logic [1:0]   next_ld_req_ctx [2];
+  logic         next_ld_req_spec [2];
+  logic         next_ld_req_nsro [2];
+  logic         next_ld_rsp_ready [2];
+  bit           next_st_req_valid;
+  logic [1:0]   next_st_req_op;
+  logic [43:0]  next_st_req_addr;
+  logic [1:0]   next_st_req_ctx;
+  logic         next_st_req_spec;
+  logic [255:0] next_st_req_data;
+  logic [31:0]  next_st_req_be;
+  logic         next_st_rsp_ready;
+  bit           next_fill_valid;
+  logic [43:0]  next_fill_addr;
+  logic [1:0]   next_fill_state;
+  logic [255:0] next_fill_data;
+  logic         next_fill_beat;
+  bit           next_probe_req_valid;
+  logic [43:0]  next_probe_req_addr;
+  logic         next_probe_req_op;
+  logic         next_evict_ready;
+  logic         next_probe_rsp_ready;
+  logic         next_spec_alert_ready;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic give_up(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // ADDRESSES AND LINE DATA
+  function automatic logic [43:0] make_addr(int bank, int set, int tag, int half);
+    logic [43:0] a;
+    a = '0;
+    a[43:14] = tag[29:0];
+    a[13:9] = set[4:0];
+    a[8:6] = bank[2:0];
+    a[5] = half[0];
+    return a;
+  endfunction
+
+  function automatic logic [37:0] line_of(logic [43:0] a);
+    return a[43:6];
+  endfunction
+
+  function automatic logic [511:0] initial_line(logic [37:0] line);
+    logic [511:0] v;
+    logic [31:0] h;
+    h = line[31:0] * 32'h9E37_79B1 ^ {26'd0, line[37:32]};
+    for (int w = 0; w < 16; w++) begin
+      h = (h ^ (h >> 15)) * 32'h2C1B_3C6D + w;
+      v[w*32 +: 32] = h;
+    end
+    return v;
+  endfunction
+
+  function automatic logic [511:0] l2mem_get(logic [37:0] line);
+    if (l2mem.exists(line)) begin
+      return l2mem[line];
+    end
+    return initial_line(line);
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] v;
+    for (int w = 0; w < 8; w++) begin
+      v[w*32 +: 32] = $urandom();
+    end
+    return v;
+  endfunction
+
+  function automatic logic [255:0] merge_bytes(logic [255:0] old_data, logic [255:0] new_data, logic [31:0] be);
+    logic [255:0] v;
+    v = old_data;
+    for (int b = 0; b < 32; b++) begin
+      if (be[b]) begin
+        v[b*8 +: 8] = new_data[b*8 +: 8];
+      end
+    end
+    return v;
+  endfunction
+
+  // REFERENCE MODEL
+  function automatic snap_t current_snap(logic [37:0] line);
+    snap_t s;
+    if (history.exists(line) && history[line].size() > 0) begin
+      return history[line][history[line].size() - 1];
+    end
+    s.stamp = -1;
+    s.gang_end = 0;
+    s.committed = l2mem_get(line);
+    s.owner = -1;
+    s.spec = '0;
+    s.maybe = '0;
+    return s;
+  endfunction
+
+  function automatic void push_snap(logic [37:0] line, snap_t s);
+    snap_t base;
+    if (!history.exists(line) || history[line].size() == 0) begin
+      base = current_snap(line);
+      history[line].push_back(base);
+    end
+    history[line].push_back(s);
+    while (history[line].size() > 24) begin
+      history[line].delete(0);
+    end
+  endfunction
+
+  function automatic snap_t snap_at(logic [37:0] line, longint t);
+    if (history.exists(line)) begin
+      for (int i = history[line].size() - 1; i >= 0; i--) begin
+        if (history[line][i].stamp <= t) begin
+          return history[line][i];
+        end
+      end
+      if (history[line].size() > 0) begin
+        return history[line][0];
+      end
+    end
+    return current_snap(line);
+  endfunction
+
+  // The states a request spanning t_lo to t_hi may have seen: the one at t_lo, and both
+  // sides of every gang operation that overlaps that span.
+  function automatic void candidates(logic [37:0] line, longint t_lo, longint t_hi, ref snap_t list [$]);
+    list.delete();
+    list.push_back(snap_at(line, t_lo));
+    if (history.exists(line)) begin
+      for (int i = 1; i < history[line].size(); i++) begin
+        if (history[line][i].gang_end != 0 && history[line][i].stamp <= t_hi && history[line][i].gang_end >= t_lo) begin
+          list.push_back(history[line][i - 1]);
+          list.push_back(history[line][i]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void set_maybe(logic [37:0] line, logic [1:0] ctx);
+    snap_t s;
+    s = current_snap(line);
+    if (!s.maybe[ctx]) begin
+      s.maybe[ctx] = 1'b1;
+      if (history.exists(line) && history[line].size() > 0) begin
+        history[line][history[line].size() - 1].maybe[ctx] = 1'b1;
+      end else begin
+        s.stamp = -1;
+        push_snap(line, s);
+      end
+    end
+  endfunction
+
+  function automatic void note_read(logic [37:0] line, logic [1:0] ctx, longint at);
+    ctx_times_t none;
+    if (!read_at.exists(line)) begin
+      none = '{-1, -1, -1, -1};
+      read_at[line] = none;
+    end
+    if (read_at[line][ctx] < 0 || read_at[line][ctx] > at) begin
+      read_at[line][ctx] = at;
+    end
+  endfunction
+
+  function automatic void reset_model();
+    history.delete();
+    read_at.delete();
+    load_checks.delete();
+    line_checks.delete();
+    for (int c = 0; c < 4; c++) begin
+      suspect[c] = 0;
+      alert_due[c] = 0;
+      loss_at[c] = -1;
+      failed_due[c] = 0;
+      epoch_start[c] = cycle;
+      last_gang_answer[c] = cycle;
+      conflict_load_at[c] = -1;
+    end
+  endfunction
+
+  // ALERT EXPECTATIONS
+  function automatic void expect_alert(int ctx, longint cause);
+    if (!alert_enabled) begin
+      return;
+    end
+    if (last_alert[ctx] >= cause) begin
+      return;
+    end
+    if (alert_due[ctx] == 0) begin
+      alert_due[ctx] = cycle + ALERT_WAIT;
+      alert_cause[ctx] = cause;
+    end
+  endfunction
+
+  function automatic void register_loss(int ctx);
+    if (suspect[ctx] || loss_at[ctx] >= 0) begin
+      return;
+    end
+    loss_at[ctx] = cycle;
+    expect_alert(ctx, epoch_start[ctx]);
+  endfunction
+
+  // LOAD JUDGEMENT
+  // Returns 1 when the snapshot allows the answer; lost is set to the context whose
+  // version pair must have ended for the answer to be right.
+  function automatic bit snap_allows(snap_t s, logic [1:0] ctx, bit nsro, bit half, logic [255:0] data, logic conflict, output int lost);
+    logic [255:0] committed_half;
+    logic [255:0] spec_half;
+    lost = -1;
+    committed_half = s.committed[half*256 +: 256];
+    spec_half = s.spec[half*256 +: 256];
+    if (s.owner < 0) begin
+      if (data !== committed_half) begin
+        return 0;
+      end
+      if (conflict && (s.maybe & ~(4'b0001 << ctx)) == 0) begin
+        return 0;
+      end
+      return 1;
+    end
+    if (s.owner == ctx) begin
+      if (nsro) begin
+        return data === committed_half && !conflict;
+      end
+      if (data === spec_half && !conflict) begin
+        return 1;
+      end
+      if (data === committed_half && !conflict) begin
+        lost = ctx;
+        return 1;
+      end
+      return 0;
+    end
+    if (data !== committed_half) begin
+      return 0;
+    end
+    if (!conflict) begin
+      lost = s.owner;
+    end
+    return 1;
+  endfunction
+
+  function automatic void judge_load(load_check_t item);
+    snap_t s;
+    snap_t list [$];
+    logic [37:0] line;
+    int lost;
+    int lost_ctx;
+    bit ok;
+    line = line_of(item.req.addr);
+    candidates(line, item.req.accept, item.answered, list);
+    ok = 0;
+    lost_ctx = -1;
+    foreach (list[i]) begin
+      if (snap_allows(list[i], item.req.ctx, item.req.nsro, item.req.addr[5], item.data, item.conflict, lost)) begin
+        if (lost < 0) begin
+          ok = 1;
+        end else if (lost_ctx < 0) begin
+          lost_ctx = lost;
+        end
+      end
+    end
+    if (!ok && lost_ctx >= 0) begin
+      if (!suspect[lost_ctx]) begin
+        register_loss(lost_ctx);
+      end
+      ok = 1;
+    end
+    if (!ok) begin
+      s = list[0];
+      fail($sformatf("ld%0d load %0d of %h ctx %0d spec %0d nsro %0d (accepted %0d): data %h conflict %0d, expected data %h conflict %0d (version owner %0d)",
+        item.req.port, item.req.id, item.req.addr, item.req.ctx, item.req.spec, item.req.nsro, item.req.accept,
+        item.data, item.conflict,
+        (s.owner == item.req.ctx && !item.req.nsro) ? s.spec[item.req.addr[5]*256 +: 256] : s.committed[item.req.addr[5]*256 +: 256],
+        (s.owner >= 0 && s.owner != item.req.ctx) ? 1 : 0, s.owner));
+    end
+  endfunction
+
+  function automatic void judge_line(line_check_t item);
+    snap_t list [$];
+    bit ok;
+    candidates(item.line, item.at, item.at, list);
+    ok = 0;
+    foreach (list[i]) begin
+      if (item.is_probe && !item.hit) begin
+        if (list[i].committed === item.l2_after) begin
+          ok = 1;
+        end
+      end else if (list[i].committed === item.data) begin
+        ok = 1;
+      end
+    end
+    if (!ok) begin
+      if (item.is_probe && !item.hit) begin
+        fail($sformatf("probe of line %h answered without hit, but the line holds data newer than the L2 copy", item.line));
+      end else begin
+        fail($sformatf("%s of line %h carries %h, expected %h", item.is_probe ? "probe answer" : "eviction",
+          item.line, item.data, list[0].committed));
+      end
+    end
+  endfunction
+
+  function automatic bit store_in_flight_by(longint t);
+    for (int i = 0; i < flight_q[PORT_ST].size(); i++) begin
+      if (flight_q[PORT_ST][i].op != OP_STORE || flight_q[PORT_ST][i].accept <= t) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void run_deferred_checks(bit force_all);
+    int i;
+    i = 0;
+    while (i < load_checks.size()) begin
+      if (force_all || !store_in_flight_by(load_checks[i].req.accept)) begin
+        judge_load(load_checks[i]);
+        load_checks.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    i = 0;
+    while (i < line_checks.size()) begin
+      if (force_all || !store_in_flight_by(line_checks[i].at)) begin
+        judge_line(line_checks[i]);
+        line_checks.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
+  // GANG OPERATIONS IN THE MODEL
+  function automatic void apply_gang(int ctx, logic [1:0] op, longint accept_at, longint answer_at);
+    snap_t s;
+    bit touched;
+    logic [37:0] line;
+    if (history.first(line)) begin
+      do begin
+        s = current_snap(line);
+        touched = 0;
+        if (s.owner == ctx) begin
+          // Clear drops a clean C line, whose data the L2 holds, and keeps a dirty one as N
+          if (op == OP_COMMIT) begin
+            s.committed = s.spec;
+          end
+          s.owner = -1;
+          touched = 1;
+        end
+        if (s.maybe[ctx]) begin
+          s.maybe[ctx] = 1'b0;
+          touched = 1;
+        end
+        if (touched) begin
+          s.stamp = accept_at;
+          s.gang_end = answer_at;
+          push_snap(line, s);
+        end
+      end while (history.next(line));
+    end
+    if (read_at.first(line)) begin
+      do begin
+        read_at[line][ctx] = -1;
+      end while (read_at.next(line));
+    end
+  endfunction
+
+  // REQUEST BOOKKEEPING
+  function automatic void record_response(req_t r, logic [2:0] status, logic [255:0] data, logic conflict);
+    result_t e;
+    e = results[r.id];
+    e.responses++;
+    if (e.responses == 1) begin
+      e.first_status = status;
+      e.first_accept = r.accept;
+      e.first_answered = cycle;
+    end
+    e.status = status;
+    e.data = data;
+    e.conflict = conflict;
+    e.accept = r.accept;
+    e.answered = cycle;
+    e.retries = r.retries;
+    e.misses = r.misses;
+    results[r.id] = e;
+    responses_seen++;
+    last_progress = cycle;
+  endfunction
+
+  function automatic void finish_request(req_t r);
+    logic [37:0] line;
+    results[r.id].done = 1;
+    if (!r.generated) begin
+      return;
+    end
+    line = line_of(r.addr);
+    if (r.port == PORT_ST) begin
+      if (r.op == OP_STORE) begin
+        st_busy[line]--;
+        st_ctx_busy[r.ctx]--;
+      end else begin
+        gang_inflight = 0;
+      end
+    end else begin
+      ld_busy[line]--;
+    end
+  endfunction
+
+  function automatic void resend(req_t r);
+    r.accept = -1;
+    send_q[r.port].push_back(r);
+  endfunction
+
+  function automatic logic [1:0] pick_fill_state(bit for_store);
+    int pick;
+    pick = $urandom_range(99);
+    if (for_store) begin
+      return pick < 70 ? MESI_E : MESI_M;
+    end
+    if (load_fill_state >= 0) begin
+      return load_fill_state[1:0];
+    end
+    if (pick < 15) begin
+      return MESI_S;
+    end
+    return pick < 75 ? MESI_E : MESI_M;
+  endfunction
+
+  function automatic void request_fill(logic [37:0] line, logic [1:0] state);
+    fill_t f;
+    f.line = line;
+    f.state = state;
+    f.gap = fill_gap_force;
+    fill_q.push_back(f);
+    fill_queued[line] = 1;
+  endfunction
+
+  function automatic void handle_miss(req_t r);
+    logic [37:0] line;
+    line = line_of(r.addr);
+    r.misses++;
+    if (fill_queued.exists(line)) begin
+      parked[line].push_back(r);
+    end else if (fill_done_at.exists(line) && r.accept < fill_done_at[line] + STALE_MISS_WINDOW) begin
+      resend(r);
+    end else begin
+      request_fill(line, pick_fill_state(r.port == PORT_ST));
+      parked[line].push_back(r);
+    end
+  endfunction
+
+  function automatic void release_parked(logic [37:0] line);
+    if (!parked.exists(line)) begin
+      return;
+    end
+    while (parked[line].size() > 0) begin
+      resend(parked[line][0]);
+      parked[line].delete(0);
+    end
+    parked.delete(line);
+  endfunction
+
+  // LOAD RESPONSE
+  function automatic void take_load_response(int port);
+    req_t r;
+    logic [2:0] status;
+    load_check_t item;
+    if (flight_q[port].size() == 0) begin
+      fail($sformatf("ld%0d answered with no request in flight", port));
+      return;
+    end
+    r = flight_q[port][0];
+    flight_q[port].delete(0);
+    case (ld_rsp_status[port])
+      2'd0: status = ST_DONE;
+      2'd1: status = ST_MISS;
+      2'd2: status = ST_RETRY;
+      default: status = ST_ERROR;
+    endcase
+    if ($isunknown(ld_rsp_status[port]) || (status == ST_DONE && ($isunknown(ld_rsp_data[port]) || $isunknown(ld_rsp_conflict[port])))) begin
+      fail($sformatf("ld%0d answer with unknown bits", port));
+    end
+    record_response(r, status, ld_rsp_data[port], ld_rsp_conflict[port]);
+    case (status)
+      ST_DONE: begin
+        if (r.check_latency && cycle - r.accept > 6) begin
+          fail($sformatf("ld%0d hit of %h taken %0d cycles after its accept", port, r.addr, cycle - r.accept));
+        end
+        if (cycle - r.accept > hit_latency_max) begin
+          hit_latency_max = cycle - r.accept;
+        end
+        item.req = r;
+        item.data = ld_rsp_data[port];
+        item.conflict = ld_rsp_conflict[port];
+        item.answered = cycle;
+        load_checks.push_back(item);
+        // A read bit set by a load that may have met its own gang operation may be cleared
+        if (r.spec && !gang_pending[r.ctx] && r.accept > last_gang_answer[r.ctx]) begin
+          note_read(line_of(r.addr), r.ctx, r.accept);
+        end
+        if (r.spec && ld_rsp_conflict[port] && r.accept > conflict_load_at[r.ctx]) begin
+          conflict_load_at[r.ctx] = r.accept;
+        end
+        if (cycle >= window_from && cycle < window_to) begin
+          window_bytes += 32;
+        end
+        finish_request(r);
+      end
+      ST_MISS: begin
+        if (r.auto_miss) begin
+          handle_miss(r);
+        end else begin
+          finish_request(r);
+        end
+      end
+      ST_RETRY: begin
+        if (r.auto_retry) begin
+          r.retries++;
+          resend(r);
+        end else begin
+          finish_request(r);
+        end
+      end
+      default: begin
+        if (!error_status_allowed) begin
+          fail($sformatf("ld%0d load of %h answered error", port, r.addr));
+        end
+        finish_request(r);
+      end
+    endcase
+  endfunction
+
+  // STORE PORT RESPONSE
+  function automatic void store_done(req_t r);
+    logic [37:0] line;
+    snap_t s;
+    logic [255:0] half_data;
+    line = line_of(r.addr);
+    s = current_snap(line);
+    if (!r.spec) begin
+      if (s.owner >= 0) begin
+        if (!suspect[s.owner] && loss_at[s.owner] < 0) begin
+          fail($sformatf("store %0d of %h ctx %0d done on a line with a version pair of ctx %0d (conflict expected)", r.id, r.addr, r.ctx, s.owner));
+        end
+        s.owner = -1;
+      end
+      s.maybe = '0;
+      half_data = merge_bytes(s.committed[r.addr[5]*256 +: 256], r.data, r.be);
+      s.committed[r.addr[5]*256 +: 256] = half_data;
+    end else begin
+      if (s.owner >= 0 && s.owner != r.ctx) begin
+        if (!suspect[s.owner] && loss_at[s.owner] < 0) begin
+          fail($sformatf("speculative store %0d of %h ctx %0d done on a version pair of ctx %0d (conflict expected)", r.id, r.addr, r.ctx, s.owner));
+        end
+        s.owner = -1;
+      end
+      if (s.owner < 0) begin
+        if (!s.maybe[r.ctx]) begin
+          fail($sformatf("speculative store %0d of %h ctx %0d done without version creation", r.id, r.addr, r.ctx));
+        end
+        s.spec = s.committed;
+        s.owner = r.ctx;
+      end
+      half_data = merge_bytes(s.spec[r.addr[5]*256 +: 256], r.data, r.be);
+      s.spec[r.addr[5]*256 +: 256] = half_data;
+    end
+    s.stamp = r.accept;
+    s.gang_end = 0;
+    push_snap(line, s);
+    if (read_at.exists(line)) begin
+      for (int c = 0; c < 4; c++) begin
+        if (sig_enabled && c != r.ctx && read_at[line][c] >= 0 && read_at[line][c] < r.accept) begin
+          expect_alert(c, r.accept);
+        end
+      end
+    end
+    if (cycle >= window_from && cycle < window_to) begin
+      window_bytes += 32;
+    end
+  endfunction
+
+  function automatic void take_gang_response(req_t r, logic [2:0] status);
+    int c;
+    longint previous_answer;
+    c = r.ctx;
+    previous_answer = last_gang_answer[c];
+    if (!(status == ST_DONE || (status == ST_FAILED && r.op == OP_COMMIT))) begin
+      fail($sformatf("gang operation %0d of ctx %0d answered %0d", r.op, c, status));
+    end
+    if (r.op == OP_COMMIT && status == ST_DONE) begin
+      if (alert_check_strict && alert_enabled && last_alert[c] > previous_answer + 10 && last_alert[c] < r.accept) begin
+        fail($sformatf("commit of ctx %0d done although the context was alerted at cycle %0d", c, last_alert[c]));
+      end
+      if (loss_at[c] >= 0) begin
+        fail($sformatf("commit of ctx %0d done after one of its speculative lines was lost (cycle %0d)", c, loss_at[c]));
+      end
+      if (conflict_load_at[c] > previous_answer && conflict_load_at[c] < r.accept) begin
+        fail($sformatf("commit of ctx %0d done after its speculative load of cycle %0d met a conflict", c, conflict_load_at[c]));
+      end
+      apply_gang(c, OP_COMMIT, r.accept, cycle);
+    end else if (r.op == OP_COMMIT) begin
+      if (alert_enabled && last_alert[c] < epoch_start[c] && conflict_load_at[c] < epoch_start[c]) begin
+        failed_due[c] = cycle + ALERT_WAIT;
+      end
+      apply_gang(c, OP_RESTORE, r.accept, cycle);
+    end else begin
+      apply_gang(c, r.op, r.accept, cycle);
+    end
+    last_gang_answer[c] = cycle;
+    epoch_start[c] = r.accept;
+    suspect[c] = last_alert[c] > r.accept;
+    loss_at[c] = -1;
+    alert_due[c] = 0;
+    gang_pending[c] = 0;
+    gang_sent[c] = 0;
+  endfunction
+
+  function automatic void take_store_response();
+    req_t r;
+    logic [2:0] status;
+    snap_t s;
+    if (flight_q[PORT_ST].size() == 0) begin
+      fail("st answered with no request in flight");
+      return;
+    end
+    r = flight_q[PORT_ST][0];
+    flight_q[PORT_ST].delete(0);
+    status = st_rsp_status;
+    if ($isunknown(st_rsp_status)) begin
+      fail("st answer with unknown bits");
+    end
+    record_response(r, status, '0, 1'b0);
+    if (r.op != OP_STORE) begin
+      take_gang_response(r, status);
+      finish_request(r);
+      return;
+    end
+    s = current_snap(line_of(r.addr));
+    case (status)
+      ST_DONE: begin
+        store_done(r);
+        finish_request(r);
+      end
+      ST_MISS: begin
+        if (r.auto_miss) begin
+          handle_miss(r);
+        end else begin
+          finish_request(r);
+        end
+      end
+      ST_RETRY: begin
+        if (r.spec) begin
+          set_maybe(line_of(r.addr), r.ctx);
+        end
+        if (r.auto_retry) begin
+          r.retries++;
+          resend(r);
+        end else begin
+          finish_request(r);
+        end
+      end
+      ST_CONFLICT: begin
+        if (s.owner < 0 && s.maybe == 0) begin
+          fail($sformatf("store %0d of %h ctx %0d spec %0d answered conflict on a line with no version pair", r.id, r.addr, r.ctx, r.spec));
+        end else if (s.owner == r.ctx && r.spec && !suspect[r.ctx] && loss_at[r.ctx] < 0) begin
+          fail($sformatf("speculative store %0d of %h ctx %0d answered conflict on its own version", r.id, r.addr, r.ctx));
+        end
+        finish_request(r);
+      end
+      ST_ERROR: begin
+        if (!error_status_allowed) begin
+          fail($sformatf("store %0d of %h answered error", r.id, r.addr));
+        end
+        finish_request(r);
+      end
+      default: begin
+        fail($sformatf("store %0d of %h answered %0d", r.id, r.addr, status));
+        finish_request(r);
+      end
+    endcase
+  endfunction
+
+  // L2 SIDE
+  function automatic void take_eviction(logic [43:0] addr, bit dirty, logic [511:0] data);
+    logic [37:0] line;
+    logic [511:0] prior;
+    line_check_t item;
+    line = line_of(addr);
+    if (addr[5:0] != 6'd0) begin
+      fail($sformatf("eviction address %h has PA[5:0] set", addr));
+    end
+    prior = l2mem_get(line);
+    if (!dirty && data !== prior) begin
+      fail($sformatf("clean eviction of line %h differs from the L2 copy", line));
+    end
+    if (dirty) begin
+      l2mem[line] = data;
+    end
+    evict_seen_at[line] = cycle;
+    evict_seen_dirty[line] = dirty;
+    evict_count++;
+    item.is_probe = 0;
+    item.line = line;
+    item.data = data;
+    item.hit = 1;
+    item.l2_after = l2mem_get(line);
+    item.at = cycle;
+    line_checks.push_back(item);
+    last_progress = cycle;
+  endfunction
+
+  function automatic void take_probe_answer(logic [43:0] addr, bit hit, logic [1:0] state, bit error, logic [511:0] data);
+    logic [37:0] line;
+    probe_t pr;
+    probe_answer_t ans;
+    logic [511:0] prior;
+    snap_t s;
+    line_check_t item;
+    line = line_of(addr);
+    if (!probe_out.exists(line) || probe_out[line].size() == 0) begin
+      fail($sformatf("probe answer for line %h, which has no probe outstanding", line));
+      return;
+    end
+    pr = probe_out[line][0];
+    probe_out[line].delete(0);
+    if (probe_out[line].size() == 0) begin
+      probe_out.delete(line);
+    end
+    ans.valid = 1;
+    ans.hit = hit;
+    ans.state = state;
+    ans.error = error;
+    ans.data = data;
+    ans.at = cycle;
+    probe_answers[pr.id] = ans;
+    last_progress = cycle;
+    if (error && !probe_error_allowed) begin
+      fail($sformatf("probe of line %h answered with an uncorrectable error", line));
+    end
+    if (!hit && data !== '0) begin
+      fail($sformatf("probe of line %h answered without hit but with data", line));
+    end
+    if (hit && !(state == MESI_S || state == MESI_E || state == MESI_M)) begin
+      fail($sformatf("probe of line %h hit with state %0d", line, state));
+    end
+    prior = l2mem_get(line);
+    if (hit && data !== prior && state != MESI_M && !error) begin
+      fail($sformatf("probe of line %h answered modified data with state %0d", line, state));
+    end
+    if (hit && state == MESI_M) begin
+      l2mem[line] = data;
+    end
+    if (pr.check) begin
+      item.is_probe = 1;
+      item.line = line;
+      item.data = data;
+      item.hit = hit;
+      item.l2_after = l2mem_get(line);
+      item.at = cycle;
+      line_checks.push_back(item);
+    end
+
+    // Version effects of the probe; a directed race judges its own probe
+    if (!pr.check) begin
+      return;
+    end
+    s = current_snap(line);
+    if (s.owner >= 0) begin
+      if (hit) begin
+        expect_alert(s.owner, pr.accept);
+      end else begin
+        register_loss(s.owner);
+      end
+      s.owner = -1;
+    end
+    if (hit && pr.op == 1'b0 && read_at.exists(line) && sig_enabled) begin
+      for (int c = 0; c < 4; c++) begin
+        if (read_at[line][c] >= 0) begin
+          expect_alert(c, pr.accept);
+        end
+      end
+    end
+    s.maybe = '0;
+    s.stamp = cycle;
+    s.gang_end = 0;
+    push_snap(line, s);
+  endfunction
+
+  // RANDOM TRAFFIC
+  function automatic bit line_free_for_store(logic [37:0] line);
+    if (ld_busy.exists(line) && ld_busy[line] != 0) return 0;
+    if (st_busy.exists(line) && st_busy[line] != 0) return 0;
+    if (probe_out.exists(line)) return 0;
+    foreach (probe_q[i]) begin
+      if (probe_q[i].line == line) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit line_free_for_load(logic [37:0] line);
+    if (st_busy.exists(line) && st_busy[line] != 0) return 0;
+    if (probe_out.exists(line)) return 0;
+    foreach (probe_q[i]) begin
+      if (probe_q[i].line == line) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit line_free_for_probe(logic [37:0] line);
+    if (!line_free_for_store(line)) return 0;
+    if (fill_queued.exists(line)) return 0;
+    if (parked.exists(line)) return 0;
+    if (fill_active && fill_cur.line == line) return 0;
+    return 1;
+  endfunction
+
+  function automatic req_t blank_request(int port);
+    req_t r;
+    r.id = next_id;
+    next_id++;
+    r.port = port;
+    r.op = OP_STORE;
+    r.addr = '0;
+    r.ctx = '0;
+    r.spec = 0;
+    r.nsro = 0;
+    r.data = '0;
+    r.be = '0;
+    r.auto_retry = 1;
+    r.auto_miss = 1;
+    r.generated = 0;
+    r.check_latency = 0;
+    r.not_before = 0;
+    r.accept = -1;
+    r.retries = 0;
+    r.misses = 0;
+    return r;
+  endfunction
+
+  function automatic void post(req_t r);
+    result_t e;
+    e.done = 0;
+    e.status = '0;
+    e.data = '0;
+    e.conflict = 0;
+    e.accept = -1;
+    e.answered = -1;
+    e.retries = 0;
+    e.misses = 0;
+    e.responses = 0;
+    e.first_status = '0;
+    e.first_accept = -1;
+    e.first_answered = -1;
+    results[r.id] = e;
+    send_q[r.port].push_back(r);
+  endfunction
+
+  function automatic void generate_traffic();
+    int c;
+    logic [37:0] line;
+    req_t r;
+    if (!rand_on || pool.size() == 0) begin
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (send_q[p].size() < 2 && $urandom_range(99) < rand_ld_pct) begin
+        line = pool[$urandom_range(pool.size() - 1)];
+        if (line_free_for_load(line)) begin
+          r = blank_request(p);
+          r.addr = {line, 6'd0};
+          r.addr[5] = $urandom_range(1);
+          r.ctx = $urandom_range(3);
+          r.spec = !gang_pending[r.ctx] && $urandom_range(99) < 30;
+          r.nsro = $urandom_range(99) < 10;
+          r.generated = 1;
+          if (!ld_busy.exists(line)) ld_busy[line] = 0;
+          ld_busy[line]++;
+          post(r);
+        end
+      end
+    end
+    if (gang_inflight || send_q[PORT_ST].size() >= 2) begin
+      return;
+    end
+    for (int c = 0; c < 4; c++) begin
+      if ((suspect[c] || loss_at[c] >= 0) && st_ctx_busy[c] == 0 && send_q[PORT_ST].size() == 0) begin
+        r = blank_request(PORT_ST);
+        r.op = $urandom_range(3) == 0 ? OP_RESTORE : OP_COMMIT;
+        r.ctx = c;
+        r.generated = 1;
+        gang_inflight = 1;
+        gang_pending[c] = 1;
+        post(r);
+        return;
+      end
+    end
+    if ($urandom_range(999) < rand_gang_per_mille && send_q[PORT_ST].size() == 0) begin
+      c = $urandom_range(3);
+      if (st_ctx_busy[c] == 0) begin
+        r = blank_request(PORT_ST);
+        r.op = $urandom_range(3) == 0 ? OP_RESTORE : OP_COMMIT;
+        r.ctx = c;
+        r.generated = 1;
+        gang_inflight = 1;
+        gang_pending[c] = 1;
+        post(r);
+        return;
+      end
+    end
+    if ($urandom_range(99) < rand_st_pct) begin
+      line = pool[$urandom_range(pool.size() - 1)];
+      if (line_free_for_store(line)) begin
+        r = blank_request(PORT_ST);
+        r.addr = {line, 6'd0};
+          r.addr[5] = $urandom_range(1);
+        r.ctx = $urandom_range(3);
+        r.spec = !suspect[r.ctx] && loss_at[r.ctx] < 0 && $urandom_range(99) < rand_spec_pct;
+        r.data = random_data();
+        r.be = $urandom_range(1) ? 32'hFFFF_FFFF : $urandom();
+        r.generated = 1;
+        if (!st_busy.exists(line)) st_busy[line] = 0;
+        st_busy[line]++;
+        st_ctx_busy[r.ctx]++;
+        post(r);
+      end
+    end
+  endfunction
+
+  function automatic void generate_probe();
+    logic [37:0] line;
+    probe_t pr;
+    if (!rand_on || pool.size() == 0 || probe_q.size() != 0 || $urandom_range(999) >= rand_probe_pct) begin
+      return;
+    end
+    line = pool[$urandom_range(pool.size() - 1)];
+    if (!line_free_for_probe(line)) begin
+      return;
+    end
+    pr.id = next_probe_id;
+    next_probe_id++;
+    pr.line = line;
+    pr.op = $urandom_range(1);
+    pr.check = 1;
+    pr.not_before = 0;
+    pr.accept = -1;
+    probe_q.push_back(pr);
+  endfunction
+
+  // RESET OF THE CORE DOMAIN
+  // Requests in flight lose their answers, so they are sent again after the reset. Checks
+  // of loads still waiting for an older store cannot be judged and are dropped.
+  function automatic void flush_for_reset();
+    logic [37:0] line;
+    for (int p = 0; p < 3; p++) begin
+      while (flight_q[p].size() > 0) begin
+        resend(flight_q[p][0]);
+        flight_q[p].delete(0);
+      end
+    end
+    if (parked.first(line)) begin
+      do begin
+        while (parked[line].size() > 0) begin
+          resend(parked[line][0]);
+          parked[line].delete(0);
+        end
+      end while (parked.next(line));
+    end
+    parked.delete();
+    fill_queued.delete();
+    fill_q.delete();
+    if (fill_active) begin
+      fill_queued[fill_cur.line] = 1;
+      fill_next_beat = 0;
+      fill_gap_left = 0;
+    end
+    probe_out.delete();
+    evict_mid = 0;
+    answer_mid = 0;
+    run_deferred_checks(0);
+    reset_model();
+  endfunction
+
+  // CORE-CLOCK ENGINE
+  always @(posedge clk) begin
+    req_t moved;
+    probe_t moved_probe;
+    bit go;
+    bit ld_taken [2];
+    bit st_taken;
+    bit fill_taken;
+    bit probe_taken;
+    bit fill_go;
+    bit probe_go;
+
+    // Seed this process too, since a simulator may keep one generator per process
+    if (!engine_seeded) begin
+      void'($urandom(seed * 7919 + 1));
+      engine_seeded = 1;
+    end
+
+    ld_taken[0] = 0;
+    ld_taken[1] = 0;
+    st_taken = 0;
+    fill_taken = 0;
+    probe_taken = 0;
+
+    // Reset: nothing accepted, nothing answered
+    if (!rst_n) begin
+      reset_cycles++;
+      if (reset_cycles == 1) begin
+        flush_for_reset();
+      end
+      if (reset_cycles >= 4) begin
+        if ({ld_req_ready[0], ld_req_ready[1], st_req_ready, fill_ready, probe_req_ready} !== 5'b0) begin
+          fail("a core-clock ready is not low during reset");
+        end
+        if ({ld_rsp_valid[0], ld_rsp_valid[1], st_rsp_valid, spec_alert_valid, evict_valid, probe_rsp_valid} !== 6'b0) begin
+          fail("a core-clock valid is not low during reset");
+        end
+      end
+    end else begin
+      reset_cycles = 0;
+    end
+
+    if (rst_n && checks_on) begin
+      if ($isunknown({ld_req_ready[0], ld_req_ready[1], st_req_ready, fill_ready, probe_req_ready,
+                      ld_rsp_valid[0], ld_rsp_valid[1], st_rsp_valid, spec_alert_valid, evict_valid, probe_rsp_valid})) begin
+        fail("a core-clock ready or valid is unknown");
+      end
+
+      // Request transfers
+      for (int p = 0; p < 2; p++) begin
+        if (ld_req_valid[p] && ld_req_ready[p] === 1'b1) begin
+          moved = send_q[p][0];
+          send_q[p].delete(0);
+          moved.accept = cycle;
+          flight_q[p].push_back(moved);
+          ld_taken[p] = 1;
+        end
+      end
+      if (st_req_valid && st_req_ready === 1'b1) begin
+        moved = send_q[PORT_ST][0];
+        send_q[PORT_ST].delete(0);
+        moved.accept = cycle;
+        if (moved.op != OP_STORE) begin
+          gang_sent[moved.ctx] = 1;
+        end
+        flight_q[PORT_ST].push_back(moved);
+        st_taken = 1;
+      end
+
+      // Core answers
+      for (int p = 0; p < 2; p++) begin
+        if (prev_ld_stall[p] && (ld_rsp_valid[p] !== 1'b1 || {ld_rsp_status[p], ld_rsp_conflict[p], ld_rsp_data[p]} !== prev_ld_payload[p])) begin
+          fail($sformatf("ld%0d answer changed before it was taken", p));
+        end
+        prev_ld_stall[p] = ld_rsp_valid[p] === 1'b1 && !ld_rsp_ready[p];
+        prev_ld_payload[p] = {ld_rsp_status[p], ld_rsp_conflict[p], ld_rsp_data[p]};
+        if (ld_rsp_valid[p] === 1'b1 && ld_rsp_ready[p]) begin
+          take_load_response(p);
+        end
+      end
+      if (prev_st_stall && (st_rsp_valid !== 1'b1 || st_rsp_status !== prev_st_payload)) begin
+        fail("st answer changed before it was taken");
+      end
+      prev_st_stall = st_rsp_valid === 1'b1 && !st_rsp_ready;
+      prev_st_payload = st_rsp_status;
+      if (st_rsp_valid === 1'b1 && st_rsp_ready) begin
+        take_store_response();
+      end
+
+      // Fill port
+      if (fill_valid && fill_ready === 1'b1) begin
+        fill_taken = 1;
+        if (!fill_next_beat) begin
+          fill_next_beat = 1;
+          fill_gap_left = fill_cur.gap >= 0 ? fill_cur.gap : $urandom_range(fill_gap_max);
+        end else begin
+          fill_active = 0;
+          fill_next_beat = 0;
+          fill_queued.delete(fill_cur.line);
+          fill_done_at[fill_cur.line] = cycle;
+          release_parked(fill_cur.line);
+          last_progress = cycle;
+        end
+      end
+
+      // Probe requests
+      if (probe_req_valid && probe_req_ready === 1'b1) begin
+        moved_probe = probe_q[0];
+        probe_q.delete(0);
+        moved_probe.accept = cycle;
+        probe_out[moved_probe.line].push_back(moved_probe);
+        probe_taken = 1;
+      end
+
+      // Evictions
+      if (prev_evict_stall && (evict_valid !== 1'b1 || {evict_addr, evict_dirty, evict_beat, evict_data} !== prev_evict_payload)) begin
+        fail("eviction beat changed before it was taken");
+      end
+      prev_evict_stall = evict_valid === 1'b1 && !evict_ready;
+      prev_evict_payload = {evict_addr, evict_dirty, evict_beat, evict_data};
+      if (evict_valid === 1'b1 && evict_ready) begin
+        if (!evict_mid) begin
+          if (evict_beat !== 1'b0) begin
+            fail($sformatf("eviction of %h starts with beat 1", evict_addr));
+          end else begin
+            evict_mid = 1;
+            evict_addr0 = evict_addr;
+            evict_dirty0 = evict_dirty;
+            evict_data0 = evict_data;
+          end
+        end else begin
+          if (evict_beat !== 1'b1 || evict_addr !== evict_addr0 || evict_dirty !== evict_dirty0) begin
+            fail($sformatf("eviction beat 1 of %h does not follow its beat 0 (got %h beat %0d)", evict_addr0, evict_addr, evict_beat));
+          end else begin
+            take_eviction(evict_addr0, evict_dirty0, {evict_data, evict_data0});
+          end
+          evict_mid = 0;
+        end
+      end
+
+      // Probe answers
+      if (prev_answer_stall && (probe_rsp_valid !== 1'b1 ||
+          {probe_rsp_addr, probe_rsp_hit, probe_rsp_state, probe_rsp_error, probe_rsp_beat, probe_rsp_data} !== prev_answer_payload)) begin
+        fail("probe answer changed before it was taken");
+      end
+      prev_answer_stall = probe_rsp_valid === 1'b1 && !probe_rsp_ready;
+      prev_answer_payload = {probe_rsp_addr, probe_rsp_hit, probe_rsp_state, probe_rsp_error, probe_rsp_beat, probe_rsp_data};
+      if (probe_rsp_valid === 1'b1 && probe_rsp_ready) begin
+        if (!answer_mid) begin
+          if (probe_rsp_beat !== 1'b0) begin
+            fail($sformatf("probe answer of %h starts with beat 1", probe_rsp_addr));
+          end else begin
+            answer_mid = 1;
+            answer_addr0 = probe_rsp_addr;
+            answer_hit0 = probe_rsp_hit;
+            answer_state0 = probe_rsp_state;
+            answer_error0 = probe_rsp_error;
+            answer_data0 = probe_rsp_data;
+          end
+        end else begin
+          if (probe_rsp_beat !== 1'b1 || probe_rsp_addr !== answer_addr0 || probe_rsp_hit !== answer_hit0 ||
+              probe_rsp_state !== answer_state0 || probe_rsp_error !== answer_error0) begin
+            fail($sformatf("probe answer beat 1 of %h does not follow its beat 0", answer_addr0));
+          end else begin
+            take_probe_answer(answer_addr0, answer_hit0, answer_state0, answer_error0, {probe_rsp_data, answer_data0});
+          end
+          answer_mid = 0;
+        end
+      end
+
+      // Alerts; the pending mask may only gain bits while it waits
+      if (prev_alert_stall && (spec_alert_valid !== 1'b1 || (spec_alert_ctx & prev_alert_payload) !== prev_alert_payload)) begin
+        fail("alert dropped a context before it was taken");
+      end
+      prev_alert_stall = spec_alert_valid === 1'b1 && !spec_alert_ready;
+      prev_alert_payload = spec_alert_ctx;
+      if (spec_alert_valid === 1'b1 && spec_alert_ready) begin
+        if (spec_alert_ctx == 4'b0 || $isunknown(spec_alert_ctx)) begin
+          fail("alert with no context");
+        end
+        if (!alert_enabled) begin
+          fail($sformatf("alert %b while CTRL.ALERT_EN is 0", spec_alert_ctx));
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (spec_alert_ctx[c]) begin
+            last_alert[c] = cycle;
+            alert_due[c] = 0;
+            failed_due[c] = 0;
+            suspect[c] = 1;
+            alerts_seen[c]++;
+          end
+        end
+        alert_log_mask.push_back(spec_alert_ctx);
+        alert_log_at.push_back(cycle);
+      end
+
+      if (cycle >= window_from && cycle < window_to && {ld_req_ready[0], ld_req_ready[1], st_req_ready} !== 3'b111) begin
+        fail("a core request ready fell during the workload window");
+      end
+
+      // Deferred judgements and deadlines
+      run_deferred_checks(0);
+      for (int c = 0; c < 4; c++) begin
+        if (alert_due[c] != 0 && cycle > alert_due[c]) begin
+          fail($sformatf("no alert for ctx %0d after the event of cycle %0d", c, alert_cause[c]));
+          alert_due[c] = 0;
+        end
+        if (failed_due[c] != 0 && cycle > failed_due[c]) begin
+          fail($sformatf("failed commit of ctx %0d without any alert to it", c));
+          failed_due[c] = 0;
+        end
+      end
+      if (cycle - last_progress > 6000) begin
+        if (send_q[0].size() + send_q[1].size() + send_q[2].size() + flight_q[0].size() + flight_q[1].size() + flight_q[2].size() > 0) begin
+          give_up("no answer for 6000 cycles with requests outstanding");
+        end
+        last_progress = cycle;
+      end
+
+      generate_traffic();
+      generate_probe();
+    end
+
+    // Drive the load-store unit's ports
+    for (int p = 0; p < 2; p++) begin
+      go = ld_req_valid[p] && !ld_taken[p];
+      // A speculative load waits while its context's gang operation is out
+      if (!go && send_q[p].size() > 0 && send_q[p][0].not_before <= cycle && $urandom_range(99) >= req_idle_pct &&
+          !(send_q[p][0].spec && gang_sent[send_q[p][0].ctx])) begin
+        go = 1;
+      end
+      next_ld_req_valid[p] = go;
+      if (send_q[p].size() > 0) begin
+        next_ld_req_addr[p] = send_q[p][0].addr;
+        next_ld_req_ctx[p] = send_q[p][0].ctx;
+        next_ld_req_spec[p] = send_q[p][0].spec;
+        next_ld_req_nsro[p] = send_q[p][0].nsro;
+      end
+      next_ld_rsp_ready[p] = $urandom_range(99) < ld_rsp_ready_pct;
+    end
+    begin
+      go = st_req_valid && !st_taken;
+      if (!go && send_q[PORT_ST].size() > 0 && send_q[PORT_ST][0].not_before <= cycle && $urandom_range(99) >= req_idle_pct) begin
+        go = 1;
+      end
+      next_st_req_valid = go;
+      if (send_q[PORT_ST].size() > 0) begin
+        next_st_req_op = send_q[PORT_ST][0].op;
+        next_st_req_addr = send_q[PORT_ST][0].addr;
+        next_st_req_ctx = send_q[PORT_ST][0].ctx;
+        next_st_req_spec = send_q[PORT_ST][0].spec;
+        next_st_req_data = send_q[PORT_ST][0].data;
+        next_st_req_be = send_q[PORT_ST][0].be;
+      end
+      next_st_rsp_ready = $urandom_range(99) < st_rsp_ready_pct;
+    end
+
+    // Drive the L2 model's ports
+    if (!fill_active && fill_q.size() > 0) begin
+      fill_cur = fill_q[0];
+      fill_q.delete(0);
+      fill_active = 1;
+      fill_next_beat = 0;
+      fill_gap_left = 0;
+      fill_line_data = l2mem_get(fill_cur.line);
+    end
+    fill_go = fill_valid && !fill_taken;
+    if (!fill_go && fill_active) begin
+      if (fill_gap_left > 0) begin
+        fill_gap_left--;
+      end else if ($urandom_range(99) >= fill_idle_pct) begin
+        fill_go = 1;
+      end
+    end
+    next_fill_valid = fill_go;
+    next_fill_addr = {fill_cur.line, 6'd0};
+    next_fill_state = fill_cur.state;
+    next_fill_beat = fill_next_beat;
+    next_fill_data = fill_line_data[fill_next_beat*256 +: 256];
+
+    probe_go = probe_req_valid && !probe_taken;
+    if (!probe_go && probe_q.size() > 0 && probe_q[0].not_before <= cycle) begin
+      probe_go = 1;
+    end
+    next_probe_req_valid = probe_go;
+    if (probe_q.size() > 0) begin
+      next_probe_req_addr = {probe_q[0].line, 6'd0};
+      next_probe_req_op = probe_q[0].op;
+    end
+    next_evict_ready = !evict_hold && $urandom_range(99) < evict_ready_pct;
+    next_probe_rsp_ready = $urandom_range(99) < probe_rsp_ready_pct;
+    next_spec_alert_ready = $urandom_range(99) < alert_ready_pct;
+
+    cycle <= cycle + 1;
+  end
+
+  // Inputs change a quarter period after the edge, so that no simulator can let the
+  // cache sample them at the edge that produced them.
+  always @(posedge clk) begin
+    #(period_ns * 0.25);
+    for (int p = 0; p < 2; p++) begin
+      ld_req_valid[p] = next_ld_req_valid[p];
+      ld_req_addr[p] = next_ld_req_addr[p];
+      ld_req_ctx[p] = next_ld_req_ctx[p];
+      ld_req_spec[p] = next_ld_req_spec[p];
+      ld_req_nsro[p] = next_ld_req_nsro[p];
+      ld_rsp_ready[p] = next_ld_rsp_ready[p];
+    end
+    st_req_valid = next_st_req_valid;
+    st_req_op = next_st_req_op;
+    st_req_addr = next_st_req_addr;
+    st_req_ctx = next_st_req_ctx;
+    st_req_spec = next_st_req_spec;
+    st_req_data = next_st_req_data;
+    st_req_be = next_st_req_be;
+    st_rsp_ready = next_st_rsp_ready;
+    fill_valid = next_fill_valid;
+    fill_addr = next_fill_addr;
+    fill_state = next_fill_state;
+    fill_data = next_fill_data;
+    fill_beat = next_fill_beat;
+    probe_req_valid = next_probe_req_valid;
+    probe_req_addr = next_probe_req_addr;
+    probe_req_op = next_probe_req_op;
+    evict_ready = next_evict_ready;
+    probe_rsp_ready = next_probe_rsp_ready;
+    spec_alert_ready = next_spec_alert_ready;
+  end
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waits;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    @(posedge apb_pclk);
+    waits = 0;
+    while (apb_pready !== 1'b1) begin
+      waits++;
+      if (waits > 40) begin
+        give_up($sformatf("APB access to %h never completed", addr));
+      end
+      @(posedge apb_pclk);
+    end
+    if (waits > apb_waits_allowed) begin
+      fail($sformatf("APB access to %h took %0d wait states", addr, waits));
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
+      fail($sformatf("APB access to %h returned unknown bits", addr));
+    end
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    bit slverr;
+    apb_access(1, addr, value, unused, slverr);
+    if (slverr) begin
+      fail($sformatf("APB write of register %h answered pslverr", addr));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] value);
+    bit slverr;
+    apb_access(0, addr, '0, value, slverr);
+    if (slverr) begin
+      fail($sformatf("APB read of register %h answered pslverr", addr));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    apb_read(addr, value);
+    if ((value & mask) !== (want & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, want));
+    end
+  endtask
+
+  task automatic wait_config();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+      if (polls > 100) begin
+        give_up("STATUS.CFG_BUSY never fell");
+      end
+    end while (value[8] !== 1'b0);
+  endtask
+
+  task automatic set_ctrl(input logic [31:0] value);
+    apb_write(REG_CTRL, value);
+    wait_config();
+    alert_enabled = value[0];
+    sig_enabled = value[1];
+  endtask
+
+  task automatic set_inject(input logic [31:0] value);
+    apb_write(REG_INJECT, value);
+    wait_config();
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+    end while (value[bit_index] !== 1'b1 && polls < 14);
+    if (value[bit_index] !== 1'b1) begin
+      fail($sformatf("%s: STATUS bit %0d not set within 40 APB cycles", what, bit_index));
+    end
+  endtask
+
+  // DIRECTED REQUESTS
+  task automatic tick(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int post_load(int port, logic [43:0] addr, logic [1:0] ctx, bit spec, bit nsro, longint not_before);
+    req_t r;
+    r = blank_request(port);
+    r.addr = addr;
+    r.ctx = ctx;
+    r.spec = spec;
+    r.nsro = nsro;
+    r.not_before = not_before;
+    post(r);
+    return r.id;
+  endfunction
+
+  function automatic int post_store(logic [43:0] addr, logic [1:0] ctx, bit spec, logic [255:0] data, logic [31:0] be, longint not_before);
+    req_t r;
+    r = blank_request(PORT_ST);
+    r.addr = addr;
+    r.ctx = ctx;
+    r.spec = spec;
+    r.data = data;
+    r.be = be;
+    r.not_before = not_before;
+    post(r);
+    return r.id;
+  endfunction
+
+  function automatic int post_gang(logic [1:0] op, logic [1:0] ctx, longint not_before);
+    req_t r;
+    r = blank_request(PORT_ST);
+    r.op = op;
+    r.ctx = ctx;
+    r.not_before = not_before;
+    gang_pending[ctx] = 1;
+    post(r);
+    return r.id;
+  endfunction
+
+  task automatic wait_done(input int id, output result_t r);
+    int count;
+    count = 0;
+    while (!results[id].done) begin
+      @(posedge clk);
+      count++;
+      if (count > 30000) begin
+        give_up($sformatf("request %0d never completed", id));
+      end
+    end
+    r = results[id];
+  endtask
+
+  task automatic load(input int port, input logic [43:0] addr, input logic [1:0] ctx, input bit spec, input bit nsro, output result_t r);
+    wait_done(post_load(port, addr, ctx, spec, nsro, 0), r);
+  endtask
+
+  task automatic store(input logic [43:0] addr, input logic [1:0] ctx, input bit spec, input logic [255:0] data,
+                       input logic [31:0] be, output result_t r);
+    wait_done(post_store(addr, ctx, spec, data, be, 0), r);
+  endtask
+
+  task automatic gang(input logic [1:0] op, input logic [1:0] ctx, output result_t r);
+    wait_done(post_gang(op, ctx, 0), r);
+  endtask
+
+  function automatic bit engine_busy();
+    if (send_q[0].size() + send_q[1].size() + send_q[2].size() != 0) return 1;
+    if (flight_q[0].size() + flight_q[1].size() + flight_q[2].size() != 0) return 1;
+    if (parked.num() != 0 || fill_q.size() != 0 || fill_active) return 1;
+    if (probe_q.size() != 0 || probe_out.num() != 0) return 1;
+    if (evict_mid || answer_mid) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_quiet();
+    int count;
+    count = 0;
+    while (engine_busy()) begin
+      @(posedge clk);
+      count++;
+      if (count > 40000) begin
+        give_up("traffic never drained");
+      end
+    end
+    tick(20);
+  endtask
+
+  function automatic void expect_status(string what, logic [2:0] got, logic [2:0] want);
+    if (got !== want) begin
+      fail($sformatf("%s: status %0d, expected %0d", what, got, want));
+    end
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    if (!condition) begin
+      fail(what);
+    end
+  endfunction
+
+  function automatic logic [255:0] model_view(logic [43:0] addr, logic [1:0] ctx, bit nsro);
+    snap_t s;
+    s = current_snap(line_of(addr));
+    if (s.owner == ctx && !nsro) begin
+      return s.spec[addr[5]*256 +: 256];
+    end
+    return s.committed[addr[5]*256 +: 256];
+  endfunction
+
+  // Loads every address until it hits, filling misses with the given state.
+  task automatic warm(input logic [43:0] addrs [$], input int state);
+    int ids [$];
+    result_t r;
+    int saved;
+    saved = load_fill_state;
+    load_fill_state = state;
+    foreach (addrs[i]) begin
+      ids.push_back(post_load(i % 2, addrs[i], 2'd0, 0, 0, 0));
+    end
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+      expect_status($sformatf("warm load of %h", addrs[i]), r.status, ST_DONE);
+    end
+    load_fill_state = saved;
+  endtask
+
+  function automatic int post_probe(logic [43:0] addr, bit op, bit check, longint not_before);
+    probe_t pr;
+    pr.id = next_probe_id;
+    next_probe_id++;
+    pr.line = line_of(addr);
+    pr.op = op;
+    pr.check = check;
+    pr.not_before = not_before;
+    pr.accept = -1;
+    probe_q.push_back(pr);
+    return pr.id;
+  endfunction
+
+  task automatic wait_probe(input int id, output probe_answer_t ans);
+    int count;
+    count = 0;
+    while (!probe_answers.exists(id)) begin
+      @(posedge clk);
+      count++;
+      if (count > 20000) begin
+        give_up($sformatf("probe %0d never answered", id));
+      end
+    end
+    ans = probe_answers[id];
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    tick(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Waits for every core-clock ready after a reset; the bound covers the synchronizer.
+  task automatic wait_core_ready();
+    int count;
+    count = 0;
+    while ({ld_req_ready[0], ld_req_ready[1], st_req_ready, fill_ready, probe_req_ready} !== 5'b11111) begin
+      @(posedge clk);
+      count++;
+      if (count > 16) begin
+        give_up("core-clock readies did not rise within 16 cycles of the reset release");
+      end
+    end
+  endtask
+
+  function automatic int alert_mask_since(longint since);
+    int mask;
+    mask = 0;
+    foreach (alert_log_at[i]) begin
+      if (alert_log_at[i] >= since) begin
+        mask |= alert_log_mask[i];
+      end
+    end
+    return mask;
+  endfunction
+
+  // WORKLOAD
+  // Two loads and one full store per cycle, each to its own bank, after every line is warm.
+  task automatic test_workload();
+    req_t q;
+    int set_index;
+    logic [43:0] load_lines [$];
+    logic [43:0] store_lines [$];
+    int ids [$];
+    result_t r;
+    longint start;
+    int length;
+    real gbps;
+
+    for (int b = 0; b < 8; b++) begin
+      for (int s = 0; s < 8; s++) begin
+        load_lines.push_back(make_addr(b, s, 100 + s, 0));
+        store_lines.push_back(make_addr(b, 8 + s, 200 + s, 0));
+      end
+    end
+    warm(load_lines, MESI_E);
+    warm(store_lines, MESI_E);
+    wait_quiet();
+
+    length = 640;
+    start = cycle + 4;
+    for (int k = 0; k < length; k++) begin
+      set_index = (k / 8) % 8;
+      q = blank_request(PORT_LD0);
+      q.addr = make_addr(k % 8, set_index, 100 + set_index, k % 2);
+      q.ctx = k % 4;
+      q.not_before = start + k;
+      q.check_latency = 1;
+      post(q);
+      ids.push_back(q.id);
+      q = blank_request(PORT_LD1);
+      q.addr = make_addr((k + 3) % 8, (set_index + 5) % 8, 100 + (set_index + 5) % 8, (k / 2) % 2);
+      q.ctx = (k + 1) % 4;
+      q.not_before = start + k;
+      q.check_latency = 1;
+      post(q);
+      ids.push_back(q.id);
+      q = blank_request(PORT_ST);
+      q.addr = make_addr((k + 6) % 8, 8 + set_index, 200 + set_index, (k / 3) % 2);
+      q.ctx = (k + 2) % 4;
+      q.data = random_data();
+      q.be = 32'hFFFF_FFFF;
+      q.not_before = start + k;
+      post(q);
+      ids.push_back(q.id);
+    end
+    window_from = start + 40;
+    window_to = start + 40 + 560;
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+      if (r.status !== ST_DONE || r.responses != 1) begin
+        fail($sformatf("workload request %0d answered %0d after %0d answers", ids[i], r.status, r.responses));
+      end
+    end
+    wait_quiet();
+    gbps = window_bytes / ((window_to - window_from) * period_ns);
+    $display("workload: %0d bytes in %0d cycles, hit latency at most %0d cycles", window_bytes, window_to - window_from, hit_latency_max);
+    $display("FIGURE throughput_gbps %.2f", gbps);
+    $display("FIGURE cycles %0d", cycle);
+
+    // Read the stored lines back
+    foreach (store_lines[i]) begin
+      void'(post_load(i % 2, store_lines[i], 2'd1, 0, 0, 0));
+      void'(post_load((i + 1) % 2, store_lines[i] | 44'h20, 2'd2, 0, 1, 0));
+    end
+    wait_quiet();
+  endtask
+
+  // BASIC OPERATION
+  task automatic test_basic();
+    logic [31:0] be;
+    result_t r;
+    result_t rs;
+    result_t r0;
+    result_t r1;
+    logic [43:0] a;
+    logic [43:0] shared_line;
+    logic [43:0] x;
+    logic [43:0] y;
+    logic [43:0] z;
+    logic [43:0] busy_line;
+    logic [43:0] near_line;
+    logic [43:0] far_line;
+    logic [43:0] e;
+    logic [43:0] set_lines [$];
+    int id_store;
+    int id_load;
+    int id0;
+    int id1;
+    longint t0;
+    probe_answer_t ans;
+    int pid;
+
+    fill_gap_max = 5;
+
+    // Miss, fill in two beats with a gap, hit
+    a = make_addr(1, 3, 11, 0);
+    load_fill_state = MESI_E;
+    load(PORT_LD0, a, 2'd0, 0, 0, r);
+    expect_status("first load", r.first_status, ST_MISS);
+    expect_status("first load after its fill", r.status, ST_DONE);
+    expect_true($sformatf("miss answered %0d cycles after its accept", r.first_answered - r.first_accept), r.first_answered - r.first_accept <= 6);
+    load(PORT_LD1, a | 44'h20, 2'd1, 0, 0, r);
+    expect_status("load of a present line", r.first_status, ST_DONE);
+    expect_true($sformatf("hit answered %0d cycles after its accept", r.answered - r.accept), r.answered - r.accept <= 6);
+
+    // Full and partial stores
+    store(a, 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("full store to an E line", r.first_status, ST_DONE);
+    load(PORT_LD0, a, 2'd3, 0, 0, r);
+    expect_status("load after the full store", r.status, ST_DONE);
+    for (int i = 0; i < 6; i++) begin
+      be = (i == 0) ? 32'h0000_0001 : (i == 1) ? 32'h8000_0000 : (i == 2) ? 32'h00FF_FF00 : $urandom();
+      store(a | ((i % 2) << 5), i % 4, 0, random_data(), be, r);
+      expect_status("partial store", r.status, ST_DONE);
+      load(i % 2, a | ((i % 2) << 5), (i + 1) % 4, 0, 0, r);
+      expect_status("load after the partial store", r.status, ST_DONE);
+    end
+
+    // Store to a shared line: miss, then done after the L2 grants E
+    shared_line = make_addr(2, 4, 12, 1);
+    load_fill_state = MESI_S;
+    load(PORT_LD0, shared_line, 2'd0, 0, 0, r);
+    load_fill_state = MESI_E;
+    store(shared_line, 2'd0, 0, random_data(), 32'h0F0F_0F0F, r);
+    expect_status("store to an S line", r.first_status, ST_MISS);
+    expect_status("store after the upgrade", r.status, ST_DONE);
+
+    // Store and load of one line on two ports, load one cycle ahead up to three behind
+    for (int d = -1; d <= 3; d++) begin
+      t0 = cycle + 4;
+      id_store = post_store(a, 2'd1, 0, random_data(), 32'hFFFF_0000, t0);
+      id_load = post_load((d + 1) % 2, a, 2'd2, 0, 0, t0 + d);
+      wait_done(id_store, rs);
+      wait_done(id_load, r);
+      expect_status("store beside a load", rs.status, ST_DONE);
+      expect_status("load beside a store", r.status, ST_DONE);
+      expect_true($sformatf("store and load were meant %0d cycles apart, accepted %0d apart", d, r.first_accept - rs.first_accept),
+        r.first_accept - rs.first_accept == d);
+    end
+
+    // A load right behind a store to its line meets the write on one data macro
+    t0 = cycle + 4;
+    id_store = post_store(a, 2'd1, 0, random_data(), 32'hFFFF_FFFF, t0);
+    id_load = post_load(PORT_LD0, a, 2'd2, 0, 0, t0 + 1);
+    wait_done(id_store, rs);
+    wait_done(id_load, r);
+    expect_true($sformatf("load one cycle behind a store to its line: accepted %0d apart", r.first_accept - rs.first_accept),
+      r.first_accept - rs.first_accept == 1);
+    expect_status("load one cycle behind a store to its line, first answer", r.first_status, ST_RETRY);
+    expect_status("load one cycle behind a store to its line, after its resend", r.status, ST_DONE);
+    t0 = cycle + 4;
+    id0 = post_store(a, 2'd1, 0, random_data(), 32'h0000_00F0, t0);
+    id1 = post_store(a, 2'd1, 0, random_data(), 32'h0000_0F00, t0 + 1);
+    wait_done(id0, r0);
+    wait_done(id1, r1);
+    expect_status("partial store ahead of another", r0.status, ST_DONE);
+    expect_status("partial store right behind another, first answer", r1.first_status, ST_RETRY);
+    expect_status("partial store right behind another, after its resend", r1.status, ST_DONE);
+    load(PORT_LD1, a, 2'd3, 0, 0, r);
+
+    // Three ports to one bank in one cycle: store, then ld0, then ld1
+    x = make_addr(5, 6, 13, 0);
+    y = make_addr(5, 7, 13, 0);
+    z = make_addr(5, 8, 13, 1);
+    set_lines = '{x, y, z};
+    warm(set_lines, MESI_E);
+    wait_quiet();
+    t0 = cycle + 4;
+    id_store = post_store(x, 2'd0, 0, random_data(), 32'hFFFF_FFFF, t0);
+    id0 = post_load(PORT_LD0, y, 2'd1, 0, 0, t0);
+    id1 = post_load(PORT_LD1, z, 2'd2, 0, 0, t0);
+    wait_done(id_store, rs);
+    wait_done(id0, r0);
+    wait_done(id1, r1);
+    expect_true("three requests to one bank were not accepted together", rs.first_accept == r0.first_accept && r0.first_accept == r1.first_accept);
+    expect_true($sformatf("one bank answered st at %0d, ld0 at %0d, ld1 at %0d", rs.first_answered, r0.first_answered, r1.first_answered),
+      rs.first_answered < r0.first_answered && r0.first_answered < r1.first_answered);
+    t0 = cycle + 4;
+    id_store = post_store(x, 2'd3, 0, random_data(), 32'hFFFF_FFFF, t0);
+    id0 = post_load(PORT_LD0, x, 2'd1, 0, 0, t0);
+    id1 = post_load(PORT_LD1, x, 2'd2, 0, 1, t0);
+    wait_done(id_store, rs);
+    wait_done(id0, r0);
+    wait_done(id1, r1);
+    expect_status("store beside two loads of its line", rs.status, ST_DONE);
+
+    // Both loads to one line in one cycle
+    t0 = cycle + 4;
+    id0 = post_load(PORT_LD0, y, 2'd0, 0, 0, t0);
+    id1 = post_load(PORT_LD1, y, 2'd3, 0, 0, t0);
+    wait_done(id0, r0);
+    wait_done(id1, r1);
+    expect_true("ld0 and ld1 to one line were not accepted together", r0.first_accept == r1.first_accept);
+    expect_true("ld0 and ld1 to one line did not both hit at once", r0.responses == 1 && r1.responses == 1 && r0.status == ST_DONE && r1.status == ST_DONE);
+    expect_true($sformatf("ld0 answered at %0d, not ahead of ld1 at %0d", r0.answered, r1.answered), r0.answered < r1.answered);
+
+    // DR-01: port order while a fill runs in one of two banks
+    busy_line = make_addr(4, 9, 14, 0);
+    near_line = make_addr(4, 10, 14, 0);
+    far_line = make_addr(3, 10, 14, 1);
+    set_lines = '{near_line, far_line};
+    warm(set_lines, MESI_E);
+    wait_quiet();
+    fill_gap_force = 3;
+    void'(post_load(PORT_LD1, busy_line, 2'd0, 0, 0, 0));
+    for (int i = 0; i < 24; i++) begin
+      void'(post_load(PORT_LD0, (i % 2) ? far_line : near_line, i % 4, 0, 0, 0));
+    end
+    wait_quiet();
+    fill_gap_force = -1;
+
+    // DR-03: a stored E line leaves dirty, by probe and by eviction
+    e = make_addr(6, 11, 15, 0);
+    set_lines = '{e};
+    warm(set_lines, MESI_E);
+    store(e, 2'd0, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("store to an E line", r.status, ST_DONE);
+    pid = post_probe(e, 1'b0, 1, 0);
+    wait_probe(pid, ans);
+    expect_true($sformatf("probe of a stored E line answered hit %0d state %0d", ans.hit, ans.state), ans.hit && ans.state == MESI_M);
+    load(PORT_LD1, e, 2'd1, 0, 0, r);
+    expect_status("load after an invalidating probe", r.first_status, ST_MISS);
+    store(e | 44'h20, 2'd2, 0, random_data(), 32'h00FF_FF00, r);
+    expect_status("store to the refilled line", r.status, ST_DONE);
+    set_lines.delete();
+    for (int t = 0; t < 10; t++) begin
+      set_lines.push_back(make_addr(6, 11, 300 + t, 0));
+    end
+    warm(set_lines, MESI_E);
+    wait_quiet();
+    expect_true("the stored line was not evicted dirty", evict_seen_at.exists(line_of(e)) && evict_seen_dirty[line_of(e)]);
+  endtask
+
+  // VERSIONING
+  // Checks the conflict bit of a hit; the data itself is judged by the engine.
+  task automatic view(input logic [43:0] addr, input logic [1:0] ctx, input bit nsro, input bit want_conflict, input string what);
+    result_t r;
+    load((ctx + nsro) % 2, addr, ctx, 0, nsro, r);
+    if (r.status !== ST_DONE) begin
+      fail($sformatf("%s: load of %h by ctx %0d nsro %0d answered %0d", what, addr, ctx, nsro, r.status));
+    end else if (r.conflict !== want_conflict) begin
+      fail($sformatf("%s: load of %h by ctx %0d nsro %0d has conflict %0d", what, addr, ctx, nsro, r.conflict));
+    end
+  endtask
+
+  task automatic all_views(input logic [43:0] addr, input int owner, input string what);
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 0; n < 2; n++) begin
+        view(addr, c, n, owner >= 0 && c != owner, what);
+      end
+    end
+  endtask
+
+  task automatic make_pair(input logic [43:0] addr, input logic [1:0] ctx, input string what);
+    result_t r;
+    store(addr, ctx, 1, random_data(), $urandom() | 32'h0000_0001, r);
+    expect_status($sformatf("%s: first speculative store", what), r.first_status, (r.misses != 0) ? ST_MISS : ST_RETRY);
+    expect_status($sformatf("%s: speculative store after version creation", what), r.status, ST_DONE);
+    expect_true($sformatf("%s: speculative store done without a retry", what), r.retries >= 1);
+  endtask
+
+  task automatic version_round(input logic [43:0] addr, input logic [1:0] ctx, input logic [1:0] op, input string what);
+    result_t r;
+    logic [43:0] list [$];
+    list = '{addr};
+    warm(list, MESI_E);
+    make_pair(addr, ctx, what);
+    store(addr | 44'h20, ctx, 1, random_data(), 32'hFFFF_FFFF, r);
+    expect_status($sformatf("%s: second speculative store", what), r.status, ST_DONE);
+    all_views(addr, ctx, what);
+    all_views(addr | 44'h20, ctx, what);
+    store(addr, ctx, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status($sformatf("%s: plain store of the owner", what), r.status, ST_CONFLICT);
+    store(addr, ctx + 1, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status($sformatf("%s: plain store of another context", what), r.status, ST_CONFLICT);
+    store(addr, ctx + 2, 1, random_data(), 32'hFFFF_FFFF, r);
+    expect_status($sformatf("%s: speculative store of another context", what), r.status, ST_CONFLICT);
+    gang(op, ctx, r);
+    expect_status($sformatf("%s: gang operation", what), r.status, ST_DONE);
+    if (op == OP_CLEAR) begin
+      load(PORT_LD0, addr, ctx, 0, 0, r);
+      expect_status($sformatf("%s: load after clear", what), r.first_status, ST_MISS);
+    end
+    all_views(addr, -1, what);
+  endtask
+
+  // PROTOCOL MODEL CASES
+  // Each block is a counterexample of the protocol or pipeline model. R reads
+  // speculatively, W stores.
+  task automatic single_store(input logic [43:0] addr, input logic [1:0] ctx, input bit spec, output result_t r);
+    req_t q;
+    q = blank_request(PORT_ST);
+    q.addr = addr;
+    q.ctx = ctx;
+    q.spec = spec;
+    q.data = random_data();
+    q.be = 32'hFFFF_FFFF;
+    q.auto_retry = 0;
+    q.auto_miss = 0;
+    post(q);
+    wait_done(q.id, r);
+  endtask
+
+  task automatic model_cases();
+    result_t r;
+    result_t rs;
+    result_t rg;
+    logic [43:0] a;
+    logic [43:0] list [$];
+    longint t0;
+    int mask;
+    int id_store;
+    int id_gang;
+    int pid;
+    probe_answer_t ans;
+    req_t q;
+    int ids [$];
+
+    // Case 1: R's commit right behind W's store to a line R read, 0 to 4 idle cycles apart
+    for (int gap = 0; gap <= 4; gap++) begin
+      a = make_addr(0, 16 + gap, 110, 0);
+      list = '{a};
+      warm(list, MESI_E);
+      load(PORT_LD0, a, 2'd1, 1, 0, r);
+      expect_status("case 1: speculative load", r.status, ST_DONE);
+      wait_quiet();
+      t0 = cycle + 4;
+      id_store = post_store(a, 2'd2, 0, random_data(), 32'hFFFF_FFFF, t0);
+      id_gang = post_gang(OP_COMMIT, 2'd1, t0 + 1 + gap);
+      wait_done(id_store, rs);
+      wait_done(id_gang, rg);
+      expect_status($sformatf("case 1 gap %0d: store", gap), rs.status, ST_DONE);
+      expect_status($sformatf("case 1 gap %0d: commit behind the store", gap), rg.status, ST_FAILED);
+      tick(40);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("case 1 gap %0d: alerts %b do not include ctx 1", gap, mask[3:0]), mask[1]);
+    end
+
+    // Case 2: clear of a pair whose C line is dirty keeps the committed data
+    a = make_addr(1, 16, 111, 0);
+    list = '{a};
+    warm(list, MESI_M);
+    single_store(a, 2'd0, 1, r);
+    expect_status("case 2: speculative store starting version creation", r.status, ST_RETRY);
+    wait_quiet();
+    gang(OP_CLEAR, 2'd0, r);
+    expect_status("case 2: clear", r.status, ST_DONE);
+    pid = post_probe(a, 1'b0, 1, 0);
+    wait_probe(pid, ans);
+    expect_true($sformatf("case 2: probe after clear answered hit %0d state %0d", ans.hit, ans.state), ans.hit && ans.state == MESI_M);
+
+    // Case 3: a reader whose line left, in E and then silently in S, is alerted by a probe
+    for (int variant = 0; variant < 2; variant++) begin
+      a = make_addr(2, 17 + variant, 112, 0);
+      list = '{a};
+      warm(list, variant ? MESI_S : MESI_E);
+      load(PORT_LD1, a, 2'd3, 1, 0, r);
+      expect_status("case 3: speculative load", r.status, ST_DONE);
+      list.delete();
+      for (int t = 0; t < 10; t++) begin
+        list.push_back(make_addr(2, 17 + variant, 113 + t, 0));
+      end
+      warm(list, MESI_E);
+      wait_quiet();
+      t0 = cycle;
+      pid = post_probe(a, 1'b0, 1, 0);
+      wait_probe(pid, ans);
+      expect_true("case 3: probe of the evicted line hit", !ans.hit);
+      tick(40);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("case 3: probe of a signature line alerted %b", mask[3:0]), mask[3]);
+      gang(OP_COMMIT, 2'd3, r);
+      expect_status("case 3: commit of the alerted reader", r.status, ST_FAILED);
+    end
+
+    // Case 4: a speculative load sent after its own commit was answered keeps its read bit
+    a = make_addr(3, 18, 124, 0);
+    list = '{a};
+    warm(list, MESI_E);
+    gang(OP_COMMIT, 2'd2, r);
+    expect_status("case 4: commit", r.status, ST_DONE);
+    t0 = cycle;
+    load(PORT_LD0, a, 2'd2, 1, 0, r);
+    store(a, 2'd0, 0, random_data(), 32'hFFFF_FFFF, rs);
+    expect_status("case 4: store", rs.status, ST_DONE);
+    tick(40);
+    mask = alert_mask_since(t0);
+    expect_true($sformatf("case 4: alerts %b do not include ctx 2", mask[3:0]), mask[2]);
+    gang(OP_RESTORE, 2'd2, r);
+
+    // Case 5: version creation by W alerts R, who read the line
+    a = make_addr(4, 19, 125, 0);
+    list = '{a};
+    warm(list, MESI_E);
+    load(PORT_LD1, a, 2'd1, 1, 0, r);
+    t0 = cycle;
+    single_store(a, 2'd2, 1, r);
+    expect_status("case 5: speculative store starting version creation", r.status, ST_RETRY);
+    tick(40);
+    mask = alert_mask_since(t0);
+    expect_true($sformatf("case 5: version creation alerted %b", mask[3:0]), mask[1]);
+    gang(OP_CLEAR, 2'd2, r);
+    pid = post_probe(a, 1'b0, 1, 0);
+    wait_probe(pid, ans);
+    gang(OP_COMMIT, 2'd1, r);
+    expect_status("case 5: commit of the alerted reader", r.status, ST_FAILED);
+
+    // Case 6: a speculative load answered with conflict fails its own context's commit
+    a = make_addr(5, 20, 126, 0);
+    list = '{a};
+    warm(list, MESI_E);
+    make_pair(a, 2'd0, "case 6");
+    load(PORT_LD0, a, 2'd3, 1, 0, r);
+    expect_true("case 6: speculative load of another context's pair without conflict", r.status == ST_DONE && r.conflict);
+    gang(OP_COMMIT, 2'd3, r);
+    expect_status("case 6: commit after a conflicting load", r.status, ST_FAILED);
+    gang(OP_COMMIT, 2'd0, r);
+    expect_status("case 6: commit of the pair owner", r.status, ST_DONE);
+
+    // Case 9: speculative loads of R sent before R's commit, in a stream at full rate
+    begin
+      a = make_addr(6, 21, 127, 0);
+      list = '{a, make_addr(7, 21, 127, 0)};
+      warm(list, MESI_E);
+      make_pair(a, 2'd1, "case 9");
+      wait_quiet();
+      t0 = cycle + 4;
+      for (int k = 0; k < 40; k++) begin
+        q = blank_request(k % 2);
+        q.addr = list[k % 2] | ((k / 2) % 2 << 5);
+        q.ctx = (k < 16) ? 2'd1 : 2'd0;
+        q.spec = k < 16;
+        q.not_before = t0 + k / 2;
+        q.check_latency = 1;
+        post(q);
+        ids.push_back(q.id);
+      end
+      id_gang = post_gang(OP_COMMIT, 2'd1, t0 + 8);
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        if (r.status !== ST_DONE || r.responses != 1 || r.answered - r.accept > 6) begin
+          fail($sformatf("case 9: load %0d answered %0d after %0d answers, %0d cycles after its accept",
+            ids[i], r.status, r.responses, r.answered - r.accept));
+        end
+      end
+      wait_done(id_gang, rg);
+      expect_status("case 9: commit among speculative loads", rg.status, ST_DONE);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_version();
+    logic [43:0] line_addr;
+    req_t q;
+    result_t r;
+    result_t rs;
+    result_t rl;
+    logic [43:0] list [$];
+    logic [43:0] b;
+    logic [43:0] x1;
+    logic [43:0] x2;
+    logic [43:0] x3;
+    logic [43:0] y;
+    logic [43:0] rline;
+    longint t0;
+    int mask;
+    int id_load;
+    int id_store;
+    int id_gang;
+    int pid;
+    probe_answer_t ans;
+    snap_t s;
+    logic [511:0] prior;
+
+    // Pairs of every context, ended by each gang operation
+    for (int c = 0; c < 4; c++) begin
+      version_round(make_addr(c, 2, 20 + c, 0), c, OP_COMMIT, $sformatf("ctx %0d commit", c));
+      version_round(make_addr(c + 4, 3, 30 + c, 0), c, OP_RESTORE, $sformatf("ctx %0d restore", c));
+    end
+    version_round(make_addr(2, 4, 28, 0), 2'd3, OP_CLEAR, "ctx 3 clear");
+
+    // A read conflict alerts exactly the reader, and its commit fails once
+    b = make_addr(1, 5, 40, 0);
+    list = '{b};
+    warm(list, MESI_E);
+    t0 = cycle;
+    load(PORT_LD0, b, 2'd1, 1, 0, r);
+    expect_status("speculative load", r.status, ST_DONE);
+    store(b, 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("store to a line another context read", r.status, ST_DONE);
+    tick(60);
+    mask = alert_mask_since(t0);
+    expect_true($sformatf("read conflict alerted %b, expected 0010", mask[3:0]), mask == 4'b0010);
+    gang(OP_COMMIT, 2'd1, r);
+    expect_status("commit after a read conflict", r.status, ST_FAILED);
+    gang(OP_COMMIT, 2'd1, r);
+    expect_status("second commit after a read conflict", r.status, ST_DONE);
+    t0 = cycle;
+    load(PORT_LD1, b, 2'd1, 1, 0, r);
+    store(b, 2'd1, 0, random_data(), 32'hFFFF_FFFF, r);
+    tick(60);
+    mask = alert_mask_since(t0);
+    expect_true($sformatf("a context's own store after its read alerted %b", mask[3:0]), mask == 0);
+    gang(OP_RESTORE, 2'd1, r);
+
+    // DR-04: the reader is alerted for every distance from the load to the store
+    for (int gap = 0; gap <= 4; gap++) begin
+      line_addr = make_addr(3, 20 + gap, 41, 0);
+      list = '{line_addr};
+      warm(list, MESI_E);
+      wait_quiet();
+      t0 = cycle + 4;
+      id_load = post_load(PORT_LD0, line_addr, 2'd0, 1, 0, t0);
+      id_store = post_store(line_addr, 2'd1, 0, random_data(), 32'hFFFF_FFFF, t0 + 1 + gap);
+      wait_done(id_load, rl);
+      wait_done(id_store, rs);
+      expect_true($sformatf("DR-04 gap %0d: load and store accepted %0d apart", gap, rs.first_accept - rl.first_accept),
+        rs.first_accept - rl.first_accept == 1 + gap);
+      expect_true($sformatf("DR-04 gap %0d: load answered %0d", gap, rl.status), rl.status == ST_DONE && rl.responses == 1);
+      expect_status($sformatf("DR-04 gap %0d: store", gap), rs.status, ST_DONE);
+      tick(60);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("DR-04 gap %0d: alerts %b do not include ctx 0", gap, mask[3:0]), mask[0]);
+      gang(OP_COMMIT, 2'd0, r);
+      expect_status($sformatf("DR-04 gap %0d: commit of the alerted reader", gap), r.status, ST_FAILED);
+    end
+
+    // DR-05: a speculative store to every line of a full set, one per round
+    list.delete();
+    for (int t = 0; t < 8; t++) begin
+      list.push_back(make_addr(7, 9, 50 + t, 0));
+    end
+    warm(list, MESI_E);
+    for (int t = 0; t < 8; t++) begin
+      make_pair(list[t], 2'd0, $sformatf("DR-05 line %0d", t));
+      all_views(list[t], 0, $sformatf("DR-05 line %0d", t));
+      gang((t % 2) ? OP_RESTORE : OP_COMMIT, 2'd0, r);
+      expect_status($sformatf("DR-05 line %0d: gang operation", t), r.status, ST_DONE);
+      all_views(list[t], -1, $sformatf("DR-05 line %0d after the gang", t));
+    end
+
+    // DR-06: commits and a restore under two loads a cycle
+    begin
+      logic [43:0] pair_lines [$];
+      logic [43:0] stream_lines [$];
+      int ids [$];
+      pair_lines.delete();
+      stream_lines.delete();
+      for (int b2 = 0; b2 < 8; b2++) begin
+        for (int s2 = 0; s2 < 4; s2++) begin
+          stream_lines.push_back(make_addr(b2, 12 + s2, 60, 0));
+        end
+      end
+      warm(stream_lines, MESI_E);
+      for (int c = 1; c < 4; c++) begin
+        for (int i = 0; i < 3; i++) begin
+          pair_lines.push_back(make_addr(2 * i + c % 2, 12 + c, 60, 0));
+          make_pair(pair_lines[pair_lines.size() - 1], c, "DR-06 setup");
+        end
+      end
+      wait_quiet();
+      t0 = cycle + 4;
+      for (int k = 0; k < 320; k++) begin
+        q = blank_request(PORT_LD0);
+        q.addr = make_addr(k % 8, 12 + (k / 8) % 4, 60, k % 2);
+        q.ctx = k % 4;
+        q.spec = 0;
+        q.not_before = t0 + k;
+        q.check_latency = 1;
+        post(q);
+        ids.push_back(q.id);
+        q = blank_request(PORT_LD1);
+        q.addr = make_addr((k + 4) % 8, 12 + (k / 8 + 1) % 4, 60, (k / 2) % 2);
+        q.ctx = (k + 1) % 4;
+        q.not_before = t0 + k;
+        q.check_latency = 1;
+        post(q);
+        ids.push_back(q.id);
+      end
+      void'(post_gang(OP_COMMIT, 2'd1, t0 + 60));
+      void'(post_gang(OP_COMMIT, 2'd2, t0 + 140));
+      void'(post_gang(OP_RESTORE, 2'd3, t0 + 220));
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        if (r.status !== ST_DONE || r.responses != 1 || r.answered - r.accept > 6) begin
+          fail($sformatf("DR-06 load %0d answered %0d after %0d answers, %0d cycles after its accept",
+            ids[i], r.status, r.responses, r.answered - r.accept));
+        end
+      end
+      wait_quiet();
+      foreach (pair_lines[i]) begin
+        all_views(pair_lines[i], -1, "DR-06 after the gang operations");
+      end
+    end
+
+    // DR-08: a commit racing the resource conflict that ends one of its pairs
+    x1 = make_addr(6, 25, 70, 0);
+    x2 = make_addr(6, 25, 71, 0);
+    y = make_addr(6, 25, 72, 0);
+    list = '{x1, x2, y};
+    warm(list, MESI_E);
+    t0 = cycle;
+    make_pair(x1, 2'd0, "DR-08 first pair");
+    make_pair(x2, 2'd0, "DR-08 second pair");
+    list = '{y};
+    warm(list, MESI_E);
+    wait_quiet();
+    if (alert_mask_since(t0) & 1) begin
+      fail("DR-08 setup: ctx 0 was alerted before the race");
+    end
+    id_store = post_store(y, 2'd3, 1, random_data(), 32'hFFFF_FFFF, 0);
+    id_gang = post_gang(OP_COMMIT, 2'd0, 0);
+    wait_done(id_gang, r);
+    expect_status("DR-08 commit behind a version creation that takes its c-way", r.status, ST_FAILED);
+    wait_done(id_store, rs);
+    expect_status("DR-08 speculative store of ctx 3", rs.status, ST_DONE);
+    gang(OP_RESTORE, 2'd3, r);
+    all_views(x1, -1, "DR-08 after the failed commit");
+    all_views(x2, -1, "DR-08 after the failed commit");
+
+    // DR-08: a commit racing an invalidating probe of its pair line
+    x3 = make_addr(5, 26, 73, 0);
+    list = '{x3};
+    warm(list, MESI_E);
+    make_pair(x3, 2'd0, "DR-08 probe race");
+    wait_quiet();
+    s = current_snap(line_of(x3));
+    prior = s.committed;
+    t0 = cycle + 4;
+    pid = post_probe(x3, 1'b0, 0, t0);
+    id_gang = post_gang(OP_COMMIT, 2'd0, t0);
+    wait_done(id_gang, r);
+    wait_probe(pid, ans);
+    s = current_snap(line_of(x3));
+    if (r.status == ST_FAILED) begin
+      expect_true("DR-08 probe race: failed commit, but the probe answer is not the committed line", ans.hit && ans.data === prior);
+    end else begin
+      expect_status("DR-08 probe race: commit", r.status, ST_DONE);
+      expect_true("DR-08 probe race: commit done, but the probe took the line before it", ans.hit && ans.data === s.committed && ans.state == MESI_M);
+    end
+    $display("DR-08 probe race: commit answered %0d", r.status);
+
+    model_cases();
+
+    // Read signature: a reader whose line left is alerted by a later store
+    rline = make_addr(2, 30, 80, 0);
+    list = '{rline};
+    warm(list, MESI_E);
+    load(PORT_LD1, rline, 2'd2, 1, 0, r);
+    expect_status("speculative load before the eviction", r.status, ST_DONE);
+    list.delete();
+    for (int t = 0; t < 10; t++) begin
+      list.push_back(make_addr(2, 30, 81 + t, 0));
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+    expect_true("signature setup: the read line was not evicted", evict_seen_at.exists(line_of(rline)));
+    t0 = cycle;
+    store(rline, 2'd3, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("store to the line after it came back", r.status, ST_DONE);
+    tick(60);
+    mask = alert_mask_since(t0);
+    expect_true($sformatf("signature: alerts %b do not include ctx 2", mask[3:0]), mask[2]);
+    gang(OP_RESTORE, 2'd2, r);
+    wait_quiet();
+  endtask
+
+  // ECC
+  // Fills a line while the injection is set, so that exactly its fill writes a bad tag word.
+  task automatic fill_with_injection(input logic [43:0] addr, input logic [31:0] inject, input logic [1:0] state);
+    longint t0;
+    set_inject(inject);
+    t0 = cycle;
+    request_fill(line_of(addr), state);
+    while (!(fill_done_at.exists(line_of(addr)) && fill_done_at[line_of(addr)] >= t0)) begin
+      @(posedge clk);
+      if (cycle - t0 > 2000) begin
+        give_up($sformatf("fill of %h never completed", addr));
+      end
+    end
+    tick(20);
+  endtask
+
+  task automatic single_load(input int port, input logic [43:0] addr, input logic [1:0] ctx, output result_t r);
+    req_t q;
+    q = blank_request(port);
+    q.addr = addr;
+    q.ctx = ctx;
+    q.auto_retry = 0;
+    q.auto_miss = 0;
+    post(q);
+    wait_done(q.id, r);
+  endtask
+
+  task automatic make_correctable(input logic [43:0] addr);
+    result_t r;
+    fill_with_injection(addr, 32'h0000_0040 | 42, MESI_E);
+    set_inject(0);
+    single_load(PORT_LD0, addr, 2'd0, r);
+    expect_status("load meeting a correctable tag error", r.status, ST_RETRY);
+    single_load(PORT_LD1, addr, 2'd1, r);
+    expect_status("load after the scrub", r.status, ST_DONE);
+  endtask
+
+  task automatic test_ecc();
+    result_t r;
+    logic [43:0] a;
+    logic [43:0] b;
+    logic [43:0] c;
+    logic [43:0] d;
+    longint t0;
+    int pid;
+    probe_answer_t ans;
+
+    // Single bit: retry, scrub, hit
+    a = make_addr(1, 5, 90, 0);
+    make_correctable(a);
+    wait_status_bit(1, "correctable error");
+    apb_write(REG_STATUS, 32'h0000_0000);
+    apb_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003, "STATUS after writing zero");
+    apb_write(REG_STATUS, 32'h0000_0002);
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0103, "STATUS after clearing CORR");
+
+    // Double bit: error, invalidated way, address captured
+    b = make_addr(2, 6, 91, 1);
+    fill_with_injection(b, 32'h0000_4040 | (41 << 8) | 43, MESI_E);
+    set_inject(0);
+    error_status_allowed = 1;
+    single_load(PORT_LD0, b, 2'd2, r);
+    expect_status("load meeting an uncorrectable tag error", r.status, ST_ERROR);
+    error_status_allowed = 0;
+    wait_status_bit(0, "uncorrectable error");
+    apb_expect(REG_ERR_LO, {b[31:6], 6'd0}, 32'hFFFF_FFC0, "ERR_ADDR_LO");
+    apb_expect(REG_ERR_HI, {20'd0, b[43:32]}, 32'h0000_0FFF, "ERR_ADDR_HI");
+    single_load(PORT_LD1, b, 2'd2, r);
+    expect_status("load after the failing way was invalidated", r.status, ST_MISS);
+    load(PORT_LD0, b, 2'd3, 0, 0, r);
+    expect_status("load after the refill", r.status, ST_DONE);
+    apb_write(REG_STATUS, 32'h0000_0003);
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0103, "STATUS after clearing both");
+
+    // Stuck bit on a dirty line: one retry, then written back and invalidated
+    c = make_addr(3, 7, 92, 0);
+    fill_with_injection(c, 32'h0000_0040 | 44, MESI_M);
+    t0 = cycle;
+    single_load(PORT_LD0, c, 2'd0, r);
+    expect_status("first load meeting the stuck bit", r.status, ST_RETRY);
+
+    // The write-back must be taken first, because a load of a line still in the eviction
+    // queue is retried for that reason alone.
+    while (!(evict_seen_at.exists(line_of(c)) && evict_seen_at[line_of(c)] >= t0) && cycle - t0 < 400) begin
+      @(posedge clk);
+    end
+    single_load(PORT_LD0, c, 2'd0, r);
+    if (r.status == ST_RETRY) begin
+      fail("a load was retried twice on one stuck tag bit");
+    end
+    expect_status("second load meeting the stuck bit", r.status, ST_MISS);
+    tick(100);
+    expect_true("the line with the stuck bit was not written back", evict_seen_at.exists(line_of(c)) && evict_seen_at[line_of(c)] >= t0 && evict_seen_dirty[line_of(c)]);
+    set_inject(0);
+    load(PORT_LD1, c, 2'd1, 0, 0, r);
+    expect_status("load after the stuck bit was removed", r.status, ST_DONE);
+    wait_status_bit(1, "stuck bit");
+    apb_write(REG_STATUS, 32'h0000_0003);
+
+    // Probe meeting an uncorrectable error
+    d = make_addr(4, 8, 93, 0);
+    fill_with_injection(d, 32'h0000_4040 | (40 << 8) | 45, MESI_E);
+    set_inject(0);
+    probe_error_allowed = 1;
+    error_status_allowed = 1;
+    pid = post_probe(d, 1'b0, 0, 0);
+    wait_probe(pid, ans);
+    expect_true("probe meeting an uncorrectable tag error did not report it", ans.error);
+    wait_status_bit(0, "uncorrectable error on a probe");
+    probe_error_allowed = 0;
+    load(PORT_LD0, d, 2'd0, 0, 0, r);
+    if (r.status == ST_ERROR) begin
+      load(PORT_LD0, d, 2'd0, 0, 0, r);
+    end
+    expect_status("load after the probe error", r.status, ST_DONE);
+    error_status_allowed = 0;
+    wait_quiet();
+  endtask
+
+  // L2 INTERFACE
+  task automatic test_l2();
+    result_t r;
+    logic [43:0] list [$];
+    logic [43:0] a;
+    logic [43:0] b;
+    logic [43:0] c;
+    logic [43:0] g;
+    logic [43:0] v;
+    int ids [$];
+    int pids [$];
+    int pid;
+    int id_gang;
+    int id;
+    int prior;
+    longint t0;
+    probe_answer_t ans;
+    result_t rg;
+
+    // DR-02, R2-4: random traffic with every ready thrown low at random
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int t = 0; t < 10; t++) begin
+        pool.push_back(line_of(make_addr(bank, 3, 400 + t, 0)));
+      end
+    end
+    ld_rsp_ready_pct = 60;
+    st_rsp_ready_pct = 60;
+    evict_ready_pct = 40;
+    probe_rsp_ready_pct = 50;
+    alert_ready_pct = 50;
+    alert_check_strict = 0;
+    req_idle_pct = 20;
+    fill_gap_max = 6;
+    fill_idle_pct = 30;
+    rand_ld_pct = 70;
+    rand_st_pct = 50;
+    rand_spec_pct = 30;
+    rand_probe_pct = 40;
+    rand_gang_per_mille = 8;
+    rand_on = 1;
+    tick(4000);
+    rand_on = 0;
+    wait_quiet();
+    pool.delete();
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
+    end
+
+    // DR-02: evictions from every bank at once against a slow L2
+    list.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(bank, 9, 500 + t, 0));
+      end
+    end
+    warm(list, MESI_M);
+    wait_quiet();
+    prior = evict_count;
+    evict_hold = 1;
+    ids.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      ids.push_back(post_load(bank % 2, make_addr(bank, 9, 510, 0), 2'd0, 0, 0, 0));
+    end
+    tick(150);
+    evict_hold = 0;
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+    end
+    wait_quiet();
+    expect_true($sformatf("only %0d dirty victims left from eight banks", evict_count - prior), evict_count - prior >= 8);
+
+    // R2-2: probe and load of a line waiting in the eviction queue
+    list.delete();
+    for (int t = 0; t < 8; t++) begin
+      list.push_back(make_addr(5, 12, 520 + t, 0));
+    end
+    warm(list, MESI_M);
+    wait_quiet();
+    evict_ready_pct = 100;
+    evict_hold = 1;
+    id = post_load(PORT_LD0, make_addr(5, 12, 530, 0), 2'd1, 0, 0, 0);
+    t0 = cycle;
+    while (evict_valid !== 1'b1 && cycle - t0 < 500) begin
+      @(posedge clk);
+    end
+    if (evict_valid !== 1'b1) begin
+      give_up("no eviction appeared for the probe of a queued line");
+    end
+    v = {evict_addr[43:6], 6'd0};
+    pid = post_probe(v, 1'b0, 1, 0);
+    single_load(PORT_LD1, v, 2'd2, r);
+    expect_status("load of a line in the eviction queue", r.status, ST_RETRY);
+    tick(60);
+    expect_true("probe of a queued line answered before its eviction left", !probe_answers.exists(pid));
+    evict_hold = 0;
+    wait_probe(pid, ans);
+    expect_true("probe of a line that was in the eviction queue hit", !ans.hit);
+    expect_true("probe answer came before the eviction was taken",
+      evict_seen_at.exists(line_of(v)) && ans.at > evict_seen_at[line_of(v)]);
+    wait_done(id, r);
+    wait_quiet();
+    evict_ready_pct = 70;
+
+    // R2-5: a gang operation between the two beats of a fill completes, and so does the fill
+    g = make_addr(1, 14, 540, 0);
+    fill_gap_force = 40;
+    id = post_load(PORT_LD0, g, 2'd2, 0, 0, 0);
+    t0 = cycle;
+    while (!(fill_active && fill_cur.line == line_of(g) && fill_next_beat)) begin
+      @(posedge clk);
+      if (cycle - t0 > 500) begin
+        give_up("the fill of the gang case never sent its first beat");
+      end
+    end
+    fill_gap_force = -1;
+    id_gang = post_gang(OP_COMMIT, 2'd2, 0);
+    wait_done(id_gang, rg);
+    expect_status("commit between two fill beats", rg.status, ST_DONE);
+    wait_done(id, r);
+    expect_status("load behind the split fill", r.status, ST_DONE);
+
+    // A fill and a probe in adjacent cycles in one bank beside a speculative store
+    a = make_addr(3, 15, 550, 0);
+    b = make_addr(3, 16, 551, 0);
+    c = make_addr(3, 17, 552, 1);
+    list = '{a, c};
+    warm(list, MESI_E);
+    make_pair(a, 2'd0, "fill and probe");
+    store(c, 2'd1, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("store making the probed line dirty", r.status, ST_DONE);
+    wait_quiet();
+    t0 = cycle + 3;
+    request_fill(line_of(b), MESI_E);
+    pid = post_probe(c, 1'b0, 1, t0);
+    id = post_store(a | 44'h20, 2'd0, 1, random_data(), 32'hFFFF_FFFF, t0);
+    wait_done(id, r);
+    expect_status("speculative store beside a fill and a probe", r.status, ST_DONE);
+    wait_probe(pid, ans);
+    expect_true("probe of a dirty line beside a fill answered without M", ans.hit && ans.state == MESI_M);
+    wait_quiet();
+    single_load(PORT_LD1, b, 2'd2, r);
+    expect_status("load of the line filled beside a probe", r.status, ST_DONE);
+    all_views(a, 0, "speculative line beside a fill and a probe");
+    all_views(a | 44'h20, 0, "speculative line beside a fill and a probe");
+    gang(OP_COMMIT, 2'd0, r);
+    expect_status("commit after the fill and probe", r.status, ST_DONE);
+    all_views(a | 44'h20, -1, "committed line after the fill and probe");
+
+    // R2-3: probes of lines in four banks, answered in any order by address
+    list.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      list.push_back(make_addr(bank, 18, 560 + bank, 0));
+    end
+    warm(list, MESI_M);
+    wait_quiet();
+    pids.delete();
+    foreach (list[i]) begin
+      pids.push_back(post_probe(list[i], i % 2, 1, 0));
+    end
+    foreach (pids[i]) begin
+      wait_probe(pids[i], ans);
+      expect_true("probe of a present line missed", ans.hit);
+    end
+    wait_quiet();
+  endtask
+
+  // RESETS
+  task automatic start_random(input int lines_per_set);
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int t = 0; t < lines_per_set; t++) begin
+        pool.push_back(line_of(make_addr(bank, bank % 2, 600 + t, 0)));
+      end
+    end
+    rand_ld_pct = 60;
+    rand_st_pct = 40;
+    rand_spec_pct = 30;
+    rand_probe_pct = 20;
+    rand_gang_per_mille = 6;
+    rand_on = 1;
+  endtask
+
+  task automatic stop_random();
+    rand_on = 0;
+    wait_quiet();
+  endtask
+
+  task automatic read_conflict(input logic [43:0] addr, output int mask);
+    result_t r;
+    logic [43:0] list [$];
+    longint t0;
+    list = '{addr};
+    warm(list, MESI_E);
+    t0 = cycle;
+    load(PORT_LD0, addr, 2'd1, 1, 0, r);
+    store(addr, 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("store of a read-conflict case", r.status, ST_DONE);
+    tick(80);
+    mask = alert_mask_since(t0);
+    gang(OP_RESTORE, 2'd1, r);
+  endtask
+
+  task automatic test_reset_core();
+    req_t first;
+    result_t r;
+    logic [43:0] q;
+    logic [43:0] list [$];
+    int id;
+    longint released;
+
+    // Reset in mid-traffic, with an APB read while the core domain is held
+    start_random(12);
+    tick(600);
+    fork
+      core_reset(40);
+      begin
+        tick(4);
+        apb_expect(REG_SWAR, 32'h0000_A50F, 32'hFFFF_FFFF, "SWAR read during a core reset");
+      end
+    join
+    wait_core_ready();
+    tick(600);
+    stop_random();
+
+    // APB values survive a core reset and are loaded into the core again
+    q = make_addr(6, 20, 700, 0);
+    list = '{q};
+    warm(list, MESI_E);
+    wait_quiet();
+    set_ctrl(32'h0000_0001);
+    set_inject(32'h0000_0040 | 42);
+    @(negedge clk);
+    rst_n = 1'b0;
+    tick(30);
+    begin
+      first = blank_request(PORT_LD0);
+      first.addr = q;
+      first.ctx = 2'd1;
+      first.auto_miss = 0;
+      post(first);
+      id = first.id;
+    end
+    tick(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+    wait_core_ready();
+    wait_done(id, r);
+    expect_status("load waiting through the reset", r.status, ST_MISS);
+    expect_true($sformatf("load waiting through the reset accepted %0d cycles after the release", r.first_accept - released),
+      r.first_accept - released <= 16);
+    wait_config();
+    apb_expect(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF, "CTRL after a core reset");
+    apb_expect(REG_INJECT, 32'h0000_006A, 32'hFFFF_FFFF, "ECC_INJECT after a core reset");
+    apb_expect(REG_SWAR, 32'h0000_A50F, 32'hFFFF_FFFF, "SWAR after a core reset");
+    request_fill(line_of(q), MESI_E);
+    while (fill_queued.exists(line_of(q)) || fill_active) begin
+      @(posedge clk);
+    end
+    tick(20);
+    set_inject(0);
+    single_load(PORT_LD1, q, 2'd1, r);
+    expect_status("load of a line filled under the reloaded ECC_INJECT", r.status, ST_RETRY);
+    single_load(PORT_LD1, q, 2'd1, r);
+    expect_status("load after the scrub", r.status, ST_DONE);
+    set_ctrl(32'h0000_0003);
+    apb_write(REG_STATUS, 32'h0000_0003);
+
+    // A second reset under heavier traffic, then a request in the first cycle
+    start_random(10);
+    tick(300);
+    core_reset(6);
+    wait_core_ready();
+    tick(400);
+    stop_random();
+  endtask
+
+  task automatic apb_reset(input int length);
+    int stuck;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_ID;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    stuck = 0;
+    repeat (length) begin
+      @(posedge apb_pclk);
+      if (apb_pready !== 1'b0) begin
+        stuck++;
+      end
+    end
+    if (stuck > 2) begin
+      fail($sformatf("apb_pready was high in %0d cycles of the APB reset", stuck));
+    end
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic test_reset_apb();
+    result_t r;
+    logic [43:0] q;
+    logic [31:0] value;
+    logic [43:0] list [$];
+    int mask;
+    bit slverr;
+
+    // A correctable error leaves STATUS.CORR set before the reset
+    make_correctable(make_addr(2, 21, 710, 0));
+    wait_status_bit(1, "correctable error before the APB reset");
+
+    // Reset in mid-traffic with alerts disabled in the core copy. No speculative stores
+    // run here, because a pair ended by a victim would go unseen with alerts off.
+    set_ctrl(32'h0000_0002);
+    start_random(12);
+    rand_spec_pct = 0;
+    tick(400);
+    apb_reset(6);
+    apb_waits_allowed = 3;
+    apb_access(0, REG_ID, '0, value, slverr);
+    apb_waits_allowed = 0;
+    for (int p = 0; p < 2; p++) begin
+      next_ld_req_valid[p] = 0;
+      next_ld_req_addr[p] = '0;
+      next_ld_req_ctx[p] = '0;
+      next_ld_req_spec[p] = 0;
+      next_ld_req_nsro[p] = 0;
+      next_ld_rsp_ready[p] = 1;
+    end
+    next_st_req_valid = 0;
+    next_st_req_op = '0;
+    next_st_req_addr = '0;
+    next_st_req_ctx = '0;
+    next_st_req_spec = 0;
+    next_st_req_data = '0;
+    next_st_req_be = '0;
+    next_st_rsp_ready = 1;
+    next_fill_valid = 0;
+    next_fill_addr = '0;
+    next_fill_state = '0;
+    next_fill_data = '0;
+    next_fill_beat = 0;
+    next_probe_req_valid = 0;
+    next_probe_req_addr = '0;
+    next_probe_req_op = 0;
+    next_evict_ready = 1;
+    next_probe_rsp_ready = 1;
+    next_spec_alert_ready = 1;
+    if (value !== 32'h4C31_4430 || slverr) begin
+      fail($sformatf("first APB read after the reset returned %h", value));
+    end
+    apb_expect(REG_CTRL, 32'h0000_0003, 32'hFFFF_FFFF, "CTRL after an APB reset");
+    apb_expect(REG_SWAR, 32'h0000_A50F, 32'hFFFF_FFFF, "SWAR after an APB reset");
+    apb_expect(REG_CWAR, 32'h0000_FA50, 32'hFFFF_FFFF, "CWAR after an APB reset");
+    apb_expect(REG_INJECT, 32'h0000_0000, 32'hFFFF_FFFF, "ECC_INJECT after an APB reset");
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "STATUS after an APB reset");
+    apb_expect(REG_ERR_LO, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_ADDR_LO after an APB reset");
+    tick(400);
+    stop_random();
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0003, "STATUS with no new error");
+
+    // The core copy of CTRL still has alerts off
+    read_conflict(make_addr(4, 22, 720, 0), mask);
+    expect_true($sformatf("alert %b after an APB reset with the core copy of ALERT_EN at 0", mask[3:0]), mask == 0);
+    set_ctrl(32'h0000_0003);
+    read_conflict(make_addr(4, 23, 721, 0), mask);
+    expect_true($sformatf("read conflict alerted %b after ALERT_EN was written", mask[3:0]), mask == 4'b0010);
+
+    // The core copy of ECC_INJECT survives an APB reset
+    q = make_addr(5, 24, 722, 0);
+    set_inject(32'h0000_0040 | 43);
+    apb_reset(4);
+    apb_expect(REG_INJECT, 32'h0000_0000, 32'hFFFF_FFFF, "ECC_INJECT after the second APB reset");
+    request_fill(line_of(q), MESI_E);
+    while (fill_queued.exists(line_of(q)) || fill_active) begin
+      @(posedge clk);
+    end
+    tick(20);
+    set_inject(0);
+    single_load(PORT_LD0, q, 2'd0, r);
+    expect_status("load of the line filled before the APB reset", r.status, ST_RETRY);
+    wait_status_bit(1, "new correctable error after the APB reset");
+    load(PORT_LD1, q, 2'd0, 0, 0, r);
+    expect_status("load after the scrub", r.status, ST_DONE);
+  endtask
+
+  // APB REGISTERS
+  task automatic test_apb();
+    logic [31:0] value;
+    bit slverr;
+    logic [11:0] unmapped [$];
+    int mask;
+    result_t r;
+
+    // Reset values
+    apb_expect(REG_ID, 32'h4C31_4430, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_CTRL, 32'h0000_0003, 32'hFFFF_FFFF, "CTRL reset value");
+    apb_expect(REG_SWAR, 32'h0000_A50F, 32'hFFFF_FFFF, "SWAR reset value");
+    apb_expect(REG_CWAR, 32'h0000_FA50, 32'hFFFF_FFFF, "CWAR reset value");
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'hFFFF_FFFF, "STATUS reset value");
+    apb_expect(REG_ERR_LO, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_ADDR_LO reset value");
+    apb_expect(REG_ERR_HI, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_ADDR_HI reset value");
+    apb_expect(REG_INJECT, 32'h0000_0000, 32'hFFFF_FFFF, "ECC_INJECT reset value");
+
+    // Read-write fields and unused bits
+    apb_write(REG_CTRL, 32'hFFFF_FFFC);
+    wait_config();
+    apb_expect(REG_CTRL, 32'h0000_0000, 32'hFFFF_FFFF, "CTRL written with its fields at zero");
+    alert_enabled = 0;
+    sig_enabled = 0;
+    set_ctrl(32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h0000_0003, 32'hFFFF_FFFF, "CTRL written with ones");
+    apb_write(REG_INJECT, 32'hFFFF_FFFF);
+    apb_expect(REG_INJECT, 32'h0000_7F7F, 32'hFFFF_FFFF, "ECC_INJECT written with ones");
+    set_inject(32'h0000_0000);
+    apb_write(REG_SWAR, 32'h1234_A50F);
+    apb_expect(REG_SWAR, 32'h0000_A50F, 32'hFFFF_FFFF, "SWAR written with upper bits");
+    apb_write(REG_CWAR, 32'hFFFF_FA50);
+    apb_expect(REG_CWAR, 32'h0000_FA50, 32'hFFFF_FFFF, "CWAR written with upper bits");
+    wait_config();
+    apb_write(REG_ID, 32'h0000_0000);
+    apb_expect(REG_ID, 32'h4C31_4430, 32'hFFFF_FFFF, "ID after a write");
+    apb_write(REG_ERR_LO, 32'hFFFF_FFFF);
+    apb_expect(REG_ERR_LO, 32'h0000_0000, 32'hFFFF_FFFF, "ERR_ADDR_LO after a write");
+
+    // Addresses outside the table
+    unmapped = '{12'h020, 12'h024, 12'h100, 12'hFFC, 12'h002};
+    foreach (unmapped[i]) begin
+      apb_access(0, unmapped[i], '0, value, slverr);
+      expect_true($sformatf("read of unmapped offset %h without pslverr", unmapped[i]), slverr);
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, value, slverr);
+      expect_true($sformatf("write of unmapped offset %h without pslverr", unmapped[i]), slverr);
+    end
+    apb_expect(REG_CTRL, 32'h0000_0003, 32'hFFFF_FFFF, "CTRL after unmapped writes");
+    apb_expect(REG_INJECT, 32'h0000_0000, 32'hFFFF_FFFF, "ECC_INJECT after unmapped writes");
+
+    // W1C on STATUS
+    make_correctable(make_addr(3, 10, 800, 0));
+    wait_status_bit(1, "correctable error");
+    apb_write(REG_STATUS, 32'hFFFF_FEFD);
+    apb_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003, "STATUS after writing ones beside CORR");
+    apb_write(REG_STATUS, 32'h0000_0002);
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0003, "STATUS after clearing CORR");
+
+    // CFG_BUSY holds while the core domain is in reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    apb_write(REG_SWAR, 32'h0000_A50F);
+    apb_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "CFG_BUSY after a write during a core reset");
+    tick(20);
+    apb_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "CFG_BUSY later in the core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    wait_config();
+
+    // Alert enable
+    set_ctrl(32'h0000_0002);
+    read_conflict(make_addr(1, 11, 801, 0), mask);
+    expect_true($sformatf("alert %b with ALERT_EN at 0", mask[3:0]), mask == 0);
+    set_ctrl(32'h0000_0003);
+    read_conflict(make_addr(1, 12, 802, 0), mask);
+    expect_true($sformatf("read conflict alerted %b, expected 0010", mask[3:0]), mask == 4'b0010);
+
+    // Way allocation rotated by two ways under load traffic, then used by every context
+    start_random(6);
+    rand_spec_pct = 0;
+    rand_gang_per_mille = 0;
+    rand_probe_pct = 0;
+    tick(200);
+    apb_write(REG_SWAR, 32'h0000_50FA);
+    apb_write(REG_CWAR, 32'h0000_A50F);
+    wait_config();
+    tick(200);
+    stop_random();
+    apb_expect(REG_SWAR, 32'h0000_50FA, 32'hFFFF_FFFF, "SWAR rotated");
+    apb_expect(REG_CWAR, 32'h0000_A50F, 32'hFFFF_FFFF, "CWAR rotated");
+    for (int c = 0; c < 4; c++) begin
+      version_round(make_addr(c, 13, 810 + c, 0), c, (c % 2) ? OP_RESTORE : OP_COMMIT, $sformatf("rotated ways, ctx %0d", c));
+    end
+    begin
+      logic [43:0] list [$];
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(6, 14, 820 + t, 0));
+      end
+      warm(list, MESI_E);
+      for (int t = 0; t < 8; t++) begin
+        make_pair(list[t], t % 4, "rotated ways, full set");
+        all_views(list[t], t % 4, "rotated ways, full set");
+        gang(OP_COMMIT, t % 4, r);
+        expect_status("rotated ways, full set: commit", r.status, ST_DONE);
+      end
+    end
+    apb_write(REG_SWAR, 32'h0000_A50F);
+    apb_write(REG_CWAR, 32'h0000_FA50);
+    wait_config();
+    version_round(make_addr(7, 15, 830, 0), 2'd1, OP_COMMIT, "allocation restored");
+  endtask
+
+  // RANDOM RUN
+  task automatic test_random();
+    result_t r;
+    int length;
+    pool.delete();
+    for (int t = 0; t < 12; t++) begin
+      pool.push_back(line_of(make_addr(2, 5, 900 + t, 0)));
+      pool.push_back(line_of(make_addr(6, 5, 900 + t, 0)));
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      pool.push_back(line_of(make_addr(bank, 7, 950, 0)));
+      pool.push_back(line_of(make_addr(bank, 8, 951, 0)));
+    end
+    if (seed % 2 == 0) begin
+      ld_rsp_ready_pct = 100;
+      st_rsp_ready_pct = 100;
+      evict_ready_pct = 100;
+      probe_rsp_ready_pct = 100;
+      alert_ready_pct = 100;
+      alert_check_strict = 1;
+      req_idle_pct = 0;
+      fill_gap_max = 1;
+    end else begin
+      ld_rsp_ready_pct = 80;
+      st_rsp_ready_pct = 80;
+      evict_ready_pct = 70;
+      probe_rsp_ready_pct = 70;
+      alert_ready_pct = 70;
+      alert_check_strict = 0;
+      req_idle_pct = 10;
+      fill_gap_max = 3;
+      fill_idle_pct = 10;
+    end
+    rand_ld_pct = 70;
+    rand_st_pct = 50;
+    rand_spec_pct = 40;
+    rand_probe_pct = 15;
+    rand_gang_per_mille = 8;
+    rand_on = 1;
+    length = 6000;
+    tick(length);
+    rand_on = 0;
+    wait_quiet();
+
+    // End every speculation, then read every line as every context
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_COMMIT, c, r);
+    end
+    foreach (pool[i]) begin
+      for (int c = 0; c < 4; c++) begin
+        void'(post_load((i + c) % 2, {pool[i], 6'd0}, c, 0, c == 3, 0));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // START-UP
+  task automatic init_bench();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < 2; p++) begin
+      ld_req_valid[p] = 1'b0;
+      ld_req_addr[p] = '0;
+      ld_req_ctx[p] = '0;
+      ld_req_spec[p] = 1'b0;
+      ld_req_nsro[p] = 1'b0;
+      ld_rsp_ready[p] = 1'b1;
+      prev_ld_stall[p] = 0;
+      prev_ld_payload[p] = '0;
+    end
+    st_req_valid = 1'b0;
+    st_req_op = '0;
+    st_req_addr = '0;
+    st_req_ctx = '0;
+    st_req_spec = 1'b0;
+    st_req_data = '0;
+    st_req_be = '0;
+    st_rsp_ready = 1'b1;
+    spec_alert_ready = 1'b1;
+    fill_valid = 1'b0;
+    fill_addr = '0;
+    fill_state = '0;
+    fill_data = '0;
+    fill_beat = 1'b0;
+    evict_ready = 1'b1;
+    probe_req_valid = 1'b0;
+    probe_req_addr = '0;
+    probe_req_op = 1'b0;
+    probe_rsp_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_waits_allowed = 0;
+
+    for (int p = 0; p < 3; p++) begin
+      send_q[p] = {};
+      flight_q[p] = {};
+    end
+    next_id = 1;
+    next_probe_id = 1;
+    cycle = 0;
+    engine_seeded = 0;
+    checks_on = 0;
+    reset_cycles = 0;
+    errors = 0;
+    responses_seen = 0;
+    last_progress = 0;
+    hit_latency_max = 0;
+    window_from = -1;
+    window_to = -1;
+    window_bytes = 0;
+    fill_gap_force = -1;
+    alert_enabled = 1;
+    sig_enabled = 1;
+    alert_check_strict = 1;
+    for (int c = 0; c < 4; c++) begin
+      last_alert[c] = -1;
+      alerts_seen[c] = 0;
+      st_ctx_busy[c] = 0;
+      gang_pending[c] = 0;
+      gang_sent[c] = 0;
+    end
+    reset_model();
+
+    fill_active = 0;
+    fill_next_beat = 0;
+    fill_gap_left = 0;
+    fill_line_data = '0;
+    fill_cur.line = '0;
+    fill_cur.state = MESI_E;
+    fill_cur.gap = 0;
+    fill_gap_max = 2;
+    fill_idle_pct = 0;
+    load_fill_state = -1;
+    answer_mid = 0;
+    answer_addr0 = '0;
+    answer_hit0 = 0;
+    answer_state0 = '0;
+    answer_error0 = 0;
+    answer_data0 = '0;
+    probe_error_allowed = 0;
+    evict_mid = 0;
+    evict_addr0 = '0;
+    evict_dirty0 = 0;
+    evict_data0 = '0;
+    evict_count = 0;
+    prev_st_stall = 0;
+    prev_st_payload = '0;
+    prev_evict_stall = 0;
+    prev_evict_payload = '0;
+    prev_answer_stall = 0;
+    prev_answer_payload = '0;
+    prev_alert_stall = 0;
+    prev_alert_payload = '0;
+
+    req_idle_pct = 0;
+    ld_rsp_ready_pct = 100;
+    st_rsp_ready_pct = 100;
+    evict_ready_pct = 100;
+    probe_rsp_ready_pct = 100;
+    alert_ready_pct = 100;
+    evict_hold = 0;
+    error_status_allowed = 0;
+    rand_on = 0;
+    rand_ld_pct = 0;
+    rand_st_pct = 0;
+    rand_spec_pct = 0;
+    rand_probe_pct = 0;
+    rand_gang_per_mille = 0;
+    gang_inflight = 0;
+  endtask
+
+  // Watchdog: no run may go past this many core cycles
+  initial begin
+    #1;
+    #(period_ns * 60000.0);
+    give_up("watchdog expired");
+  end
+
+  initial begin
+    init_bench();
+    test_name = "basic";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+
+    // Both resets from time zero; outputs are judged only after the reset has acted
+    repeat (24) @(posedge clk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_cycles = 0;
+    checks_on = 1;
+    last_progress = cycle;
+    wait_core_ready();
+    wait_config();
+
+    case (test_name)
+      "workload": test_workload();
+      "basic": test_basic();
+      "version": test_version();
+      "l2": test_l2();
+      "ecc": test_ecc();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "apb": test_apb();
+      "random": test_random();
+      default: give_up($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet();
+    run_deferred_checks(1);
+    for (int c = 0; c < 4; c++) begin
+      if (alert_due[c] != 0) begin
+        fail($sformatf("no alert for ctx %0d after the event of cycle %0d", c, alert_cause[c]));
+      end
+      if (failed_due[c] != 0) begin
+        fail($sformatf("failed commit of ctx %0d without any alert to it", c));
+      end
+    end
+    $display("%0d answers, %0d evictions, alerts to ctx 0 to 3: %0d %0d %0d %0d, %0d cycles",
+      responses_seen, evict_count, alerts_seen[0], alerts_seen[1], alerts_seen[2], alerts_seen[3], cycle);
+    finish_run();
+  end
+
+endmodule
