@@ -10,7 +10,8 @@ include flow/top.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: ci lock bench bench-bank bench-top early early-bank early-top floorplan-check pytest signoff signoff-bank signoff-top
+.PHONY: ci lock bench bench-bank bench-top mutants mutants-bank mutants-top early early-bank early-top early-top-synth \
+  floorplan-check pytest signoff signoff-bank signoff-top
 
 # SPECIFICATION TESTS
 lock:
@@ -24,6 +25,14 @@ bench-top:
 
 bench: bench-bank bench-top
 
+mutants-bank:
+	$(SIGNOFF) run signoff/l1d_bank.toml --only mutants -j $(FLOW_THREADS) --out build/signoff/l1d_bank.mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/dingo_l1d.toml --only mutants -j $(FLOW_THREADS) --out build/signoff/dingo_l1d.mutants
+
+mutants: mutants-bank mutants-top
+
 pytest:
 	$(PYTHON) -m pytest -q tests
 
@@ -34,13 +43,17 @@ early-bank: $(BANK_RESULTS)/3_place.def
 early-top: $(TOP_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/dingo_l1d.toml --early $<
 
+# CI does not place the top, so its early check reads the synthesized netlist.
+early-top-synth: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/dingo_l1d.toml --early $<
+
 early: early-bank early-top
 
 floorplan-check: $(BANK_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level l1d_bank --def $< --config flow/l1d_bank/config.mk --ci
 
 # CONTINUOUS INTEGRATION
-ci: lock pytest bench bank-place-check bank-equiv floorplan-check early
+ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth
 
 # SIGN-OFF OF EVERY LEVEL
 signoff-bank:

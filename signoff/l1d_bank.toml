@@ -27,3 +27,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# BANK PORT BUDGET
+# The first budget, from the top's path to the farthest bank: inputs arrive 0.85 ns after
+# the mean clock arrival at the bank's registers, outputs must leave 0.55 ns before it.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
