@@ -583,7 +583,6 @@ module l1d_bank_ctl
     seq_half = 1'b0;
     seq_copy = 1'b0;
     seq_shift = 1'b0;
-    seq_read_select = '0;
     seq_data_load = 1'b0;
     seq_write = 1'b0;
     seq_mask = '0;
@@ -847,7 +846,6 @@ module l1d_bank_ctl
       SEQ_VC_COPY_R1: begin
         seq_data_ce = line_way;
         seq_half = 1'b1;
-        seq_read_select = line_way;
         seq_data_load = 1'b1;
         step_next = SEQ_VC_COPY_W0;
       end
@@ -856,7 +854,6 @@ module l1d_bank_ctl
         seq_data_ce = target_c | target_s;
         seq_data_we = target_c | target_s;
         seq_copy = 1'b1;
-        seq_read_select = line_way;
         seq_data_load = 1'b1;
         seq_tag_ce = target_c | target_s;
         seq_tag_we = target_c | target_s;
@@ -888,6 +885,7 @@ module l1d_bank_ctl
         seq_read = line_read;
         seq_dirty_en = 1'b1;
         seq_dirty = |(row2_dirty & line_way);
+        seq_alert = widen(line_read) & ~ctx_bit(line_ctx);
         step_next = SEQ_IDLE;
       end
 
@@ -1006,14 +1004,12 @@ module l1d_bank_ctl
       SEQ_BEAT1: begin
         seq_data_ce = answer_way;
         seq_half = 1'b1;
-        seq_read_select = answer_way;
         seq_data_load = 1'b1;
         l2_valid_d = 1'b1;
         step_next = SEQ_BEAT2;
       end
 
       SEQ_BEAT2: begin
-        seq_read_select = answer_way;
         seq_data_load = 1'b1;
         l2_valid_d = 1'b1;
         l2_beat_d = 1'b1;
@@ -1104,6 +1100,18 @@ module l1d_bank_ctl
     answer_error <= answer_error_next;
     scrub_set <= scrub_set_next;
     scrub_way <= scrub_way_next;
+  end
+
+  // SEQUENCER READ SELECT
+  // Registered one step ahead, to keep the step decode off the path through the read mux
+  // and the write merge into the data macros. Every step that reads follows the one
+  // before it without a branch.
+  always_ff @(posedge clk) begin
+    case (step)
+      SEQ_VC_COPY_R0, SEQ_VC_COPY_R1: seq_read_select <= line_way;
+      SEQ_BEAT0, SEQ_BEAT1: seq_read_select <= answer_way;
+      default: seq_read_select <= '0;
+    endcase
   end
 
   // MACRO PORTS

@@ -57,6 +57,7 @@ module l1d_version_store
   logic [7:0]               e1_or;
   logic [7:0]               e0_and;
   logic [7:0]               e0_or;
+  logic [7:0]               clear_c;
   logic [CONTEXTS-1:0]      gang_clear;
   logic [CONTEXTS-1:0]      pipe_read_bit;
 
@@ -92,8 +93,9 @@ module l1d_version_store
   end
 
   // GANG BASE OPERATIONS PER WAY
-  // Commit is Hold-AND on s-ways and Hold-OR on c-ways, restore is OR-Hold and AND-Hold,
-  // clear is OR-Hold and Hold-OR.
+  // Commit is Hold-AND on s-ways and Hold-OR on c-ways, restore is OR-Hold and AND-Hold.
+  // Clear is OR-Hold on s-ways, and on c-ways AND-Hold for a dirty line and Hold-OR for a
+  // clean one, because a dirty C line holds the only copy of the committed data.
   assign gang_apply = gang_valid && (gang_op != GANG_CONFIG);
 
   always_comb begin
@@ -103,9 +105,10 @@ module l1d_version_store
       s_way = gang_apply && (swar[2*way +: 2] == gang_ctx);
       c_way = gang_apply && (cwar[2*way +: 2] == gang_ctx) && !s_way;
       e0_and[way] = s_way && (gang_op == GANG_COMMIT);
-      e0_or[way] = c_way && (gang_op == GANG_COMMIT || gang_op == GANG_CLEAR);
+      e0_or[way] = c_way && (gang_op == GANG_COMMIT);
       e1_or[way] = s_way && (gang_op == GANG_RESTORE || gang_op == GANG_CLEAR);
       e1_and[way] = c_way && (gang_op == GANG_RESTORE);
+      clear_c[way] = c_way && (gang_op == GANG_CLEAR);
     end
   end
 
@@ -132,6 +135,7 @@ module l1d_version_store
         logic [1:0]          s;
         logic [CONTEXTS-1:0] r;
         logic                d;
+        logic                keep;
         s = state[set][way];
         r = read_bits[set][way];
         d = dirty[set][way];
@@ -146,12 +150,20 @@ module l1d_version_store
             d = write_dirty_q;
           end
         end
+
+        // Clear reads the dirty bit before the pipeline's write. That write marks only N
+        // and S lines, so the result is the same, and the store's hit logic stays off the
+        // row read path.
+        keep = clear_c[way] && d;
+
         if (pipe_row && pipe_way[way]) begin
           r = r | pipe_read_bit;
           d = d || pipe_set_dirty;
         end
-        state_next[set][way][1] = e1_and[way] ? (s[1] & s[0]) : e1_or[way] ? (s[1] | s[0]) : s[1];
-        state_next[set][way][0] = e0_and[way] ? (s[1] & s[0]) : e0_or[way] ? (s[1] | s[0]) : s[0];
+        state_next[set][way][1] = (e1_and[way] || keep) ? (s[1] & s[0])
+                                : e1_or[way] ? (s[1] | s[0]) : s[1];
+        state_next[set][way][0] = e0_and[way] ? (s[1] & s[0])
+                                : (e0_or[way] || (clear_c[way] && !keep)) ? (s[1] | s[0]) : s[0];
         read_next[set][way] = r & ~gang_clear;
         dirty_next[set][way] = d;
       end
