@@ -44,13 +44,17 @@ module dingo_l1d_tb;
   logic clk;
   logic apb_pclk;
 
+  // The high phase is rounded to the time precision and the low phase takes the rest,
+  // so that the period stays exact (1.111 ns is 0.556 ns plus 0.555 ns).
   initial begin
+    real high_ns;
     period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     clk = 1'b0;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #(period_ns / 2.0) clk = 1'b0;
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
     end
   end
 
@@ -3006,9 +3010,15 @@ module dingo_l1d_tb;
     rand_on = 1;
   endtask
 
+  // Random loads leave read bits and conflict flags behind, so every context is restored
+  // before directed cases count on a commit.
   task automatic stop_random();
+    result_t r;
     rand_on = 0;
     wait_quiet();
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
+    end
   endtask
 
   task automatic read_conflict(input logic [43:0] addr, output int mask);
