@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-dingo-l1d is handed over as one hardened block, ``dingo_l1d``, of about 830 x 415 um in
+dingo-l1d is handed over as one hardened block, ``dingo_l1d``, of 860 x 430 um in
 ASAP7. It contains eight placed copies of the hardened bank ``l1d_bank`` and 128 SRAM
 macros. The load-store unit and the L2 connect on the south edge and APB on the west
 edge. The ports, registers and ordering rules are in the *Interface specification*, and

@@ -423,6 +423,16 @@ strip's final depth is taken from the top's global-route congestion map.
 The north row's buses run over the south row on M7, since the banks route only up to
 M6, and enter the north banks from the 12 um channel between the rows.
 
+The first placements changed the strip (run records of the top, 01 and 02). With a
+75 um strip the global router found M2, M4 and M6 overflowing in the middle of the
+strip and in the channel between the rows, with 11% of the die over capacity. We
+deepened the strip to 90 um, which takes the height to 2 x 162 + 12 + 90 = 426 um,
+rounded to 430 um, and the width to 860 um to stay 2:1, so the end margins are about
+48 um. Rows now stop 6 um short of every bank side, which keeps cells out of the
+channels and leaves them to the buses. Channels are drawn at 11.9 um, because a bank
+snapped to the routing tracks can move by up to a track pitch and must stay within the
+12 um limit. Each column has a 12 um band at its foot for its two arbiters.
+
 Layers
 ~~~~~~
 
@@ -536,8 +546,73 @@ insertion delay.
 Sizes after first synthesis
 ---------------------------
 
-The synthesis count per unit will be entered here once both levels have been
-synthesized at full size, and the bank outline and the strip depth will be corrected
-from it. The estimates are 20,000 cells per bank and 17,000 at the top, 177,000 in all
-with 128 SRAM macros. The top's figure is doubtful, since its listed units count to
-about 29,000 cells with wire buffers.
+Both levels were synthesized at full size from the first run. The counts below are of
+the synthesized netlists at the slow corner, with scan-ready flops and without taps,
+fill or layout buffers (synthesis report ``cells.txt`` of each level, RTL of this
+document's commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Unit
+     - Cells
+     - Flops
+     - Notes
+   * - bank, ``u_versions``
+     - 11,101
+     -
+     - version states, read bits, dirty bits, row mux and gang logic
+   * - bank, ``u_data``
+     - 2,072
+     -
+     - write merge and 8:1 read AND-OR
+   * - bank, ``u_replace``
+     - 1,161
+     -
+     - tree-PLRU, 32 x 7 bits
+   * - bank, ``u_ctl``
+     - 1,049
+     -
+     - sequencer
+   * - bank, rest
+     - 5,217
+     -
+     - pin registers, way select, tag array and ECC, glue
+   * - **bank**
+     - **20,600**
+     - **3,880**
+     - 1.03 of the estimate
+   * - top, ``u_rsp_mux``
+     - 8,037
+     -
+     - three response queues and their muxes
+   * - top, ``u_l2_if``
+     - 7,970
+     -
+     - fill line buffer, eviction and probe-answer queues of whole lines
+   * - top, ``u_conflict``
+     - 4,552
+     -
+     - four 128-bit read signatures and their hash
+   * - top, rest
+     - 11,134
+     -
+     - ports, CSR, gang control, registered bank outputs, arbiters
+   * - **top**
+     - **31,693**
+     - **8,883**
+     - 1.86 of the estimate
+   * - **cache**
+     - **196,493**
+     -
+     - 8 banks and the top, against 177,000 planned
+
+``SPEC_CONTEXTS`` stays at 4. The bank, which it sizes through the read bits, lands
+within 3% of its estimate at 4, and 2 would take it about 1,000 cells under. The top's
+excess does not come from the contexts: the response queues and the L2 queues hold
+whole 256-bit beats, and every bank output is registered once near the bank for timing,
+as the review expected (DR-12). We correct the planned top size to 32,000 cells and
+the cache to about 197,000, with no function cut or padded. The bank outline of 182 x
+162 um stands, since the count matches the estimate it was derived from, and placement
+reached 57% utilization with taps and repair.
