@@ -42,7 +42,12 @@ for lib in $libs; do
   lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-${GATESYN:-gatesyn} ref --top "$top" $lib_args -o "$work/in/ref.v" --findings "$work/ref_findings.txt" "$@" \
+box_args=""
+for box in ${EQUIV_BLACKBOXES:-}; do
+  box_args="$box_args --blackbox $box"
+done
+
+${GATESYN:-gatesyn} ref --top "$top" $lib_args $box_args -o "$work/in/ref.v" --findings "$work/ref_findings.txt" "$@" \
   > "$work/ref.log" 2>&1
 
 # An x that the RTL leaves (a read past an end, a case without default) may take any

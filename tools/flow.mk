@@ -18,7 +18,13 @@ SYNTH_RUN = env TMPDIR=/tmp NUM_CORES=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_HOME)/
 
 # PLACE AND ROUTE
 # Arguments for make -f $(FLOW_HOME)/Makefile, which runs the flow's stages on the router.
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  REPAIR_PRICING_TCL=$(abspath $(TOOLS_DIR))/hooks/repair_pricing.tcl
+
+# Repair on extracted parasitics after detailed routing, as a hook of that stage. It takes
+# ROUTED_HOLD_MARGIN from the level's settings.
+ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR))/routed_repair.tcl
+ROUTED_REPAIR_VARS = POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL)
 
 # A layout script of our own, run in a fresh session of the router: $(PNR_RUN) script.tcl
 PNR_RUN = env TMPDIR=/tmp $(LAYPNR) -exit -threads $(FLOW_THREADS)
