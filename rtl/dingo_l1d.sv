@@ -391,8 +391,21 @@ module dingo_l1d
   logic [3:0] bank_scan_out [NUM_BANKS];
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    logic       chain_in;
-    logic [1:0] ecc_error;
+    logic        chain_in;
+    logic [1:0]  ecc_error;
+    logic [15:0] swar_near;
+    logic [15:0] cwar_near;
+    logic [13:0] inject_near;
+
+    // Each bank takes the configuration from a copy of its own, one cycle behind
+    // the registers, so that no broadcast net spans the die. SWAR and CWAR are
+    // loaded by the configuration gang command, at least three edges after they
+    // change, and the injection setting is static.
+    always_ff @(posedge clk) begin
+      swar_near <= cfg_swar;
+      cwar_near <= cfg_cwar;
+      inject_near <= cfg_inject;
+    end
 
     if (bank == NUM_BANKS - 1) begin : g_chain_tail
       assign chain_in = bank_scan_out[bank-1][3];
@@ -422,9 +435,9 @@ module dingo_l1d
       .gang_valid   (gang_valid),
       .gang_op      (gang_op),
       .gang_ctx     (gang_ctx),
-      .cfg_swar     (cfg_swar),
-      .cfg_cwar     (cfg_cwar),
-      .cfg_inject   (cfg_inject),
+      .cfg_swar     (swar_near),
+      .cfg_cwar     (cwar_near),
+      .cfg_inject   (inject_near),
       .rsp_valid    (bank_rsp_valid[bank]),
       .rsp_src      (bank_rsp_src[bank]),
       .rsp_status   (bank_rsp_status[bank]),

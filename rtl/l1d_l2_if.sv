@@ -532,10 +532,28 @@ module l1d_l2_if
   assign probe_rsp_data = answer_out[DATA_W-1:0];
 
   // CHECKS
-  answer_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Runs that start from a random state would trip these before the first reset. They
+  // start one edge after the reset is first seen low, because an attempt at that edge
+  // still samples the power-up state. Only the assertions read these flops.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  answer_expected : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     answer_valid |-> (send_state == SEND_WAIT && !answer_seen));
 
-  line_list_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  line_list_room : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     line_push |-> !(line_valid[line_write]));
 
 endmodule

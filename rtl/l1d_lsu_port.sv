@@ -177,10 +177,28 @@ module l1d_lsu_port #(
   assign inflight_any = |stage_valid;
 
   // CHECKS
-  issue_needs_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Runs that start from a random state would trip these before the first reset. They
+  // start one edge after the reset is first seen low, because an attempt at that edge
+  // still samples the power-up state. Only the assertions read these flops.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  issue_needs_credit : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     issue |-> (head_valid && credit_ok));
 
-  credit_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_in_range : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     credits <= COUNT_W'(CREDITS));
 
 endmodule

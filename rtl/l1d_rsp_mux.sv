@@ -94,7 +94,6 @@ module l1d_rsp_mux
   logic [2:0]        ld0_status;
   logic [2:0]        ld1_status;
   logic [2:0]        st_status;
-  logic [2:0]        l2_status;
   logic              ld0_conflict;
   logic              ld1_conflict;
 
@@ -104,7 +103,6 @@ module l1d_rsp_mux
     ld0_status = '0;
     ld1_status = '0;
     st_status = '0;
-    l2_status = '0;
     ld0_conflict = 1'b0;
     ld1_conflict = 1'b0;
     evict_in_line = '0;
@@ -123,7 +121,6 @@ module l1d_rsp_mux
       ld0_status = ld0_status | ({3{expect_bank[1][bank]}} & rsp_status[bank]);
       ld1_status = ld1_status | ({3{expect_bank[2][bank]}} & rsp_status[bank]);
       st_status = st_status | ({3{expect_bank[0][bank]}} & rsp_status[bank]);
-      l2_status = l2_status | ({3{to_l2[bank]}} & rsp_status[bank]);
       ld0_conflict = ld0_conflict | (expect_bank[1][bank] & rsp_conflict[bank]);
       ld1_conflict = ld1_conflict | (expect_bank[2][bank] & rsp_conflict[bank]);
 
@@ -141,8 +138,27 @@ module l1d_rsp_mux
     end
   end
 
-  assign answer_valid = |to_l2;
-  assign answer_retry = answer_valid && (l2_status == RSP_RETRY);
+  // L2 ANSWERS
+  // A bank's answer to an L2 request is registered as it arrives and gathered a
+  // cycle later, because the north banks' outputs leave no time for the gather.
+  // The request waits for its answer in any case, so the cycle only delays it.
+  logic [NUM_BANKS-1:0] answer_in;
+  logic [NUM_BANKS-1:0] retry_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_in <= '0;
+      retry_in <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        answer_in[bank] <= to_l2[bank];
+        retry_in[bank] <= to_l2[bank] && (rsp_status[bank] == RSP_RETRY);
+      end
+    end
+  end
+
+  assign answer_valid = |answer_in;
+  assign answer_retry = |retry_in;
   assign evict_in_valid = |evict_beat_here;
   assign probe_in_valid = |probe_beat_here;
 
@@ -240,18 +256,36 @@ module l1d_rsp_mux
   assign rsp_taken = {ld1_rsp_valid & ld1_rsp_ready, ld0_rsp_valid & ld0_rsp_ready, st_rsp_valid & st_rsp_ready};
 
   // CHECKS
+  // Runs that start from a random state would trip these before the first reset. They
+  // start one edge after the reset is first seen low, because an attempt at that edge
+  // still samples the power-up state. Only the assertions read these flops.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // Every bank answers at its fixed latency, so each destination sees exactly
   // the bank its record names.
-  ld0_from_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ld0_from_expected : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     to_ld0 == (expect_valid[1] ? expect_bank[1] : '0));
-  ld1_from_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ld1_from_expected : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     to_ld1 == (expect_valid[2] ? expect_bank[2] : '0));
-  st_from_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  st_from_expected : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     to_st == ((expect_valid[0] && !gang_now) ? expect_bank[0] : '0));
-  one_bank_l2 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(to_l2));
-  beats_have_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_bank_l2 : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) $onehot0(to_l2));
+  beats_have_owner : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (l2_valid & ~(evict_owner | probe_owner)) == '0);
-  no_beat_with_answer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_beat_with_answer : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (l2_valid & rsp_valid) == '0);
 
 endmodule

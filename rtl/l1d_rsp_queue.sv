@@ -105,7 +105,25 @@ module l1d_rsp_queue #(
   assign used = stored + {2'b00, out_valid};
 
   // CHECKS
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Runs that start from a random state would trip these before the first reset. They
+  // start one edge after the reset is first seen low, because an attempt at that edge
+  // still samples the power-up state. Only the assertions read these flops.
+  logic reset_seen;
+  logic checks_on;
+
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(push && !take_entry && stored == 3'(ENTRIES)));
 
 endmodule
