@@ -31,7 +31,7 @@ define top_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-TOP_TARGETS := top-synth top-floorplan top-place top-place-check top-floorplan-check
+TOP_TARGETS := top-synth top-equiv top-floorplan top-place top-place-check top-floorplan-check
 .PHONY: $(TOP_TARGETS) top-pin-order top-clean FORCE
 $(TOP_TARGETS) $(TOP_BUILD)/%: FLOW_THREADS = $(TOP_THREADS)
 
@@ -42,21 +42,35 @@ flow/dingo_l1d/pin_order.txt: doc/interface.rst scripts/pin_order.py
 top-pin-order: flow/dingo_l1d/pin_order.txt
 
 # SYNTHESIS
+# The inner stages are kept for the equivalence check.
 TOP_NETLIST := $(TOP_BUILD)/synth/dingo_l1d.v
+TOP_STAGES := $(TOP_BUILD)/synth_stages
 
 $(TOP_STAMPS)/synth.hash: FORCE
-	$(call top_stamp,$@,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(wildcard $(TOP_BANK_SLOW)),$(TOP_THREADS) $(TOP_SYNTH_DONT_USE))
+	$(call top_stamp,$@,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(wildcard $(TOP_BANK_SLOW)),$(TOP_THREADS) $(TOP_SYNTH_DONT_USE) $(TOP_STAGES))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.hash
 	@mkdir -p $(dir $@) $(TOP_REPORTS)/synth $(TOP_LOGS)
 	DESIGN_NAME=dingo_l1d SYNTH_RTL_FILES="$(TOP_RTL_FILES)" SYNTH_SDC=constraints/dingo_l1d.flow.sdc \
 	SYNTH_BLACKBOXES=l1d_bank SYNTH_EXTRA_LIBS="$(wildcard $(TOP_BANK_SLOW))" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
 	SYNTH_EXTRA_LEFS="$(wildcard $(TOP_BANK_LEF))" \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS_DIR=$(TOP_REPORTS)/synth \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS_DIR=$(TOP_REPORTS)/synth SYNTH_STAGES_DIR=$(TOP_STAGES) \
 	$(SYNTH_RUN) > $(TOP_LOGS)/1_1_synth.log 2>&1 || { tail -20 $(TOP_LOGS)/1_1_synth.log; exit 1; }
 	python3 flow/scripts/cell_report.py $@ --estimate $(TOP_CELL_ESTIMATE) | tee $(TOP_REPORTS)/synth/cells.txt
 
 top-synth: $(TOP_NETLIST)
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL, with the bank as a black box and the scan
+# enable held low. Both clocks are listed, which leaves crossings to the sign-off run.
+$(TOP_BUILD)/equiv/passed: $(TOP_NETLIST)
+	@rm -f $@
+	EQUIV_CLOCKS="clk apb_pclk" EQUIV_BLACKBOXES=l1d_bank $(EQUIV_RUN) dingo_l1d $< $(TOP_STAGES) $(TOP_BUILD)/equiv \
+	  $(TOP_RTL_FILES) > $(TOP_LOGS)/1_3_equiv.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/1_3_equiv.log; exit 1; }
+	grep -h "Verdict" $(TOP_LOGS)/1_3_equiv.log | tee $@
+
+top-equiv: $(TOP_BUILD)/equiv/passed
 
 # FLOORPLAN
 TOP_FLOORPLAN_INPUTS := flow/dingo_l1d/config.mk flow/dingo_l1d/pin_order.txt flow/dingo_l1d/pins.tcl \
@@ -75,7 +89,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_stamp,$@,$< flow/dingo_l1d/config.mk flow/dingo_l1d/scan_stitch.tcl flow/dingo_l1d/repair_placed.tcl,)
+	$(call top_stamp,$@,$< flow/dingo_l1d/config.mk flow/dingo_l1d/scan_stitch.tcl flow/dingo_l1d/repair_placed.tcl $(TOOLS_DIR)/hooks/repair_pricing.tcl,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 	$(TOP_FLOW) do-place

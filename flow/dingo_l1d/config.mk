@@ -48,7 +48,11 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT
+# The placement repair legalizes first and then buffers. Wires of the bank buses
+# longer than 175 um get repeaters wherever rows allow them. The router warns that
+# repeaters closer than 174 um add delay.
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
+export TOP_MAX_WIRE_LENGTH = 175
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

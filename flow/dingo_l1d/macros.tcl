@@ -50,9 +50,11 @@ dict for {index inst} $banks {
 
 
 # ARBITERS
-# Each bank's arbiter is kept in a band at the foot of its column, just under the south
+# Each south bank's arbiter is kept in a band at the foot of its column, just under the
 # bank's keep-out, so that its request bus climbs straight to the bank. Other cells may
-# share the band.
+# share the band. The north banks' buses leave the strip at the end margins or at the
+# foot of a channel, so their arbiters are left to the placer. The bands only steer the
+# global placement, and the placement repair drops them.
 set band_height 12.0
 set band_top [expr {$strip - $::env(MACRO_ROWS_HALO_Y)}]
 set band_bottom [expr {$band_top - $band_height}]
@@ -84,6 +86,9 @@ dict for {name indexes} $owners {
     set indexes [lsort -unique $indexes]
     set inst [$block findInst $name]
     if {[llength $indexes] != 1 || $inst eq "NULL" || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[lindex $indexes 0] >= 4} {
         continue
     }
     [lindex $regions [expr {[lindex $indexes 0] % 4}]] addInst $inst

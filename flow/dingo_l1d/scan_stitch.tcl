@@ -1,7 +1,8 @@
 # SCAN STITCH
-# Chains 0 to 6 run from scan_in[k] through a strip of the top's core-domain flops into
-# bank k, and chain 6 goes on through bank 7. Chain 7 holds the APB-domain flops alone,
-# so that no chain crosses between the clocks.
+# Chains 0 to 6 run from scan_in[k] through the first half of a strip of the top's
+# core-domain flops into bank k, and from the bank's last chain (bank 7's for chain 6)
+# through the second half to scan_out[k]. Chain 7 holds the APB-domain flops alone, so
+# that no chain crosses between the clocks.
 set block [ord::get_db_block]
 
 set placed 0
@@ -65,23 +66,45 @@ foreach inst [$block getInsts] {
 # ORDER
 # The core flops are cut into seven strips from west to east, and each strip goes to the
 # chain whose first bank stands above it. A strip is walked north along its west half
-# and back south along its east half, so it starts and ends near the south edge.
-proc walk {flops} {
+# into the bank and back south along its east half, so that both scan ports and the bank
+# pins have a flop of the strip near them. With the bank at the end of the chain, bank
+# 4's last scan pin drove scan_out[4] across the die.
+proc walk_north {flops} {
     set flops [lsort -integer -index 0 $flops]
     set half [expr {[llength $flops] / 2}]
     set north [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
+    return [lmap entry $north { lindex $entry 2 }]
+}
+
+proc walk_south {flops} {
+    set flops [lsort -integer -index 0 $flops]
+    set half [expr {[llength $flops] / 2}]
     set south [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
-    return [lmap entry [concat $north $south] { lindex $entry 2 }]
+    return [lmap entry $south { lindex $entry 2 }]
+}
+
+proc walk {flops} {
+    return [concat [walk_north $flops] [walk_south $flops]]
+}
+
+# A chain must not end on the first stage of a synchronizer.
+proc keep_first_stage_inside {chain} {
+    if {[llength $chain] > 1 && [string match *first_stage* [[lindex $chain end] getName]]} {
+        set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+    }
+    return $chain
 }
 
 set core_flops [lsort -integer -index 0 $core_flops]
 set strip_order {0 4 1 5 2 6 3}
 set size [expr {int(ceil([llength $core_flops] / double([llength $strip_order])))}]
-set chains [dict create]
+set heads [dict create]
+set tails [dict create]
 foreach chain $strip_order {
-    set strip [dict size $chains]
+    set strip [dict size $heads]
     set members [lrange $core_flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    dict set chains $chain [walk $members]
+    dict set heads $chain [walk_north $members]
+    dict set tails $chain [keep_first_stage_inside [walk_south $members]]
 }
 
 # STITCH
@@ -103,8 +126,9 @@ proc link {block previous flops} {
     return $previous
 }
 
-# Core chains: the top's strip goes between the scan input and the first bank.
-dict for {chain flops} $chains {
+# Core chains: scan input, head of the strip, the bank (or banks 6 and 7), tail of the
+# strip, scan output.
+dict for {chain flops} $heads {
     set bank [$block findInst "g_bank\[$chain\].u_bank"]
     if {$bank eq "NULL"} {
         utl::error FLW 152 "bank instance g_bank\[$chain\].u_bank not found"
@@ -116,7 +140,19 @@ dict for {chain flops} $chains {
     }
     $bank_in disconnect
     $bank_in connect [link $block $head $flops]
-    utl::info FLW 154 "Chain $chain: [llength $flops] top flops ahead of bank $chain"
+
+    set last [expr {$chain == 6 ? 7 : $chain}]
+    set bank_out [[$block findInst "g_bank\[$last\].u_bank"] findITerm "scan_out\[3\]"]
+    set chain_net [$bank_out getNet]
+    if {$chain_net eq "NULL" || [llength [$chain_net getBTerms]] != 1
+        || [[lindex [$chain_net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
+        utl::error FLW 156 "scan_out\[3\] of bank $last does not drive scan_out\[$chain\]"
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    $port disconnect
+    $port connect [link $block $chain_net [dict get $tails $chain]]
+    utl::info FLW 154 "Chain $chain: [llength $flops] top flops ahead of bank $chain,\
+ [llength [dict get $tails $chain]] behind bank $last"
 }
 
 # APB chain: the port's tie cell goes once the last flop drives the scan output.
@@ -127,11 +163,7 @@ if {$head eq "NULL"} {
     set head [odb::dbNet_create $block scan_in_7]
     $scan_in connect $head
 }
-# A chain must not end on the first stage of a synchronizer.
-set apb_chain [walk $apb_flops]
-if {[llength $apb_chain] > 1 && [string match *first_stage* [[lindex $apb_chain end] getName]]} {
-    set apb_chain [concat [lrange $apb_chain 0 end-2] [lindex $apb_chain end] [lindex $apb_chain end-1]]
-}
+set apb_chain [keep_first_stage_inside [walk $apb_flops]]
 set tail [link $block $head $apb_chain]
 set old_net [$scan_out getNet]
 $scan_out disconnect
