@@ -29,7 +29,8 @@ define bank_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: bank-synth bank-equiv bank-floorplan bank-place bank-place-check bank-abstract bank-clean FORCE
+.PHONY: bank-synth bank-equiv bank-floorplan bank-place bank-place-check bank-cts bank-grt bank-route \
+  bank-final bank-abstract bank-clean FORCE
 
 # SYNTHESIS
 $(BANK_STAMPS)/synth.hash: FORCE
@@ -90,6 +91,76 @@ $(BANK_RESULTS)/3_place.def: $(BANK_STAMPS)/place_check.hash
 
 bank-place-check: $(BANK_RESULTS)/3_place.def
 
+# CLOCK TREE
+BANK_CLOSURE := flow/l1d_bank/closure.mk
+BANK_TREE_INPUTS := $(BANK_CLOSURE) flow/l1d_bank/pre_cts.tcl flow/l1d_bank/post_cts.tcl
+
+$(BANK_STAMPS)/cts.hash: $(BANK_RESULTS)/3_place.odb FORCE
+	$(call bank_stamp,$@,$< $(BANK_SDC_FILES) $(BANK_TREE_INPUTS),)
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_STAMPS)/cts.hash
+	$(BANK_FLOW) do-cts
+
+$(BANK_REPORTS)/cts/clock.rpt: $(BANK_RESULTS)/4_cts.odb flow/scripts/clock_report.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_DB=$< LEVEL_SDC=constraints/l1d_bank.flow.sdc \
+	LEVEL_REPORTS=$(dir $@) $(PNR_RUN) flow/scripts/clock_report.tcl > $(BANK_LOGS)/4_2_clock_report.log 2>&1 \
+	  || { tail -5 $(BANK_LOGS)/4_2_clock_report.log; exit 1; }
+	cat $@
+
+bank-cts: $(BANK_REPORTS)/cts/clock.rpt
+
+# GLOBAL ROUTE
+# Overflow and slack are judged here, before detailed routing.
+$(BANK_STAMPS)/grt.hash: $(BANK_RESULTS)/4_cts.odb FORCE
+	$(call bank_stamp,$@,$< $(BANK_CLOSURE),)
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_STAMPS)/grt.hash
+	$(BANK_FLOW) do-grt
+	grep -h -A3 "Final congestion report\|report_tns\|report_wns" $(BANK_LOGS)/5_1_grt.log | tail -20 || true
+
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE AND FILL
+# Hold buffers added at global route get no second limit check in that stage, and one
+# of them came to drive four SRAM write data pins across the band with too slow a slew.
+# A routed repair on extracted parasitics follows detailed routing.
+$(BANK_STAMPS)/route.hash: $(BANK_RESULTS)/5_1_grt.odb FORCE
+	$(call bank_stamp,$@,$< $(ROUTED_REPAIR_TCL),)
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_STAMPS)/route.hash
+	$(BANK_FLOW) $(ROUTED_REPAIR_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "Total wire length\|Total number of vias\|violations" $(BANK_LOGS)/5_2_route.log | tail -4
+
+bank-route: $(BANK_RESULTS)/5_route.odb
+
+# FINAL
+# The final stage writes the DEF before extraction, as sign-off needs. Sign-off reads
+# the synthesized netlist, DEF and GDS under the names below.
+BANK_FINAL := $(BANK_BUILD)/final
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
+	$(BANK_FLOW) do-finish do-gds
+
+$(BANK_FINAL)/l1d_bank.gds: $(BANK_RESULTS)/6_final.gds flow/scripts/routed_report.tcl flow/scripts/clock_report.tcl
+	@mkdir -p $(BANK_FINAL) $(BANK_BUILD)/synth
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_BUILD)/synth/l1d_bank.v
+	cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL)/l1d_bank.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_DB=$(BANK_RESULTS)/6_final.odb \
+	LEVEL_SDC=constraints/l1d_bank.flow.sdc LEVEL_REPORTS=$(BANK_REPORTS)/final \
+	LEVEL_SPEF=$(BANK_RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/scripts/routed_report.tcl > $(BANK_LOGS)/6_3_routed_report.log 2>&1 \
+	  || { tail -5 $(BANK_LOGS)/6_3_routed_report.log; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_DB=$(BANK_RESULTS)/6_final.odb \
+	LEVEL_SDC=constraints/l1d_bank.flow.sdc LEVEL_REPORTS=$(BANK_REPORTS)/final \
+	LEVEL_SPEF=$(BANK_RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/scripts/clock_report.tcl > $(BANK_LOGS)/6_4_clock_report.log 2>&1 \
+	  || { tail -5 $(BANK_LOGS)/6_4_clock_report.log; exit 1; }
+	cp $< $@
+	head -8 $(BANK_REPORTS)/final/routed_timing.rpt
+	cat $(BANK_REPORTS)/final/clock.rpt
+
+bank-final: $(BANK_FINAL)/l1d_bank.gds
+
 # ABSTRACT
 # The views come from the latest layout stage that exists: the routed design, the
 # clock tree, or else the placement (ideal clock).
@@ -97,14 +168,17 @@ BANK_VIEWS := $(BANK_BUILD)/abstract
 BANK_VIEW_DB = $(firstword $(wildcard $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/4_cts.odb) $(BANK_RESULTS)/3_place.odb)
 BANK_VIEW_TREE = $(if $(filter %3_place.odb,$(BANK_VIEW_DB)),0,1)
 
+BANK_VIEW_SPEF = $(if $(filter %6_final.odb,$(BANK_VIEW_DB)),$(BANK_RESULTS)/6_final.spef)
+
 $(BANK_STAMPS)/abstract.hash: $(BANK_RESULTS)/3_place.def FORCE
 	$(call bank_stamp,$@,$(BANK_VIEW_DB) $(BANK_SDC_FILES) flow/scripts/write_views.tcl,)
 
 $(BANK_VIEWS)/l1d_bank.lef: $(BANK_STAMPS)/abstract.hash
 	@mkdir -p $(BANK_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  DESIGN_NAME=l1d_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner \
 	  VIEW_DB=$(BANK_VIEW_DB) VIEW_TREE_BUILT=$(BANK_VIEW_TREE) VIEW_SDC=constraints/l1d_bank.flow.sdc \
+	  VIEW_SPEF=$(BANK_VIEW_SPEF) \
 	  VIEW_DIR=$(BANK_VIEWS) $(PNR_RUN) flow/scripts/write_views.tcl > $(BANK_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -5 $(BANK_LOGS)/views_$$corner.log; exit 1; }; \
 	done

@@ -51,6 +51,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BANK_HOOKS)/post_cts.tcl
+# CLOCK TREE, REPAIR AND ROUTING
+# Kept apart so that changing them does not place the bank again.
+include $(BANK_HOOKS)/closure.mk
