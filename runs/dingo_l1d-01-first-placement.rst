@@ -27,8 +27,7 @@ Slow corner, placed, ideal clocks (real bank views)::
     worst slack max -1677.5
     tns max -2873140.1
     worst slack min 5.6
-    [INFO GRT-9011] Tightest area (769.5, 287.3) (771.8, 289.6) um: 330% of what detailed
-    routing can fill; 11.0% of the die is above 100%.
+    congestion: worst gcell (769.5, 287.3)-(771.8, 289.6) um at 330%, 11.0% of the die over 100%
 
 =====================  ====================  ====================
 Figure                 Stand-in bank views   Real bank views

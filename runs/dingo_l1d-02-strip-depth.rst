@@ -20,8 +20,7 @@ Trial global route after the keep-out change::
     M2   3796600   924591   24.35%   2 / 0 / 1661
     M4   3479039  1025265   29.47%   3 / 0 / 4537
     M6   2397546   790509   32.97%   2 / 0 / 3390
-    [INFO GRT-9011] Tightest area (334.0, 35.3) (336.3, 37.6) um: 107% of what detailed
-    routing can fill; 0.2% of the die is above 100%.
+    congestion: worst gcell (334.0, 35.3)-(336.3, 37.6) um at 107%, 0.2% of the die over 100%
 
 =====================  ==============  ==============  ==============
 Figure                 75 um strip     90 um strip     90 um, 6 um

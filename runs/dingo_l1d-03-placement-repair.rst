@@ -20,8 +20,7 @@ Slow corner, placed, ideal clocks (second run)::
     worst slack max -555.5
     tns max -236813.2
     worst slack min 6.0
-    [INFO GRT-9011] Tightest area (388.7, 2.3) (391.0, 4.6) um: 113% of what detailed
-    routing can fill; 1.0% of the die is above 100%.
+    congestion: worst gcell (388.7, 2.3)-(391.0, 4.6) um at 113%, 1.0% of the die over 100%
 
 The worst endpoints are now the signature hash (u_conflict.report_hash, -555 ps, from
 registered bank lines through the XOR tree), the L2 channel turn registers

@@ -12,8 +12,7 @@ Slow corner, placed, ideal clocks::
     worst slack max -406.1
     tns max -67586.7
     worst slack min 7.0
-    [INFO GRT-9011] Tightest area (501.6, 3.4) (503.9, 5.7) um: 109% of what detailed
-    routing can fill; 0.2% of the die is above 100%.
+    congestion: worst gcell (501.6, 3.4)-(503.9, 5.7) um at 109%, 0.2% of the die over 100%
 
 =====================  ==============  ==============
 Figure                 Before          After

@@ -35,8 +35,7 @@ Slow corner, placed, ideal clocks, after the change::
     worst slack max -69.4
     tns max -2759.5
     worst slack min 4.0
-    [INFO GRT-9011] Tightest area (320.3, 13.7) (322.6, 16.0) um: 109% of what detailed
-    routing can fill; 0.1% of the die is above 100%.
+    congestion: worst gcell (320.3, 13.7)-(322.6, 16.0) um at 109%, 0.1% of the die over 100%
 
 The hash, the L2 answer and the scan ports left the list. What remains (143 endpoints)
 is the request path from the port registers and u_l2_if to banks 4 and 7 and the load

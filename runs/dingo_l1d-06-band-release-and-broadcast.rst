@@ -61,8 +61,7 @@ Slow corner, placed, ideal clocks (run E)::
     worst slack max 9.9
     tns max 0.0
     worst slack min 2.0
-    [INFO GRT-9011] Tightest area (527.8, 11.4) (530.1, 13.7) um: 107% of what detailed
-    routing can fill; 0.1% of the die is above 100%.
+    congestion: worst gcell (527.8, 11.4)-(530.1, 13.7) um at 107%, 0.1% of the die over 100%
 
 =====================  ============  ============  ============  ============
 Figure                 A (before)    B             C'            E
