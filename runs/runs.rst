@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Timing is at the slow
+corner (SS), hold at the fast corner (FF) or, before the clock tree, with ideal clocks.
+Overflow before detailed routing comes from a trial global route of the placed cells.
+Each record gives the inputs, the report lines, and the cause and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 12 8 12 10 12 30
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+     - Decided
+   * - l1d_bank-01, first
+     - placement
+     - -98.0
+     - -170,827
+     - +6.7
+     - not routed
+     - not routed
+     - 16,483
+     - the scan enable's fan-out needs its setup exception in the flow constraints
+   * - l1d_bank-01, second
+     - placement
+     - -1.7
+     - -1.7
+     - +3.1
+     - not routed
+     - not routed
+     - 16,475
+     - bank placement meets the -56 ps target
+   * - l1d_bank-02
+     - GDS, sign-off
+     - +35.4 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 16,716
+     - first whole sign-off; rtl failed on a stale netlist, sdc on a missing port entry
+   * - l1d_bank-03
+     - GDS, sign-off
+     - +17.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 16,783
+     - registered read select; every layout and timing check passes
+   * - dingo_l1d-01
+     - placement
+     - -1,677.5
+     - -2,873,140
+     - +5.6
+     - 424,844
+     - not routed
+     - 246,348
+     - raw reset and central muxing of bank outputs; 75 um strip overflows
+   * - dingo_l1d-02
+     - placement
+     - -1,113.2
+     - -1,057,296
+     - +2.3
+     - 10,827
+     - not routed
+     - 244,782
+     - 90 um strip, 860 x 430 um outline, 6 um keep-outs around the banks
+   * - dingo_l1d-03
+     - placement
+     - -555.5
+     - -236,813
+     - +6.0
+     - 18,764
+     - not routed
+     - 244,004
+     - setup repair at placement, arbiter bands, full adder barred
+   * - dingo_l1d-04
+     - placement
+     - -406.1
+     - -67,587
+     - +7.0
+     - 6,347
+     - not routed
+     - 244,376
+     - bank outputs and broadcasts registered near the banks
+   * - dingo_l1d-05
+     - placement
+     - -69.4
+     - -2,760
+     - +4.0
+     - 4,377
+     - not routed
+     - 244,139
+     - repair on legal positions with a wire length limit
+   * - dingo_l1d-06
+     - placement
+     - +9.9
+     - 0
+     - +2.0
+     - 2,211
+     - not routed
+     - 244,442
+     - per-bank configuration copies and registered L2 answers; top placement meets the target
