@@ -56,10 +56,11 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth
 
 # SIGN-OFF OF EVERY LEVEL
-signoff-bank:
-	$(SIGNOFF) run signoff/l1d_bank.toml
+# Each level is rebuilt to GDS first; the top needs the bank's routed views and GDS.
+signoff-bank: bank-final bank-abstract
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(FLOW_THREADS)
 
-signoff-top:
-	$(SIGNOFF) run signoff/dingo_l1d.toml
+signoff-top: bank-final bank-abstract top-final
+	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(FLOW_THREADS)
 
 signoff: signoff-bank signoff-top
