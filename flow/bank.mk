@@ -170,12 +170,14 @@ BANK_VIEW_TREE = $(if $(filter %3_place.odb,$(BANK_VIEW_DB)),0,1)
 
 BANK_VIEW_SPEF = $(if $(filter %6_final.odb,$(BANK_VIEW_DB)),$(BANK_RESULTS)/6_final.spef)
 
+BANK_VIEW_CORNERS := slow fast typical
+
 $(BANK_STAMPS)/abstract.hash: $(BANK_RESULTS)/3_place.def FORCE
-	$(call bank_stamp,$@,$(BANK_VIEW_DB) $(BANK_SDC_FILES) flow/scripts/write_views.tcl,)
+	$(call bank_stamp,$@,$(BANK_VIEW_DB) $(BANK_SDC_FILES) flow/scripts/write_views.tcl,$(BANK_VIEW_CORNERS))
 
 $(BANK_VIEWS)/l1d_bank.lef: $(BANK_STAMPS)/abstract.hash
 	@mkdir -p $(BANK_VIEWS)
-	for corner in slow fast typical; do \
+	for corner in $(BANK_VIEW_CORNERS); do \
 	  DESIGN_NAME=l1d_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner \
 	  VIEW_DB=$(BANK_VIEW_DB) VIEW_TREE_BUILT=$(BANK_VIEW_TREE) VIEW_SDC=constraints/l1d_bank.flow.sdc \
 	  VIEW_SPEF=$(BANK_VIEW_SPEF) \
