@@ -11,7 +11,7 @@ specification*.
 Severity is high for wrong data, a lost transfer, a hang or a failed budget, medium for
 a fault that costs area, margin or a check, and low for an error in the plan's text.
 Bench runs are named by their ``test=`` plusarg. Flow runs are named by level and stage.
-The result column is filled in as the runs happen.
+The result column gives the state of the latest runs named in it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The result column is filled in as the runs happen.
      - The bank pipeline has a fixed length. Every request leaves four edges after it
        enters, with data, an answer or retry, and each port issues in order.
      - test=basic, test=random
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - DR-02
      - Two banks evicting in one cycle OR their beats on the eviction bus, and beats or
        store responses are lost while ``evict_ready`` or ``st_rsp_ready`` is low.
@@ -39,7 +39,7 @@ The result column is filled in as the runs happen.
      - Eviction and probe-answer queues of whole lines, a request and grant per bank
        before it reads out a line, and a store response queue under credit.
      - test=l2, test=random
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - DR-03
      - A store that makes an E line M finds the tag macro busy with the next request, so
        the line can later leave as clean and the store is lost.
@@ -47,7 +47,7 @@ The result column is filled in as the runs happen.
      - A dirty flop per line beside the version state (E with dirty reads as M). Stores
        do not write the tag macro.
      - test=l2
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - DR-04
      - A speculative load of context 0 followed one cycle later by a store of context 1 to
        the same line raises no conflict, because the store's read bits are registered
@@ -56,7 +56,7 @@ The result column is filled in as the runs happen.
      - Version state, read bits and dirty bits are bypassed from the two requests ahead
        in the same set.
      - test=version (gap of 0 to 4 cycles), bank pipeline model
-     - not run yet
+     - passes in the sign-off bench check at both levels; the pipeline model passes under make model
    * - DR-05
      - A Normal line in a way outside the context's c-ways and s-ways, copied once, leaves
        a C or S line that the context's gang operations do not reach.
@@ -64,7 +64,7 @@ The result column is filled in as the runs happen.
      - Such a line is copied to one of the context's c-ways and one of its s-ways and then
        invalidated. The sequencer handles two copies and two victims.
      - test=version
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - DR-06
      - A gang operation that waits for empty pipelines starves under a steady load stream,
        and a two-cycle bubble after its command register makes a load accepted with it
@@ -74,7 +74,7 @@ The result column is filled in as the runs happen.
        sequences. Loads keep flowing, and requests in the bank pipelines get the gang's
        next-state function.
      - test=version (commits under the full load stream), bank pipeline model
-     - not run yet
+     - passes in the sign-off bench check at both levels; the pipeline model passes under make model
    * - DR-07
      - A flipped MESI bit lets a store write a Shared line before the syndrome is known, a
        stuck tag bit makes scrub and retry repeat without end, and a probe cannot report
@@ -84,7 +84,7 @@ The result column is filled in as the runs happen.
        request meeting that write on the same data macro is retried. A word that fails
        twice invalidates its line. The probe answer carries an error bit.
      - test=ecc
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - DR-08
      - A fill evicts context 0's S line (a resource conflict), and context 0's commit,
        waiting only for the sequence, commits before the alert reaches the core.
@@ -93,7 +93,7 @@ The result column is filled in as the runs happen.
        flight included. A commit with the flag set runs as a restore and is answered as
        a failed commit.
      - test=version, protocol model
-     - not run yet
+     - passes in the sign-off bench check at both levels; the protocol model passes under make model
    * - DR-09
      - A new CWAR applied at an arbitrary edge leaves a C line outside its context's
        c-ways, where a commit misses it, and an APB reset alone loads reset values into the
@@ -103,7 +103,7 @@ The result column is filled in as the runs happen.
        banks at one edge through the gang path. Either reset clears the handshake, and
        the end of a core reset reloads the core copies.
      - test=apb, test=reset_core, test=reset_apb
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - DR-10
      - With a bank input budget of 0.55 ns, the top's request path to a far north bank,
        about 0.77 ns at SS with OCV, cannot be met.
@@ -112,7 +112,7 @@ The result column is filled in as the runs happen.
        its inputs at its pins.
      - bank and top placement (placed timing), flat timing of all eight placements after
        routing, rebudget
-     - not run yet
+     - bank routed with setup +17.2 ps at sign-off (run l1d_bank-03); top placed at +9.9 ps (run dingo_l1d-06); flat timing not run yet
    * - DR-11
      - About 1,950 wires cross a 40 um strip that has about 1,450 tracks on M4 and M6, and
        a 772 x 380 um top is neither 2:1 nor as wide as four banks and three channels
@@ -122,7 +122,7 @@ The result column is filled in as the runs happen.
        arbiters at each column's foot, and a top of about 830 x 415 um.
      - top floorplan check (outline ratio, channel widths), top global route (congestion
        map)
-     - not run yet
+     - strip deepened to 90 um and outline to 860 x 430 um (run dingo_l1d-02); the floorplan check passes, channels 11.92 um
    * - DR-12
      - The listed top units count to about 29,000 cells with wire buffers, against the
        estimate of 17,000.
@@ -130,7 +130,7 @@ The result column is filled in as the runs happen.
      - Open until the first synthesis. Its count decides, and the planned size is
        corrected from it without padding or cutting function.
      - top synthesis (count per unit)
-     - not run yet
+     - 31,693 cells at the top (run dingo_l1d-06); the plan's size is corrected to 32,000
    * - DR-13
      - The top's flops, delayed by the bank's insertion delay, were taken to launch
        0.55 ns late against the 0.555 ns output budget.
@@ -138,14 +138,14 @@ The result column is filled in as the runs happen.
      - Rejected. Port budgets count from the mean clock arrival at each level's
        registers, so a uniform insertion delay costs no budget.
      - top sign-off (port budget and port skew), flat timing
-     - not run yet
+     - not run yet (the top has no routed layout)
    * - DR-14
      - The plan put the tag macro's pins on a short side. They are on its 11.2 um long
        side.
      - low
      - Corrected in the plan's memory table.
      - bank floorplan check (macro orientation)
-     - not run yet
+     - the floorplan check passes on the placed bank (macro orientation)
    * - R2-1
      - A retried store can be overtaken by its own context's commit, or by a younger
        store to the same bytes. The commit or the final data is then wrong.
@@ -154,7 +154,7 @@ The result column is filled in as the runs happen.
        are answered, and a store until older overlapping stores are done (*Interface
        specification*, section Gang operations).
      - test=random, test=version
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - R2-2
      - A dirty line waiting in the eviction queue is invisible to probes and refetches,
        and a probe reports a miss while a refetch reads stale data from the L2.
@@ -163,7 +163,7 @@ The result column is filled in as the runs happen.
        line is answered after the eviction has left, with hit = 0, and a load or store of
        it is retried.
      - test=l2
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - R2-3
      - Probe answers can return out of order, and nothing in an answer says which probe
        it belongs to.
@@ -171,7 +171,7 @@ The result column is filled in as the runs happen.
      - Answers carry ``probe_rsp_addr``. Answers for different lines may come in any
        order, and for one line in request order.
      - test=l2
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - R2-4
      - A fill beat or probe that arrives behind a starting sequence is answered with
        retry, and nothing sends it again.
@@ -179,7 +179,7 @@ The result column is filled in as the runs happen.
      - The L2 interface keeps each fill line and probe until the bank has taken it, and
        sends a retried one again ahead of later L2 traffic.
      - test=l2
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - R2-5
      - A gang operation that arrives between the two beats of a fill stops the second
        beat, while the bank's fill sequence waits for it, and the cache hangs.
@@ -187,7 +187,7 @@ The result column is filled in as the runs happen.
      - Both beats are collected at the top before the bank sees the fill, so the gang
        operation only waits for a complete fill.
      - test=l2
-     - not run yet
+     - passes in the sign-off bench check at both levels
    * - R2-6
      - The top's IR-drop check has no figure for the banks' current, and the top's grid
        could pass without their load.
@@ -196,4 +196,4 @@ The result column is filled in as the runs happen.
        run by default, and the top's grid is sized for 230 mW of macros plus the banks'
        cells.
      - top ir check in a whole sign-off run
-     - not run yet
+     - not run yet (the top has no routed layout)
