@@ -33,3 +33,8 @@ PNR_RUN = env TMPDIR=/tmp $(LAYPNR) -exit -threads $(FLOW_THREADS)
 # Run as $(EQUIV_REF) and $(EQUIV_RUN) with the variables of tools/equiv.sh.
 EQUIV_RUN = env TMPDIR=/tmp GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
   $(abspath $(TOOLS_DIR))/equiv.sh
+
+# SIMULATION
+# Every run of the bench on the four-state simulator, as a second opinion beside the
+# sign-off command's two-state bench check: $(BENCH_SIM) DESIGN_JSON OUT
+BENCH_SIM = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(abspath $(TOOLS_DIR))/bench_sim.sh
