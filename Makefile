@@ -10,7 +10,7 @@ include flow/top.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: ci lock bench bench-bank bench-top mutants mutants-bank mutants-top early early-bank early-top early-top-synth \
+.PHONY: ci lock bench bench-sim bench-bank bench-top mutants mutants-bank mutants-top early early-bank early-top early-top-synth \
   floorplan-check pytest signoff signoff-bank signoff-top
 
 # SPECIFICATION TESTS
@@ -35,6 +35,10 @@ mutants: mutants-bank mutants-top
 
 pytest:
 	$(PYTHON) -m pytest -q tests
+
+# The bench's runs on the four-state simulator.
+bench-sim:
+	$(BENCH_SIM) design.json build/bench_sim
 
 # EARLY CHECKS OF THE PLACED LEVELS
 early-bank: $(BANK_RESULTS)/3_place.def
