@@ -31,7 +31,8 @@ define top_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-TOP_TARGETS := top-synth top-equiv top-floorplan top-place top-place-check top-floorplan-check
+TOP_TARGETS := top-synth top-equiv top-floorplan top-place top-place-check top-floorplan-check \
+  top-cts top-grt top-route top-final
 .PHONY: $(TOP_TARGETS) top-pin-order top-clean FORCE
 $(TOP_TARGETS) $(TOP_BUILD)/%: FLOW_THREADS = $(TOP_THREADS)
 
@@ -110,6 +111,76 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_check.hash
 	head -20 $(TOP_REPORTS)/placed/placed_timing.rpt
 
 top-place-check: $(TOP_RESULTS)/3_place.def
+
+# CLOCK TREE
+# The stages from the tree on read their settings from closure.mk, which takes in
+# config.mk, so that changing them does not place the top again.
+TOP_CLOSURE := flow/dingo_l1d/closure.mk
+TOP_TREE_INPUTS := $(TOP_CLOSURE) flow/dingo_l1d/pre_cts.tcl flow/dingo_l1d/post_cts.tcl
+TOP_CLOSURE_FLOW = $(TOP_FLOW) DESIGN_CONFIG=$(abspath $(TOP_CLOSURE))
+TOP_LEVEL_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_SDC=constraints/dingo_l1d.flow.sdc \
+  BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) BANK_FAST=$(TOP_BANK_FAST)
+
+$(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call top_stamp,$@,$< $(TOP_SDC_FILES) $(TOP_TREE_INPUTS) $(TOOLS_DIR)/hooks/repair_pricing.tcl,)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash
+	$(TOP_CLOSURE_FLOW) do-cts
+
+$(TOP_REPORTS)/cts/clock.rpt: $(TOP_RESULTS)/4_cts.odb flow/dingo_l1d/clock_report.tcl flow/dingo_l1d/level_views.tcl
+	$(TOP_LEVEL_VARS) LEVEL_DB=$< LEVEL_REPORTS=$(dir $@) \
+	$(PNR_RUN) flow/dingo_l1d/clock_report.tcl > $(TOP_LOGS)/4_2_clock_report.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/4_2_clock_report.log; exit 1; }
+	cat $@
+
+top-cts: $(TOP_REPORTS)/cts/clock.rpt
+
+# GLOBAL ROUTE
+# Overflow and slack are judged here, before detailed routing.
+$(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_stamp,$@,$< $(TOP_CLOSURE),)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
+	$(TOP_CLOSURE_FLOW) do-grt
+	grep -h -A3 "Final congestion report\|report_tns\|report_wns" $(TOP_LOGS)/5_1_grt.log | tail -20 || true
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE AND FILL
+# A routed repair on extracted parasitics follows detailed routing.
+$(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call top_stamp,$@,$< $(ROUTED_REPAIR_TCL),)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
+	$(TOP_CLOSURE_FLOW) $(ROUTED_REPAIR_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "Total wire length\|Total number of vias\|violations" $(TOP_LOGS)/5_2_route.log | tail -4
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# FINAL
+# The final stage writes the DEF before extraction, and the GDS takes in the banks'
+# own GDS. Sign-off reads the synthesized netlist, DEF and GDS under the names below.
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/dingo_l1d/final_rc.tcl
+	$(TOP_CLOSURE_FLOW) do-finish do-gds
+
+$(TOP_FINAL)/dingo_l1d.gds: $(TOP_RESULTS)/6_final.gds flow/dingo_l1d/routed_report.tcl flow/dingo_l1d/clock_report.tcl
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dingo_l1d.def
+	$(TOP_LEVEL_VARS) LEVEL_DB=$(TOP_RESULTS)/6_final.odb LEVEL_REPORTS=$(TOP_REPORTS)/final \
+	LEVEL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/dingo_l1d/routed_report.tcl > $(TOP_LOGS)/6_3_routed_report.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/6_3_routed_report.log; exit 1; }
+	$(TOP_LEVEL_VARS) LEVEL_DB=$(TOP_RESULTS)/6_final.odb LEVEL_REPORTS=$(TOP_REPORTS)/final \
+	LEVEL_SPEF=$(TOP_RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/dingo_l1d/clock_report.tcl > $(TOP_LOGS)/6_4_clock_report.log 2>&1 \
+	  || { tail -5 $(TOP_LOGS)/6_4_clock_report.log; exit 1; }
+	cp $< $@
+	head -8 $(TOP_REPORTS)/final/routed_timing.rpt
+	cat $(TOP_REPORTS)/final/clock.rpt
+
+top-final: $(TOP_FINAL)/dingo_l1d.gds
 
 # FLOORPLAN AND SCAN TARGETS
 top-floorplan-check: $(TOP_RESULTS)/3_place.def

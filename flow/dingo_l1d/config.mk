@@ -36,11 +36,14 @@ export PIN_ORDER_FILE = $(TOP_FLOW_DIR)/pin_order.txt
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 
-# Rows stop 6 um short of every bank side. That closes both channels to cells, so the
-# north banks' buses have the channel between the rows to themselves, and leaves a lane
-# for pin access under the south row.
+# Rows stop 6 um short of the bank sides that face the channels between columns, which
+# stay closed to cells. Above and below the banks they stop 1 um short, so that the
+# channel between the rows, the lane under the south row and the north margin have rows
+# for repeaters right at the bank pins. The macro placement keeps global placement out
+# of these three, and the placement repair opens them to its buffers.
 export MACRO_ROWS_HALO_X = 6
-export MACRO_ROWS_HALO_Y = 6
+export MACRO_ROWS_HALO_Y = 1
+export BANK_KEEP_OUT = 6
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # SCAN

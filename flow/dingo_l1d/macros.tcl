@@ -56,7 +56,7 @@ dict for {index inst} $banks {
 # foot of a channel, so their arbiters are left to the placer. The bands only steer the
 # global placement, and the placement repair drops them.
 set band_height 12.0
-set band_top [expr {$strip - $::env(MACRO_ROWS_HALO_Y)}]
+set band_top [expr {$strip - $::env(BANK_KEEP_OUT)}]
 set band_bottom [expr {$band_top - $band_height}]
 set regions {}
 for {set column 0} {$column < 4} {incr column} {
@@ -98,3 +98,17 @@ if {$members == 0} {
     utl::warn FLW 161 "no arbiter cells found for the column bands"
 }
 utl::info FLW 162 "$members arbiter cells kept at the feet of their columns"
+
+# REPEATER LANES
+# The channel between the bank rows, the lane under the south row and the north margin
+# have rows. Behind soft blockages the placed top missed setup by 845 ps, with 14,000
+# buffers in the channel, so hard blockages keep global placement out, and the placement
+# repair lifts them again.
+set south_top [expr {$strip + $bank_height}]
+set north_bottom [expr {$south_top + $channel}]
+set north_top [expr {$north_bottom + $bank_height}]
+set lane_bottom [expr {$strip - $::env(BANK_KEEP_OUT) + $::env(MACRO_ROWS_HALO_Y)}]
+set core [$block getCoreArea]
+foreach {bottom top} [list $lane_bottom $strip $south_top $north_bottom $north_top [expr {[$core yMax] / double($dbu)}]] {
+    odb::dbBlockage_create $block [$core xMin] [expr {round($bottom * $dbu)}] [$core xMax] [expr {round($top * $dbu)}]
+}

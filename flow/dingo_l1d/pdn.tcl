@@ -21,5 +21,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # BANKS
 # The banks' M6 supply stripes run east-west, so they are joined to the M9 straps
 # where those cross them, with stacked vias through M7 and M8.
-define_pdn_grid -name bank -macro -cells l1d_bank -voltage_domains CORE -halo {6 2}
+# The halo stays inside the 1 um that rows keep from the banks' north and south sides.
+define_pdn_grid -name bank -macro -cells l1d_bank -voltage_domains CORE -halo {6 1}
 add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch 0.078

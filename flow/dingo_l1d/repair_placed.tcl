@@ -14,6 +14,12 @@ foreach group [$block getGroups] {
     }
 }
 
+# REPEATER LANES
+# The lanes at the bank pins open to the repair's buffers.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # LEGAL POSITIONS FIRST
 # Global placement leaves cells that are pulled toward the north banks inside the bank
 # channels and over the south banks, and legalization moves them by up to 300 um. The

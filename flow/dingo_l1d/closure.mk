@@ -1,0 +1,37 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The tree runs from clk at the middle of the south edge to the eight bank clock pins
+# and the top's registers. Each bank's model gives its own insertion delay, so the tree
+# builder clocks the bank pins that much ahead of the top's registers.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# TIMING REPAIR
+# Hold moves by a few ps between the global-route estimate and extraction, so repair
+# leaves that much over, after detailed routing too.
+export HOLD_SLACK_MARGIN = 5
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export TNS_END_PERCENT = 100
+
+# GLOBAL ROUTE
+# Overflow is allowed here, so that its map and the timing can be judged before
+# detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# DETAILED ROUTE
+# Detailed routing stops after ten passes. In the first routed run the violations left
+# over the south banks stayed the same from the fifth pass on.
+export DETAILED_ROUTE_END_ITERATION = 10
+
+# FINAL
+# The mesh straps on M8 and M9 have no resistance in the platform's wire figures.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+
+# The banks come from their own routed GDS. Their SRAMs are empty cells there, as in
+# the bank's own stream.
+BANK_GDS ?= $(PROJECT_DIR)/build/l1d_bank/final/l1d_bank.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,0 +1,5 @@
+# MESH LAYERS
+# The platform gives M8 and M9 no resistance. They take the extraction rules' figures,
+# and M7's capacitance.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
