@@ -702,8 +702,10 @@ module dingo_l1d_tb;
         end
       end
     end
+    // A loss seen by a load accepted before the context's last gang operation belongs to
+    // the closed epoch, which that gang operation has already ended.
     if (!ok && lost_ctx >= 0) begin
-      if (!suspect[lost_ctx]) begin
+      if (!suspect[lost_ctx] && item.req.accept >= epoch_start[lost_ctx]) begin
         register_loss(lost_ctx);
       end
       ok = 1;
@@ -2037,6 +2039,28 @@ module dingo_l1d_tb;
     return mask;
   endfunction
 
+  // Sends one line from the L2 and returns once its second beat has been taken.
+  task automatic fill_line(input logic [43:0] addr, input logic [1:0] state);
+    longint t0;
+    t0 = cycle;
+    request_fill(line_of(addr), state);
+    while (!(fill_done_at.exists(line_of(addr)) && fill_done_at[line_of(addr)] >= t0)) begin
+      @(posedge clk);
+      if (cycle - t0 > 2000) begin
+        give_up($sformatf("fill of %h never completed", addr));
+      end
+    end
+  endtask
+
+  function automatic logic [6:0] sig_hash(logic [43:0] a);
+    return a[12:6] ^ a[19:13] ^ a[26:20] ^ a[33:27] ^ a[40:34] ^ {4'b0, a[43:41]};
+  endfunction
+
+  // A run that injects nothing must never see a tag error.
+  task automatic expect_no_tag_errors(input string what);
+    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0003, what);
+  endtask
+
   // WORKLOAD
   // Two loads and one full store per cycle, each to its own bank, after every line is warm.
   task automatic test_workload();
@@ -2107,6 +2131,47 @@ module dingo_l1d_tb;
       void'(post_load((i + 1) % 2, store_lines[i] | 44'h20, 2'd2, 0, 1, 0));
     end
     wait_quiet();
+    expect_no_tag_errors("STATUS after the workload");
+  endtask
+
+  // DATA MACRO COLLISIONS IN EVERY WAY
+  // A load one cycle behind a store meets the store's write when both use the data macro
+  // of one way, and is then retried. A load of another way of the set is answered at once.
+  task automatic macro_sweep();
+    logic [43:0] list [$];
+    logic [43:0] a;
+    logic [43:0] b;
+    int id_store;
+    int id_load;
+    longint t0;
+    result_t rs;
+    result_t r;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      list.delete();
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(bank, 20, 30 + t, 0));
+      end
+      warm(list, MESI_E);
+      wait_quiet();
+      for (int t = 0; t < 8; t++) begin
+        for (int same = 0; same < 2; same++) begin
+          a = list[t];
+          b = same ? a : list[(t + 1) % 8];
+          t0 = cycle + 4;
+          id_store = post_store(a, 2'd1, 0, random_data(), 32'hFFFF_FFFF, t0);
+          id_load = post_load(PORT_LD1, b, 2'd2, 0, 0, t0 + 1);
+          wait_done(id_store, rs);
+          wait_done(id_load, r);
+          expect_status("macro sweep: store", rs.first_status, ST_DONE);
+          expect_true($sformatf("macro sweep: store to %h and load of %h accepted %0d apart", a, b, r.first_accept - rs.first_accept),
+            r.first_accept - rs.first_accept == 1);
+          expect_status($sformatf("macro sweep: load of %h one cycle behind a store to %h, first answer", b, a),
+            r.first_status, same ? ST_RETRY : ST_DONE);
+          expect_status("macro sweep: load after its resend", r.status, ST_DONE);
+        end
+      end
+    end
   endtask
 
   // BASIC OPERATION
@@ -2273,6 +2338,8 @@ module dingo_l1d_tb;
     warm(set_lines, MESI_E);
     wait_quiet();
     expect_true("the stored line was not evicted dirty", evict_seen_at.exists(line_of(e)) && evict_seen_dirty[line_of(e)]);
+    macro_sweep();
+    expect_no_tag_errors("STATUS after the basic cases");
   endtask
 
   // VERSIONING
@@ -2303,8 +2370,26 @@ module dingo_l1d_tb;
     expect_true($sformatf("%s: speculative store done without a retry", what), r.retries >= 1);
   endtask
 
+  // A commit may fail for a context that was alerted since its last gang operation. The
+  // alert can still be on its way when the answer comes, so it is awaited here.
+  task automatic expect_commit(input string what, input logic [1:0] ctx, input longint since, input result_t r);
+    longint t0;
+    if (r.status !== ST_FAILED) begin
+      expect_status(what, r.status, ST_DONE);
+      return;
+    end
+    t0 = cycle;
+    while (alert_enabled && last_alert[ctx] < since && conflict_load_at[ctx] < since && cycle - t0 < ALERT_WAIT) begin
+      @(posedge clk);
+    end
+    if (alert_enabled && last_alert[ctx] < since && conflict_load_at[ctx] < since) begin
+      fail($sformatf("%s: failed commit of ctx %0d, which was not alerted after cycle %0d", what, ctx, since));
+    end
+  endtask
+
   task automatic version_round(input logic [43:0] addr, input logic [1:0] ctx, input logic [1:0] op, input string what);
     result_t r;
+    longint since;
     logic [43:0] list [$];
     list = '{addr};
     warm(list, MESI_E);
@@ -2319,8 +2404,13 @@ module dingo_l1d_tb;
     expect_status($sformatf("%s: plain store of another context", what), r.status, ST_CONFLICT);
     store(addr, ctx + 2, 1, random_data(), 32'hFFFF_FFFF, r);
     expect_status($sformatf("%s: speculative store of another context", what), r.status, ST_CONFLICT);
+    since = epoch_start[ctx];
     gang(op, ctx, r);
-    expect_status($sformatf("%s: gang operation", what), r.status, ST_DONE);
+    if (op == OP_COMMIT) begin
+      expect_commit($sformatf("%s: commit", what), ctx, since, r);
+    end else begin
+      expect_status($sformatf("%s: gang operation", what), r.status, ST_DONE);
+    end
     if (op == OP_CLEAR) begin
       load(PORT_LD0, addr, ctx, 0, 0, r);
       expect_status($sformatf("%s: load after clear", what), r.first_status, ST_MISS);
@@ -2491,6 +2581,232 @@ module dingo_l1d_tb;
       expect_status("case 9: commit among speculative loads", rg.status, ST_DONE);
     end
     wait_quiet();
+  endtask
+
+  // PAIRS IN EVERY BANK
+  // Each context makes two pairs in one set of every bank, so that both of its c-ways hold
+  // a C line during the views. The first line is dirty before its pair is made and is
+  // ended by a probe, which alerts the owner alone and so fails a later commit. The second
+  // is clean and is ended by the gang operation.
+  task automatic pair_matrix();
+    logic [43:0] dirty_lines [$];
+    logic [43:0] clean_lines [$];
+    logic [43:0] list [$];
+    int ids [$];
+    int views [$];
+    int pids [$];
+    int set;
+    int mask;
+    longint t0;
+    logic [1:0] op;
+    result_t r;
+    probe_answer_t ans;
+
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      set = (c < 2) ? 10 + c : 26 + c;
+      dirty_lines.delete();
+      clean_lines.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        dirty_lines.push_back(make_addr(bank, set, 840 + c, 0));
+        clean_lines.push_back(make_addr(bank, set, 850 + c, 0));
+      end
+      list = {dirty_lines, clean_lines};
+      warm(list, MESI_E);
+
+      // Dirty lines, then both pairs
+      ids.delete();
+      foreach (dirty_lines[i]) begin
+        ids.push_back(post_store(dirty_lines[i], (c + 1) % 4, 0, random_data(), 32'hFFFF_FFFF, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        expect_status("pair matrix: plain store", r.status, ST_DONE);
+      end
+      ids.delete();
+      foreach (list[i]) begin
+        ids.push_back(post_store(list[i], c, 1, random_data(), $urandom() | 32'h0000_0001, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        if (r.status !== ST_DONE || r.first_status !== ST_RETRY) begin
+          fail($sformatf("pair matrix ctx %0d: speculative store to %h answered %0d first and %0d last",
+            c, list[i], r.first_status, r.status));
+        end
+      end
+
+      // The L2 sends the lines again; a line present only as C and S drops its fill
+      foreach (list[i]) begin
+        fill_line(list[i], MESI_E);
+      end
+      wait_quiet();
+
+      // Every context, with and without readout
+      ids.delete();
+      views.delete();
+      foreach (list[i]) begin
+        for (int v = 0; v < 4; v++) begin
+          for (int n = 0; n < 2; n++) begin
+            ids.push_back(post_load((v + n + i) % 2, list[i] | ((i % 2) << 5), v, 0, n, 0));
+            views.push_back(v * 2 + n);
+          end
+        end
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        if (r.status !== ST_DONE || r.conflict !== (views[i] / 2 != c)) begin
+          fail($sformatf("pair matrix: load of %h by ctx %0d nsro %0d answered %0d conflict %0d, pair of ctx %0d",
+            list[i / 8], views[i] / 2, views[i] % 2, r.status, r.conflict, c));
+        end
+      end
+
+      // Probes end the dirty pairs, half of them by a share probe
+      tick(20);
+      t0 = cycle;
+      pids.delete();
+      foreach (dirty_lines[i]) begin
+        pids.push_back(post_probe(dirty_lines[i], (i + c) % 2, 1, 0));
+      end
+      foreach (pids[i]) begin
+        wait_probe(pids[i], ans);
+        expect_true($sformatf("pair matrix: probe of the dirty pair line %h answered hit %0d state %0d",
+          dirty_lines[i], ans.hit, ans.state), ans.hit && ans.state == MESI_M);
+      end
+      tick(60);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("pair matrix: probes of pairs of ctx %0d alerted %b", c, mask[3:0]), mask == (1 << c));
+      foreach (dirty_lines[i]) begin
+        view(dirty_lines[i], c, 0, 0, "pair matrix, owner after the probe");
+        view(dirty_lines[i] | 44'h20, c, 0, 0, "pair matrix, owner after the probe");
+      end
+
+      // The alert turns a commit into a restore
+      op = (c == 2) ? OP_CLEAR : (c == 3) ? OP_COMMIT : OP_RESTORE;
+      gang(op, c, r);
+      expect_status($sformatf("pair matrix: gang operation %0d of ctx %0d after its alert", op, c), r.status,
+        (op == OP_COMMIT) ? ST_FAILED : ST_DONE);
+      pids.delete();
+      foreach (clean_lines[i]) begin
+        pids.push_back(post_probe(clean_lines[i], 1'b0, 1, 0));
+      end
+      foreach (pids[i]) begin
+        wait_probe(pids[i], ans);
+        if (op == OP_CLEAR) begin
+          expect_true($sformatf("pair matrix: probe of %h after clear of a clean pair hit", clean_lines[i]), !ans.hit);
+        end else begin
+          expect_true($sformatf("pair matrix: probe of the restored clean line %h answered hit %0d state %0d",
+            clean_lines[i], ans.hit, ans.state), ans.hit && ans.state == MESI_E);
+        end
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // READ SIGNATURES OF EVERY BANK
+  // A reader's line leaves by an invalidate probe or by an eviction. A store of another
+  // context after the refill must then alert the reader from its signature alone, and a
+  // store to a line of another hash must not.
+  task automatic signature_banks();
+    logic [43:0] lines [4];
+    logic [43:0] other [4];
+    logic [43:0] list [$];
+    logic [6:0] hashes [$];
+    int tag;
+    int set;
+    int base;
+    int mask;
+    int pids [$];
+    longint t0;
+    result_t r;
+    probe_answer_t ans;
+
+    for (int round = 0; round < 4; round++) begin
+      base = (round % 2) ? 4 : 0;
+      set = (round < 2) ? 31 : 27;
+      for (int c = 0; c < 4; c++) begin
+        gang(OP_RESTORE, c, r);
+      end
+
+      // Lines of distinct hashes, one a bank, and a line of yet another hash beside each
+      hashes.delete();
+      tag = 870 + 40 * round;
+      for (int i = 0; i < 4; i++) begin
+        do begin
+          tag++;
+          lines[i] = make_addr(base + i, set, tag, 0);
+        end while (sig_hash(lines[i]) inside {hashes});
+        hashes.push_back(sig_hash(lines[i]));
+      end
+      for (int i = 0; i < 4; i++) begin
+        do begin
+          tag++;
+          other[i] = make_addr(base + i, set, tag, 0);
+        end while (sig_hash(other[i]) inside {hashes});
+      end
+      list.delete();
+      foreach (lines[i]) begin
+        list.push_back(lines[i]);
+      end
+      warm(list, MESI_E);
+      foreach (lines[i]) begin
+        load(i % 2, lines[i], i, 1, 0, r);
+        expect_status("signature: speculative load", r.status, ST_DONE);
+      end
+
+      // The lines leave
+      t0 = cycle;
+      if (round < 2) begin
+        pids.delete();
+        foreach (lines[i]) begin
+          pids.push_back(post_probe(lines[i], 1'b0, 1, 0));
+        end
+        foreach (pids[i]) begin
+          wait_probe(pids[i], ans);
+        end
+      end else begin
+        for (int t = 0; t < 16; t++) begin
+          list.delete();
+          foreach (lines[i]) begin
+            if (!(evict_seen_at.exists(line_of(lines[i])) && evict_seen_at[line_of(lines[i])] >= t0)) begin
+              list.push_back(make_addr(base + i, set, 990 + t, 0));
+            end
+          end
+          if (list.size() != 0) begin
+            warm(list, MESI_E);
+            wait_quiet();
+          end
+        end
+        foreach (lines[i]) begin
+          expect_true($sformatf("signature: line %h was not evicted", lines[i]),
+            evict_seen_at.exists(line_of(lines[i])) && evict_seen_at[line_of(lines[i])] >= t0);
+        end
+      end
+      tick(60);
+
+      // Stores of the next context to the lines and beside them
+      t0 = cycle;
+      foreach (lines[i]) begin
+        store(other[i], (i + 1) % 4, 0, random_data(), 32'hFFFF_FFFF, r);
+        expect_status("signature: store beside a read line", r.status, ST_DONE);
+      end
+      tick(60);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("signature round %0d: stores to lines of other hashes alerted %b", round, mask[3:0]), mask == 0);
+      t0 = cycle;
+      foreach (lines[i]) begin
+        store(lines[i], (i + 1) % 4, 0, random_data(), 32'hFFFF_FFFF, r);
+        expect_status("signature: store to a line that left", r.status, ST_DONE);
+      end
+      tick(60);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("signature round %0d: stores to the lines that left alerted %b", round, mask[3:0]), mask == 4'b1111);
+    end
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
+    end
   endtask
 
   task automatic test_version();
@@ -2707,21 +3023,19 @@ module dingo_l1d_tb;
     expect_true($sformatf("signature: alerts %b do not include ctx 2", mask[3:0]), mask[2]);
     gang(OP_RESTORE, 2'd2, r);
     wait_quiet();
+
+    pair_matrix();
+    signature_banks();
+    wait_quiet();
+    expect_no_tag_errors("STATUS after the version cases");
+    sweep_after_reset(6, 6);
   endtask
 
   // ECC
   // Fills a line while the injection is set, so that exactly its fill writes a bad tag word.
   task automatic fill_with_injection(input logic [43:0] addr, input logic [31:0] inject, input logic [1:0] state);
-    longint t0;
     set_inject(inject);
-    t0 = cycle;
-    request_fill(line_of(addr), state);
-    while (!(fill_done_at.exists(line_of(addr)) && fill_done_at[line_of(addr)] >= t0)) begin
-      @(posedge clk);
-      if (cycle - t0 > 2000) begin
-        give_up($sformatf("fill of %h never completed", addr));
-      end
-    end
+    fill_line(addr, state);
     tick(20);
   endtask
 
@@ -2746,15 +3060,168 @@ module dingo_l1d_tb;
     expect_status("load after the scrub", r.status, ST_DONE);
   endtask
 
+  // INJECTION SWEEP
+  // Window w injects two bits whose codes differ in syndrome bit w / 8 alone, so a check
+  // that loses that bit sees no error at all. Each bit position is the first bit of one
+  // window and the second bit of another. A share probe writes the tag word of one line
+  // per bank under the injection, and the eight windows of a syndrome bit take the eight
+  // lines of a full set, one way each.
+  localparam int INJECT_PAIRS [96] = '{
+    21,20, 45,44, 11,36, 18,19, 17,16,  7, 8, 35, 4, 12,13,
+    16,14,  0,32,  4, 6, 26,28, 43,41, 19,21, 13,11, 32, 0,
+    20,24, 38,34,  9, 5, 34,38, 29,37, 28,39, 38,34, 38,34,
+    44,29, 14,22, 42,27, 30,45, 36,18, 37,40, 23,15, 41,26,
+    24, 9, 33,12, 22, 7, 10,25, 25,10,  8,23, 15, 1,  3,17,
+    40,35,  6,43,  1,30,  5,42,  2,31, 27,33, 31, 2, 39, 3
+  };
+
+  function automatic int inject_tag(int t);
+    return 30'h1E5_9000 ^ (t << 13) ^ t;
+  endfunction
+
+  task automatic inject_sweep();
+    logic [43:0] list [$];
+    int pids [$];
+    int ids [$];
+    int first;
+    int second;
+    int set;
+    probe_answer_t ans;
+    result_t r;
+    req_t q;
+
+    for (int k = 0; k < 6; k++) begin
+      set = 16 + k;
+      list.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int t = 0; t < 8; t++) begin
+          list.push_back(make_addr(bank, set, inject_tag(t), 0));
+        end
+      end
+      warm(list, MESI_E);
+      wait_quiet();
+
+      for (int t = 0; t < 8; t++) begin
+        first = INJECT_PAIRS[2 * (8 * k + t)];
+        second = INJECT_PAIRS[2 * (8 * k + t) + 1];
+        set_inject(32'h0000_4040 | (second << 8) | first);
+        pids.delete();
+        for (int bank = 0; bank < 8; bank++) begin
+          pids.push_back(post_probe(make_addr(bank, set, inject_tag(t), 0), 1'b1, 1, 0));
+        end
+        foreach (pids[i]) begin
+          wait_probe(pids[i], ans);
+          expect_true($sformatf("injection sweep: share probe of a clean line in bank %0d missed", i), ans.hit);
+        end
+        set_inject(0);
+
+        error_status_allowed = 1;
+        for (int pass = 0; pass < 2; pass++) begin
+          ids.delete();
+          for (int bank = 0; bank < 8; bank++) begin
+            q = blank_request(bank % 2);
+            q.addr = make_addr(bank, set, inject_tag(t), 0);
+            q.ctx = bank % 4;
+            q.auto_retry = 0;
+            q.auto_miss = 0;
+            post(q);
+            ids.push_back(q.id);
+          end
+          foreach (ids[i]) begin
+            wait_done(ids[i], r);
+            if (r.status !== (pass == 0 ? ST_ERROR : ST_MISS)) begin
+              fail($sformatf("injection sweep: bits %0d and %0d, load %0d of bank %0d line %0d answered %0d",
+                first, second, pass, i, t, r.status));
+            end
+          end
+        end
+        error_status_allowed = 0;
+      end
+    end
+    wait_status_bit(0, "injection sweep");
+
+    // Error events cross to the APB domain late, so the last ones must land before the clear
+    tick(400);
+    apb_write(REG_STATUS, 32'h0000_0003);
+  endtask
+
+  // SCRUB OF ONE WAY
+  // A single error written into one way of a full set is met once, scrubbed, and leaves
+  // every other line of the set in place. Each window takes the next way.
+  task automatic scrub_sweep();
+    logic [43:0] list [$];
+    int pids [$];
+    int ids [$];
+    int position;
+    probe_answer_t ans;
+    result_t r;
+    req_t q;
+
+    list.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(bank, 22, inject_tag(t), 0));
+      end
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+
+    for (int t = 0; t < 8; t++) begin
+      position = (7 * t + 3) % 46;
+      set_inject(32'h0000_0040 | position);
+      pids.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        pids.push_back(post_probe(make_addr(bank, 22, inject_tag(t), 0), 1'b1, 1, 0));
+      end
+      foreach (pids[i]) begin
+        wait_probe(pids[i], ans);
+      end
+      set_inject(0);
+
+      for (int pass = 0; pass < 2; pass++) begin
+        ids.delete();
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int u = 0; u < 8; u++) begin
+            if (pass == 1 || u == t) begin
+              q = blank_request((bank + u) % 2);
+              q.addr = make_addr(bank, 22, inject_tag(u), u % 2);
+              q.ctx = u % 4;
+              q.auto_retry = 0;
+              q.auto_miss = 0;
+              post(q);
+              ids.push_back(q.id);
+            end
+          end
+        end
+        foreach (ids[i]) begin
+          wait_done(ids[i], r);
+          if (r.status !== (pass == 0 ? ST_RETRY : ST_DONE)) begin
+            fail($sformatf("scrub sweep: bit %0d in line %0d, load %0d of pass %0d answered %0d",
+              position, t, i, pass, r.status));
+          end
+        end
+        wait_quiet();
+      end
+    end
+    wait_status_bit(1, "scrub sweep");
+    tick(400);
+    apb_write(REG_STATUS, 32'h0000_0003);
+  endtask
+
   task automatic test_ecc();
     result_t r;
     logic [43:0] a;
     logic [43:0] b;
     logic [43:0] c;
     logic [43:0] d;
+    logic [43:0] e;
+    logic [43:0] g;
     longint t0;
     int pid;
     probe_answer_t ans;
+
+    inject_sweep();
+    scrub_sweep();
 
     // Single bit: retry, scrub, hit
     a = make_addr(1, 5, 90, 0);
@@ -2782,6 +3249,27 @@ module dingo_l1d_tb;
     expect_status("load after the refill", r.status, ST_DONE);
     apb_write(REG_STATUS, 32'h0000_0003);
     apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0103, "STATUS after clearing both");
+
+    // A fill and a probe meeting a correctable error in their set are retried inside
+    e = make_addr(5, 9, 94, 0);
+    fill_with_injection(e, 32'h0000_0040 | 7, MESI_E);
+    set_inject(0);
+    fill_line(make_addr(5, 9, 95, 0), MESI_E);
+    tick(40);
+    load(PORT_LD1, make_addr(5, 9, 95, 0), 2'd1, 0, 0, r);
+    expect_status("load of a line whose fill met a correctable error", r.first_status, ST_DONE);
+    single_load(PORT_LD0, e, 2'd2, r);
+    expect_status("load of the line scrubbed for a fill", r.status, ST_DONE);
+    g = make_addr(6, 9, 96, 0);
+    fill_with_injection(g, 32'h0000_0040 | 29, MESI_E);
+    set_inject(0);
+    pid = post_probe(g, 1'b0, 1, 0);
+    wait_probe(pid, ans);
+    expect_true($sformatf("probe meeting a correctable error answered hit %0d state %0d error %0d", ans.hit, ans.state, ans.error),
+      ans.hit && ans.state == MESI_E && !ans.error);
+    wait_status_bit(1, "correctable errors met by a fill and a probe");
+    tick(400);
+    apb_write(REG_STATUS, 32'h0000_0003);
 
     // Stuck bit on a dirty line: one retry, then written back and invalidated
     c = make_addr(3, 7, 92, 0);
@@ -2826,6 +3314,108 @@ module dingo_l1d_tb;
     expect_status("load after the probe error", r.status, ST_DONE);
     error_status_allowed = 0;
     wait_quiet();
+    sweep_after_reset(7, 7);
+  endtask
+
+  // DIRTY FLOPS OF EVERY WAY
+  // Every line is filled dirty and read back by a share probe before anything else writes
+  // its row, so the answer shows the dirty flop exactly as the fill left it. Once the whole
+  // bank is full, every gang operation of every context runs over the Normal lines, which
+  // must then still hit without conflict, and an invalidate probe finds each line clean.
+  // Each part starts with a core reset, which empties the cache, so the eight lines of a
+  // set take its eight ways. The banks are spread over four runs to keep each run short.
+  // The set is part of the tag, so that a tag macro address fault shows as a wrong word.
+  function automatic int sweep_tag(int t, int set);
+    return 30'h25A_3C96 ^ (t << 11) ^ (t << 26) ^ (set << 16) ^ t;
+  endfunction
+
+  task automatic dirty_sweep(input int first_bank, input int last_bank);
+    logic [43:0] addr;
+    int ids [$];
+    logic [1:0] want [$];
+    logic [43:0] probed [$];
+    int loads [$];
+    probe_answer_t ans;
+    result_t r;
+    req_t q;
+    longint t0;
+
+    t0 = cycle;
+    for (int bank = first_bank; bank <= last_bank; bank++) begin
+      for (int set = 0; set < 32; set++) begin
+        for (int t = 0; t < 8; t++) begin
+          addr = make_addr(bank, set, sweep_tag(t, set), 0);
+          fill_line(addr, MESI_M);
+          ids.push_back(post_probe(addr, 1'b1, 1, 0));
+          want.push_back(MESI_M);
+          probed.push_back(addr);
+          while (probe_q.size() != 0) begin
+            @(posedge clk);
+          end
+        end
+      end
+      wait_quiet();
+
+      // Gang operations over a full bank of Normal lines
+      for (int c = 0; c < 4; c++) begin
+        gang(OP_COMMIT, c, r);
+        expect_status("sweep: commit with no pair", r.status, ST_DONE);
+        gang(OP_RESTORE, c, r);
+        expect_status("sweep: restore with no pair", r.status, ST_DONE);
+        gang(OP_CLEAR, c, r);
+        expect_status("sweep: clear with no pair", r.status, ST_DONE);
+      end
+      loads.delete();
+      for (int set = 0; set < 32; set++) begin
+        for (int t = 0; t < 8; t++) begin
+          q = blank_request((set + t) % 2);
+          q.addr = make_addr(bank, set, sweep_tag(t, set), t % 2);
+          q.ctx = (set + t) % 4;
+          q.nsro = set % 2;
+          q.auto_retry = 0;
+          q.auto_miss = 0;
+          post(q);
+          loads.push_back(q.id);
+        end
+      end
+      foreach (loads[i]) begin
+        wait_done(loads[i], r);
+        if (r.status !== ST_DONE || r.conflict !== 1'b0) begin
+          fail($sformatf("sweep: load %0d of bank %0d after the gang operations answered %0d conflict %0d",
+            i, bank, r.status, r.conflict));
+        end
+      end
+
+      for (int set = 0; set < 32; set++) begin
+        for (int t = 0; t < 8; t++) begin
+          addr = make_addr(bank, set, sweep_tag(t, set), 0);
+          ids.push_back(post_probe(addr, 1'b0, 1, 0));
+          want.push_back(MESI_S);
+          probed.push_back(addr);
+        end
+      end
+      while (probe_q.size() != 0) begin
+        @(posedge clk);
+      end
+    end
+
+    foreach (ids[i]) begin
+      wait_probe(ids[i], ans);
+      if (!ans.hit || ans.state !== want[i]) begin
+        fail($sformatf("sweep: %s probe of %h answered hit %0d state %0d, expected state %0d",
+          want[i] == MESI_M ? "share" : "invalidate", probed[i], ans.hit, ans.state, want[i]));
+      end
+    end
+    wait_quiet();
+    expect_true($sformatf("sweep: fills and probes of lines without versions alerted %b", alert_mask_since(t0)),
+      alert_mask_since(t0) == 0);
+  endtask
+
+  task automatic sweep_after_reset(input int first_bank, input int last_bank);
+    core_reset(6);
+    wait_core_ready();
+    wait_config();
+    dirty_sweep(first_bank, last_bank);
   endtask
 
   // L2 INTERFACE
@@ -2992,6 +3582,9 @@ module dingo_l1d_tb;
       expect_true("probe of a present line missed", ans.hit);
     end
     wait_quiet();
+    expect_no_tag_errors("STATUS after the L2 cases");
+
+    sweep_after_reset(0, 2);
   endtask
 
   // RESETS
@@ -3109,6 +3702,8 @@ module dingo_l1d_tb;
     wait_core_ready();
     tick(400);
     stop_random();
+
+    sweep_after_reset(3, 5);
   endtask
 
   task automatic apb_reset(input int length);
@@ -3230,6 +3825,7 @@ module dingo_l1d_tb;
 
   // APB REGISTERS
   task automatic test_apb();
+    longint since;
     logic [31:0] value;
     bit slverr;
     logic [11:0] unmapped [$];
@@ -3331,8 +3927,9 @@ module dingo_l1d_tb;
       for (int t = 0; t < 8; t++) begin
         make_pair(list[t], t % 4, "rotated ways, full set");
         all_views(list[t], t % 4, "rotated ways, full set");
+        since = epoch_start[t % 4];
         gang(OP_COMMIT, t % 4, r);
-        expect_status("rotated ways, full set: commit", r.status, ST_DONE);
+        expect_commit("rotated ways, full set", t % 4, since, r);
       end
     end
     apb_write(REG_SWAR, 32'h0000_A50F);
@@ -3395,6 +3992,7 @@ module dingo_l1d_tb;
       end
     end
     wait_quiet();
+    expect_no_tag_errors("STATUS after random traffic");
   endtask
 
   // START-UP
@@ -3520,7 +4118,7 @@ module dingo_l1d_tb;
   // Watchdog: no run may go past this many core cycles
   initial begin
     #1;
-    #(period_ns * 60000.0);
+    #(period_ns * 100000.0);
     give_up("watchdog expired");
   end
 
