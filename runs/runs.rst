@@ -109,3 +109,39 @@ Each record gives the inputs, the report lines, and the cause and fix.
      - not routed
      - 244,442
      - per-bank configuration copies and registered L2 answers; top placement meets the target
+   * - dingo_l1d-07, F
+     - global route
+     - -557.4
+     - -143,800
+     - +6.0
+     - 4,986
+     - 670 (stopped)
+     - 245,518
+     - first tree and routes; slew at the north banks' pins and M7 shorts beside the strap vias
+   * - dingo_l1d-08, B
+     - placement
+     - +6.9
+     - 0
+     - +4.8
+     - 6,301
+     - not routed
+     - 244,608
+     - repeater lanes at the bank pins take slew misses from 1,685 pins to 51
+   * - dingo_l1d-08, C
+     - global route
+     - -637.9
+     - -455,100
+     - +1.0
+     - 9,547
+     - about 1,650 (stopped)
+     - 247,133
+     - lanes crowd the channel junction in the middle of the die; detailed routing open
+   * - l1d_bank-04
+     - GDS, sign-off
+     - +17.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 16,783
+     - whole sign-off with the record: 26 checks pass, mutants fail on the older bench
