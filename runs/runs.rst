@@ -145,3 +145,12 @@ Each record gives the inputs, the report lines, and the cause and fix.
      - 0
      - 16,783
      - whole sign-off with the record: 26 checks pass, mutants fail on the older bench
+   * - bench-01
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sweeps over every set, way and bank: mutants pass at both levels (26 and 28 of 30)
