@@ -65,6 +65,11 @@ if {$mode eq "flow"} {
     set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
     set_output_delay {*}$core_clock -max $port_bound [get_ports scan_out*]
     set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+    # scan_en also reaches the APB domain's scan flops (chain 7), which shift on apb_pclk.
+    # The tester sets scan_en with both clocks stopped or at shift speed, so these paths
+    # get half an APB period and not the one core period of the crossings below.
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] [expr {$apb_period / 2}]
 } else {
     if {$mode eq "shift"} {
         set bounded_inputs [get_ports -filter "direction == input" {ld0_* ld1_* st_* spec_* fill_* evict_* probe_* scan_in*}]

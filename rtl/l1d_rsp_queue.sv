@@ -26,6 +26,7 @@ module l1d_rsp_queue #(
   logic               bypass;
   logic               push;
   logic               out_clk;
+  logic               out_pending;
 
   assign out_load = !out_valid || out_ready;
   assign take_entry = out_load && (stored != '0);
@@ -81,17 +82,22 @@ module l1d_rsp_queue #(
   end
 
   // OUTPUT REGISTER
+  // The gate opens whenever a word is waiting, and the ready only selects the load.
+  // A ready on the gate's enable met the gate's clock, which runs a subtree ahead of
+  // the registers, and missed the L2 port budget by 190 ps.
+  assign out_pending = (stored != '0) || in_valid;
+
   l1d_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (take_entry || bypass),
+    .enable    (out_pending),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
-  // The ready only opens the gate. The data select is registered state to keep
-  // the ready input off every bit.
   always_ff @(posedge out_clk) begin
-    out_data <= (stored != '0) ? head_entry : in_data;
+    if (out_load) begin
+      out_data <= (stored != '0) ? head_entry : in_data;
+    end
   end
 
   always_ff @(posedge clk) begin
