@@ -38,3 +38,10 @@ EQUIV_RUN = env TMPDIR=/tmp GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW
 # Every run of the bench on the four-state simulator, as a second opinion beside the
 # sign-off command's two-state bench check: $(BENCH_SIM) DESIGN_JSON OUT
 BENCH_SIM = env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(abspath $(TOOLS_DIR))/bench_sim.sh
+
+# NETLIST AND RESET SIMULATION
+# Gate-level shift bench, run as $(NETLIST_SIM) FILELIST TOP LOG, and the four-state reset
+# bench, run as $(RESET_SIM) FILELIST TOP LOG. SIM_THREADS caps the simulator's threads.
+SIM_THREADS ?= 3
+NETLIST_SIM = env TMPDIR=/tmp SIM_THREADS=$(SIM_THREADS) $(abspath $(TOOLS_DIR))/netlist_sim.sh
+RESET_SIM = env TMPDIR=/tmp SIM_THREADS=$(SIM_THREADS) $(abspath $(TOOLS_DIR))/reset_sim.sh
