@@ -6,6 +6,7 @@ include tools/flow.mk
 include flow/bank.mk
 include flow/top.mk
 -include model/model.mk
+include $(wildcard scripts/*.mk)
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
