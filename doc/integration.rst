@@ -84,6 +84,34 @@ limit of 3%, counted from the bumps, as the *Design plan*, section Power, shares
 The macros are estimated at 230 mW for the cache. The cells' power will come from the
 workload run on the routed netlist.
 
+Supply bumps
+~~~~~~~~~~~~
+
+Each rail has its own square grid of pads on the M9 straps, and the VSS grid is offset
+from the VDD grid by half a pitch in both directions, so the two rails form a
+checkerboard. Every pad is centred on an M9 strap of its own net. The VSS straps lie
+3.6 um west of the VDD straps, so each VSS pad moves that far west from its grid place
+onto its strap. A pad that would stand outside the die or over no strap of its net is
+left out.
+
+==========================  ========================================================
+Item                        Value
+==========================  ========================================================
+Pad                         16 x 16 um
+Pitch of each rail          40 um in x and in y
+First VDD pad               on the westmost VDD strap, 20 um above the die's south edge
+VSS grid                    20 um north and 16.4 um east of the VDD grid
+Pads on the top             242 VDD and 210 VSS
+Feed points                 3 per pad on each strap under it (pad's south edge,
+                            middle and north edge)
+==========================  ========================================================
+
+The static IR-drop check of the top feeds each rail at these points instead of at its
+supply pins. ``make bump-sources`` writes them into ``signoff/dingo_l1d.bumps.toml``
+from the routed top's DEF, and it must be run again whenever the top's grid changes.
+The file now in place was written from the placed top, whose straps the routing does
+not move.
+
 Not yet closed
 --------------
 

@@ -1,4 +1,4 @@
-include = "signoff/dingo_l1d.limits.toml"
+include = ["signoff/dingo_l1d.limits.toml", "signoff/dingo_l1d.bumps.toml"]
 design = "design.json"
 
 [files]
