@@ -19,7 +19,8 @@ SYNTH_RUN = env TMPDIR=/tmp NUM_CORES=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_HOME)/
 # PLACE AND ROUTE
 # Arguments for make -f $(FLOW_HOME)/Makefile, which runs the flow's stages on the router.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  REPAIR_PRICING_TCL=$(abspath $(TOOLS_DIR))/hooks/repair_pricing.tcl
+  REPAIR_PRICING_TCL=$(abspath $(TOOLS_DIR))/hooks/repair_pricing.tcl \
+  SPAN_LAYERS_TCL=$(abspath $(TOOLS_DIR))/hooks/span_layers.tcl
 
 # Repair on extracted parasitics after detailed routing, as a hook of that stage. It takes
 # ROUTED_HOLD_MARGIN from the level's settings.
