@@ -61,10 +61,17 @@ set port_bound [expr {$core_period / 2}]
 if {$mode eq "flow"} {
     # The layout times the scan ports like clocked ports, so that it repairs the hold of
     # the shift paths as well.
-    set_input_delay {*}$core_clock -max $port_bound [get_ports {scan_in* scan_en}]
-    set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
-    set_output_delay {*}$core_clock -max $port_bound [get_ports scan_out*]
-    set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+    # Chain 7 holds the APB domain's flops, so its ports count from apb_pclk.
+    set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
+    set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$core_clock -max $port_bound $core_scan_inputs
+    set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+    set_output_delay {*}$core_clock -max $port_bound $core_scan_outputs
+    set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+    set_input_delay {*}$apb_clock -max $port_bound [get_ports {scan_in[7]}]
+    set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$apb_clock -max $port_bound [get_ports {scan_out[7]}]
+    set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 
     # scan_en also reaches the APB domain's scan flops (chain 7), which shift on apb_pclk.
     # The tester sets scan_en with both clocks stopped or at shift speed, so these paths

@@ -90,7 +90,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_stamp,$@,$< flow/dingo_l1d/config.mk flow/dingo_l1d/scan_stitch.tcl flow/dingo_l1d/repair_placed.tcl $(TOOLS_DIR)/hooks/repair_pricing.tcl,)
+	$(call top_stamp,$@,$< flow/dingo_l1d/config.mk flow/dingo_l1d/scan_stitch.tcl flow/dingo_l1d/prepare_repair.tcl flow/dingo_l1d/repair_placed.tcl $(TOOLS_DIR)/hooks/repair_pricing.tcl $(TOOLS_DIR)/hooks/span_layers.tcl,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 	$(TOP_FLOW) do-place
@@ -162,7 +162,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 # own GDS. Sign-off reads the synthesized netlist, DEF and GDS under the names below.
 TOP_FINAL := $(TOP_BUILD)/final
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/dingo_l1d/final_rc.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/dingo_l1d/pre_final.tcl
 	$(TOP_CLOSURE_FLOW) do-finish do-gds
 
 $(TOP_FINAL)/dingo_l1d.gds: $(TOP_RESULTS)/6_final.gds flow/dingo_l1d/routed_report.tcl flow/dingo_l1d/clock_report.tcl

@@ -17,6 +17,11 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
+# The global-route estimate put the top's clock registers 250 ps apart at SS, where the
+# tree's own estimate gave 33 ps, and the repair at that stage then added 15,500 hold
+# buffers and lost 130 ps of setup. Repair waits for the extracted parasitics after
+# detailed routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Overflow is allowed here, so that its map and the timing can be judged before
 # detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
@@ -27,8 +32,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # FINAL
-# The mesh straps on M8 and M9 have no resistance in the platform's wire figures.
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+# The mesh straps on M8 and M9 get resistance, and inner nets that carry a port name get
+# names of their own.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final.tcl
 
 # The banks come from their own routed GDS. Their SRAMs are empty cells there, as in
 # the bank's own stream.

@@ -42,7 +42,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 # for repeaters right at the bank pins. The macro placement keeps global placement out
 # of these three, and the placement repair opens them to its buffers.
 export MACRO_ROWS_HALO_X = 6
-export MACRO_ROWS_HALO_Y = 1
+export BANK_ROW_GAP = 1
+export MACRO_ROWS_HALO_Y = $(BANK_ROW_GAP)
 export BANK_KEEP_OUT = 6
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -51,9 +52,11 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT
-# The placement repair legalizes first and then buffers. Wires of the bank buses
-# longer than 175 um get repeaters wherever rows allow them. The router warns that
+# Before the placement repair, the cells are legalized and every north bank signal gets
+# its straight span over the south row. The repair then buffers, and wires of the bank
+# buses longer than 175 um get repeaters wherever rows allow them. The router warns that
 # repeaters closer than 174 um add delay.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/prepare_repair.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
 export TOP_MAX_WIRE_LENGTH = 175
 export PLACE_DENSITY = 0.45
