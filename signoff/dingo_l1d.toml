@@ -33,7 +33,7 @@ model = ["tb/macros/fakeram_32x46.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped to scan flops and stitched after global placement, between the banks' chains and the scan outputs"
+reason = "the top's own flops are swapped to scan flops and stitched after global placement, after the banks' chains, ahead of the scan outputs"
 
 [[crossing]]
 scheme = "synchroniser"
