@@ -12,17 +12,18 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: ci lock bench bench-sim bench-bank bench-top mutants mutants-bank mutants-top early early-bank early-top early-top-synth \
-  floorplan-check pytest signoff signoff-bank signoff-top
+  floorplan-check pytest signoff signoff-bank signoff-top own-checks
 
 # SPECIFICATION TESTS
+# Coverage is judged with the bench from RTL freeze on.
 lock:
 	$(SIGNOFF) lock
 
 bench-bank:
-	$(SIGNOFF) run signoff/l1d_bank.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/l1d_bank.toml --only lock,design,bench,coverage
 
 bench-top:
-	$(SIGNOFF) run signoff/dingo_l1d.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dingo_l1d.toml --only lock,design,bench,coverage
 
 bench: bench-bank bench-top
 
@@ -68,4 +69,10 @@ signoff-bank: bank-final bank-abstract
 signoff-top: bank-final bank-abstract top-final
 	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(FLOW_THREADS)
 
-signoff: signoff-bank signoff-top
+# The project's own checks of what the sign-off command does not measure. They read the
+# routed levels and both sign-off reports, so they follow the two runs.
+own-checks: signoff-bank signoff-top
+	$(MAKE) --no-print-directory floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
+	  reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report
+
+signoff: signoff-bank signoff-top own-checks

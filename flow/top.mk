@@ -31,7 +31,7 @@ define top_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-TOP_TARGETS := top-synth top-equiv top-floorplan top-place top-place-check top-floorplan-check \
+TOP_TARGETS := top-synth top-equiv top-floorplan top-place top-place-check top-floorplan-check top-picture \
   top-cts top-grt top-route top-final
 .PHONY: $(TOP_TARGETS) top-pin-order top-clean FORCE
 $(TOP_TARGETS) $(TOP_BUILD)/%: FLOW_THREADS = $(TOP_THREADS)
@@ -189,3 +189,11 @@ top-floorplan-check: $(TOP_RESULTS)/3_place.def
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# PICTURE
+# The routed top with signal wiring and the bank outlines, for the README.
+top-picture: $(TOP_FINAL)/dingo_l1d.gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LEFS="$(TOP_BANK_LEF)" \
+	PICTURE_DEF=$(TOP_FINAL)/dingo_l1d.def PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=1.0 \
+	PICTURE_PNG=doc/images/dingo_l1d_routed.png openroad -exit -no_init flow/scripts/layout_picture.tcl \
+	  > $(TOP_LOGS)/6_5_picture.log 2>&1 || { tail -5 $(TOP_LOGS)/6_5_picture.log; exit 1; }
