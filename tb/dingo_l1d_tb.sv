@@ -402,6 +402,9 @@ module dingo_l1d_tb;
   int     responses_seen;
   longint last_progress;
   longint hit_latency_max;
+  longint hit_valid_edge_max;     // edge from which a hit of a latency-checked load was valid
+  longint gang_latency_max;
+  longint ld_valid_since [2];
   longint window_from;
   longint window_to;
   longint window_bytes;
@@ -933,6 +936,11 @@ module dingo_l1d_tb;
         end
         if (cycle - r.accept > hit_latency_max) begin
           hit_latency_max = cycle - r.accept;
+        end
+
+        // A response sampled first at cycle k has been valid from edge k - 1
+        if (r.check_latency && ld_valid_since[port] - 1 - r.accept > hit_valid_edge_max) begin
+          hit_valid_edge_max = ld_valid_since[port] - 1 - r.accept;
         end
         item.req = r;
         item.data = ld_rsp_data[port];
@@ -1498,6 +1506,9 @@ module dingo_l1d_tb;
       for (int p = 0; p < 2; p++) begin
         if (prev_ld_stall[p] && (ld_rsp_valid[p] !== 1'b1 || {ld_rsp_status[p], ld_rsp_conflict[p], ld_rsp_data[p]} !== prev_ld_payload[p])) begin
           fail($sformatf("ld%0d answer changed before it was taken", p));
+        end
+        if (ld_rsp_valid[p] === 1'b1 && !prev_ld_stall[p]) begin
+          ld_valid_since[p] = cycle;
         end
         prev_ld_stall[p] = ld_rsp_valid[p] === 1'b1 && !ld_rsp_ready[p];
         prev_ld_payload[p] = {ld_rsp_status[p], ld_rsp_conflict[p], ld_rsp_data[p]};
@@ -2131,7 +2142,78 @@ module dingo_l1d_tb;
       void'(post_load((i + 1) % 2, store_lines[i] | 44'h20, 2'd2, 0, 1, 0));
     end
     wait_quiet();
+    gang_latency();
     expect_no_tag_errors("STATUS after the workload");
+  endtask
+
+  // GANG LATENCY
+  // Context k holds a pair in banks k and k + 4, and another context loads both pair lines
+  // every cycle while k commits. The C line answers with conflict until the commit lands, so
+  // the first load without conflict shows the edge at which each bank's state flops changed:
+  // that load registered its set's version state at edge 2 of its own pipeline. The command
+  // register loads one edge after the store port accepted the operation at the earliest,
+  // so the figure is an upper bound of command register to effect.
+  task automatic gang_latency();
+    logic [43:0] lines [8];
+    logic [43:0] list [$];
+    int ids [2][$];
+    int id_gang;
+    int first_new;
+    longint t0;
+    longint base;
+    longint effect;
+    result_t r;
+    result_t rg;
+
+    for (int b = 0; b < 8; b++) begin
+      lines[b] = make_addr(b, 29, 1000 + b % 4, 0);
+      list.push_back(lines[b]);
+    end
+    warm(list, MESI_E);
+    for (int b = 0; b < 8; b++) begin
+      make_pair(lines[b], b % 4, "gang latency");
+    end
+    wait_quiet();
+
+    for (int k = 0; k < 4; k++) begin
+      t0 = cycle + 4;
+      for (int p = 0; p < 2; p++) begin
+        ids[p].delete();
+        for (int j = 0; j < 24; j++) begin
+          ids[p].push_back(post_load(p, lines[k + 4 * p] | ((j % 2) << 5), (k + 1) % 4, 0, 0, t0 + j));
+        end
+      end
+      id_gang = post_gang(OP_COMMIT, k, t0 + 8);
+      wait_done(id_gang, rg);
+      expect_status("gang latency: commit", rg.status, ST_DONE);
+      for (int p = 0; p < 2; p++) begin
+        first_new = -1;
+        base = -1;
+        foreach (ids[p][i]) begin
+          wait_done(ids[p][i], r);
+          if (i == 0) begin
+            base = r.accept;
+          end
+          if (r.status !== ST_DONE || r.responses != 1 || r.accept != base + i) begin
+            fail($sformatf("gang latency: load %0d of bank %0d answered %0d after %0d answers, accepted at %0d",
+              i, k + 4 * p, r.status, r.responses, r.accept));
+          end else if (!r.conflict && first_new < 0) begin
+            first_new = i;
+          end else if (r.conflict && first_new >= 0) begin
+            fail($sformatf("gang latency: bank %0d showed the old state to load %0d after load %0d saw the new one",
+              k + 4 * p, i, first_new));
+          end
+        end
+        if (first_new <= 0) begin
+          fail($sformatf("gang latency: no switch from the old to the new state seen in bank %0d", k + 4 * p));
+        end else begin
+          effect = base + first_new + 2;
+          if (effect - (rg.accept + 1) > gang_latency_max) begin
+            gang_latency_max = effect - (rg.accept + 1);
+          end
+        end
+      end
+    end
   endtask
 
   // DATA MACRO COLLISIONS IN EVERY WAY
@@ -2171,6 +2253,107 @@ module dingo_l1d_tb;
           expect_status("macro sweep: load after its resend", r.status, ST_DONE);
         end
       end
+    end
+  endtask
+
+  // REFILL AFTER AN INVALIDATING PROBE
+  // The probe leaves the line's tag word in place, so the refill meets a matching tag in
+  // an invalid way and must still be taken. A full set of every bank covers every way.
+  task automatic refill_banks();
+    logic [43:0] list [$];
+    int pids [$];
+    int ids [$];
+    req_t q;
+    probe_answer_t ans;
+    result_t r;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(bank, 24, 1100 + t, 0));
+      end
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+    foreach (list[i]) begin
+      pids.push_back(post_probe(list[i], 1'b0, 1, 0));
+    end
+    foreach (pids[i]) begin
+      wait_probe(pids[i], ans);
+      expect_true($sformatf("refill: invalidating probe of %h missed", list[i]), ans.hit);
+    end
+    foreach (list[i]) begin
+      request_fill(line_of(list[i]), MESI_E);
+    end
+    wait_quiet();
+    ids.delete();
+    foreach (list[i]) begin
+      q = blank_request(i % 2);
+      q.addr = list[i];
+      q.ctx = 2'd1;
+      q.auto_retry = 0;
+      q.auto_miss = 0;
+      post(q);
+      ids.push_back(q.id);
+    end
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+      expect_status($sformatf("refill: load of %h after its refill", list[i]), r.status, ST_DONE);
+    end
+  endtask
+
+  // REPLACEMENT ORDER
+  // Tree-PLRU never picks one of the three ways touched last. A full set is filled one
+  // line at a time, its first three lines are then loaded in order, and the next fill
+  // must evict one of the other five.
+  task automatic plru_banks();
+    logic [43:0] lines [8][9];
+    logic [43:0] list [$];
+    longint t0;
+    result_t r;
+    int ids [$];
+    int evicted;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int t = 0; t < 9; t++) begin
+        lines[bank][t] = make_addr(bank, 26, 1200 + t, 0);
+      end
+    end
+    for (int t = 0; t < 8; t++) begin
+      list.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        list.push_back(lines[bank][t]);
+      end
+      warm(list, MESI_E);
+      wait_quiet();
+    end
+    for (int t = 0; t < 3; t++) begin
+      ids.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        ids.push_back(post_load(bank % 2, lines[bank][t], 2'd2, 0, 0, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        expect_status("replacement: load of a resident line", r.first_status, ST_DONE);
+      end
+      tick(4);
+    end
+    wait_quiet();
+    t0 = cycle;
+    list.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      list.push_back(lines[bank][8]);
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+    for (int bank = 0; bank < 8; bank++) begin
+      evicted = 0;
+      for (int t = 0; t < 8; t++) begin
+        if (evict_seen_at.exists(line_of(lines[bank][t])) && evict_seen_at[line_of(lines[bank][t])] >= t0) begin
+          evicted++;
+          expect_true($sformatf("replacement: bank %0d evicted line %0d, one of the three touched last", bank, t), t >= 3);
+        end
+      end
+      expect_true($sformatf("replacement: bank %0d evicted %0d lines for one fill", bank, evicted), evicted == 1);
     end
   endtask
 
@@ -2339,6 +2522,8 @@ module dingo_l1d_tb;
     wait_quiet();
     expect_true("the stored line was not evicted dirty", evict_seen_at.exists(line_of(e)) && evict_seen_dirty[line_of(e)]);
     macro_sweep();
+    refill_banks();
+    plru_banks();
     expect_no_tag_errors("STATUS after the basic cases");
   endtask
 
@@ -2638,11 +2823,13 @@ module dingo_l1d_tb;
         end
       end
 
-      // The L2 sends the lines again; a line present only as C and S drops its fill
+      // The L2 sends the lines again; a line present only as C and S drops its fill. A
+      // restore of another context then runs over every row and must leave the pairs.
       foreach (list[i]) begin
         fill_line(list[i], MESI_E);
       end
       wait_quiet();
+      gang(OP_RESTORE, (c + 1) % 4, r);
 
       // Every context, with and without readout
       ids.delete();
@@ -2702,6 +2889,160 @@ module dingo_l1d_tb;
         end
       end
       wait_quiet();
+    end
+  endtask
+
+  // VICTIMS AMONG DIRTY PAIRS
+  // Contexts 0 and 2 each make two pairs of dirty lines in one set of every bank, which
+  // can fill the set with S and C lines. The C lines are loaded last, so a fill then most
+  // likely takes an S line as its victim and leaves the C line as a dirty N line. Either
+  // way the committed data must survive, which the engine judges from the probe answers
+  // and evictions: data newer than the L2 copy must come in M.
+  task automatic pair_victims();
+    logic [43:0] lines [$];
+    logic [43:0] group [$];
+    logic [43:0] list [$];
+    int ids [$];
+    int pids [$];
+    result_t r;
+    probe_answer_t ans;
+
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
+    end
+
+    // Context 0 first, so that its pairs take ways 0 to 3 before context 2 fills the rest
+    for (int owner = 0; owner < 4; owner += 2) begin
+      group.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int k = 0; k < 2; k++) begin
+          group.push_back(make_addr(bank, 23, 1500 + owner + k, k));
+        end
+      end
+      warm(group, MESI_E);
+      ids.delete();
+      foreach (group[i]) begin
+        ids.push_back(post_store(group[i], 2'd1, 0, random_data(), 32'hFFFF_FFFF, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        expect_status("pair victims: plain store", r.status, ST_DONE);
+      end
+      ids.delete();
+      foreach (group[i]) begin
+        ids.push_back(post_store(group[i], owner, 1, random_data(), $urandom() | 32'h0000_0001, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        if (r.status !== ST_DONE || r.first_status !== ST_RETRY) begin
+          fail($sformatf("pair victims: speculative store to %h answered %0d first and %0d last",
+            group[i], r.first_status, r.status));
+        end
+      end
+      lines = {lines, group};
+    end
+    wait_quiet();
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      foreach (lines[i]) begin
+        ids.push_back(post_load(i % 2, lines[i], 2'd3, 0, 0, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        expect_status("pair victims: load by another context", r.status, ST_DONE);
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      list.push_back(make_addr(bank, 23, 1504, 0));
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+    foreach (lines[i]) begin
+      pids.push_back(post_probe(lines[i], 1'b0, 1, 0));
+    end
+    foreach (pids[i]) begin
+      wait_probe(pids[i], ans);
+    end
+    wait_quiet();
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
+    end
+  endtask
+
+  // READ BITS OF EVERY WAY OF BANK 0
+  // Each set of bank 0 holds eight lines. In each pass line t is read speculatively by
+  // context (t + pass) % 4 and then stored by the next context, four lines at a time with
+  // four different readers, so a lost read bit leaves its reader out of the alert mask.
+  // Every pass starts with a restore of every context, which clears the read bits and the
+  // signatures. The tag includes the set, as in the dirty sweep.
+  task automatic read_bit_sweep();
+    logic [43:0] list [$];
+    logic [43:0] addr;
+    int ids [$];
+    int mask;
+    int reader;
+    longint t0;
+    result_t r;
+
+    for (int set = 0; set < 32; set++) begin
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(0, set, sweep_tag(t, set) ^ 30'h0000_0F00, 0));
+      end
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+
+    // No line has a read bit yet, so two rounds of stores to all of them alert nobody
+    t0 = cycle;
+    ids.delete();
+    for (int round = 0; round < 2; round++) begin
+      foreach (list[i]) begin
+        ids.push_back(post_store(list[i] | (round << 5), 2'(round), 0, random_data(), 32'hFFFF_FFFF, 0));
+      end
+    end
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+      expect_status("read bit sweep: store before any read", r.status, ST_DONE);
+    end
+    tick(60);
+    mask = alert_mask_since(t0);
+    expect_true($sformatf("read bit sweep: stores to lines nobody read alerted %b", mask[3:0]), mask == 0);
+
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int c = 0; c < 4; c++) begin
+        gang(OP_RESTORE, c, r);
+      end
+      for (int set = 0; set < 32; set++) begin
+        for (int group = 0; group < 2; group++) begin
+          ids.delete();
+          for (int t = 4 * group; t < 4 * group + 4; t++) begin
+            ids.push_back(post_load(t % 2, list[8 * set + t], (t + pass) % 4, 1, 0, 0));
+          end
+          foreach (ids[i]) begin
+            wait_done(ids[i], r);
+            expect_status("read bit sweep: speculative load", r.status, ST_DONE);
+          end
+          t0 = cycle;
+          ids.delete();
+          for (int t = 4 * group; t < 4 * group + 4; t++) begin
+            reader = (t + pass) % 4;
+            ids.push_back(post_store(list[8 * set + t] | 44'h20, (reader + 1) % 4, 0, random_data(), 32'hFFFF_FFFF, 0));
+          end
+          foreach (ids[i]) begin
+            wait_done(ids[i], r);
+            expect_status("read bit sweep: store", r.status, ST_DONE);
+          end
+          while (alert_mask_since(t0) != 4'b1111 && cycle - t0 < 80) begin
+            @(posedge clk);
+          end
+          mask = alert_mask_since(t0);
+          expect_true($sformatf("read bit sweep: set %0d, lines %0d to %0d, pass %0d alerted %b", set, 4 * group, 4 * group + 3, pass, mask[3:0]),
+            mask == 4'b1111);
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      gang(OP_RESTORE, c, r);
     end
   endtask
 
@@ -2795,6 +3136,16 @@ module dingo_l1d_tb;
       tick(60);
       mask = alert_mask_since(t0);
       expect_true($sformatf("signature round %0d: stores to lines of other hashes alerted %b", round, mask[3:0]), mask == 0);
+
+      // A reader's own store never checks its own signature
+      t0 = cycle;
+      foreach (lines[i]) begin
+        store(lines[i] | 44'h20, i, 0, random_data(), 32'hFFFF_FFFF, r);
+        expect_status("signature: store of the reader to its line", r.status, ST_DONE);
+      end
+      tick(60);
+      mask = alert_mask_since(t0);
+      expect_true($sformatf("signature round %0d: stores of the readers to their own lines alerted %b", round, mask[3:0]), mask == 0);
       t0 = cycle;
       foreach (lines[i]) begin
         store(lines[i], (i + 1) % 4, 0, random_data(), 32'hFFFF_FFFF, r);
@@ -3025,9 +3376,14 @@ module dingo_l1d_tb;
     wait_quiet();
 
     pair_matrix();
+    pair_victims();
     signature_banks();
     wait_quiet();
     expect_no_tag_errors("STATUS after the version cases");
+    core_reset(6);
+    wait_core_ready();
+    wait_config();
+    read_bit_sweep();
     sweep_after_reset(6, 6);
   endtask
 
@@ -3318,10 +3674,13 @@ module dingo_l1d_tb;
   endtask
 
   // DIRTY FLOPS OF EVERY WAY
-  // Every line is filled dirty and read back by a share probe before anything else writes
-  // its row, so the answer shows the dirty flop exactly as the fill left it. Once the whole
-  // bank is full, every gang operation of every context runs over the Normal lines, which
-  // must then still hit without conflict, and an invalidate probe finds each line clean.
+  // Each set is filled with one clean line first and seven dirty lines after it, and the
+  // share probes then read the clean line first and the dirty lines after. Every probe
+  // thus follows a write of the opposite dirty value in the same bank, so a dirty flop
+  // that takes another line's write shows in the answer. The second line is filled clean
+  // and made dirty by a store, which covers the pipeline's write. Once the whole bank is
+  // full, every gang operation of every context runs over the Normal lines, which must
+  // then still hit without conflict, and an invalidate probe finds each line clean.
   // Each part starts with a core reset, which empties the cache, so the eight lines of a
   // set take its eight ways. The banks are spread over four runs to keep each run short.
   // The set is part of the tag, so that a tag macro address fault shows as a wrong word.
@@ -3343,11 +3702,20 @@ module dingo_l1d_tb;
     t0 = cycle;
     for (int bank = first_bank; bank <= last_bank; bank++) begin
       for (int set = 0; set < 32; set++) begin
-        for (int t = 0; t < 8; t++) begin
-          addr = make_addr(bank, set, sweep_tag(t, set), 0);
-          fill_line(addr, MESI_M);
+        for (int k = 0; k < 8; k++) begin
+          addr = make_addr(bank, set, sweep_tag((set + k) % 8, set), 0);
+          fill_line(addr, k < 2 ? MESI_E : MESI_M);
+          if (k == 1) begin
+            tick(8);
+            store(addr, 2'd0, 0, random_data(), 32'hFFFF_FFFF, r);
+            expect_status("sweep: store to a clean line", r.status, ST_DONE);
+          end
+        end
+        tick(8);
+        for (int k = 0; k < 8; k++) begin
+          addr = make_addr(bank, set, sweep_tag((set + k) % 8, set), 0);
           ids.push_back(post_probe(addr, 1'b1, 1, 0));
-          want.push_back(MESI_M);
+          want.push_back(k == 0 ? MESI_E : MESI_M);
           probed.push_back(addr);
           while (probe_q.size() != 0) begin
             @(posedge clk);
@@ -3403,7 +3771,7 @@ module dingo_l1d_tb;
       wait_probe(ids[i], ans);
       if (!ans.hit || ans.state !== want[i]) begin
         fail($sformatf("sweep: %s probe of %h answered hit %0d state %0d, expected state %0d",
-          want[i] == MESI_M ? "share" : "invalidate", probed[i], ans.hit, ans.state, want[i]));
+          want[i] == MESI_S ? "invalidate" : "share", probed[i], ans.hit, ans.state, want[i]));
       end
     end
     wait_quiet();
@@ -3416,6 +3784,60 @@ module dingo_l1d_tb;
     wait_core_ready();
     wait_config();
     dirty_sweep(first_bank, last_bank);
+  endtask
+
+  // PROBES OF EACH LINE OF THE EVICTION QUEUE
+  // A bank pushes one dirty victim while the L2 holds its eviction ready low, and every
+  // line of the set is then probed. Only the queued line may wait for its eviction, and
+  // it must then miss. The queue keeps two lines and takes them in turn, so two rounds
+  // put a line in each of its places.
+  task automatic queued_probes();
+    logic [43:0] list [$];
+    int pids [$];
+    int id;
+    int misses;
+    longint t0;
+    probe_answer_t ans;
+    result_t r;
+
+    for (int round = 0; round < 2; round++) begin
+      list.delete();
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(2 + 5 * round, 19, 1300 + t, 0));
+      end
+      warm(list, MESI_M);
+      wait_quiet();
+      evict_hold = 1;
+      t0 = cycle;
+      id = post_load(round, make_addr(2 + 5 * round, 19, 1308, 0), 2'd1, 0, 0, 0);
+      while (evict_valid !== 1'b1 && cycle - t0 < 500) begin
+        @(posedge clk);
+      end
+      tick(20);
+      pids.delete();
+      foreach (list[i]) begin
+        pids.push_back(post_probe(list[i], 1'b0, 1, 0));
+      end
+      tick(200);
+      foreach (pids[i]) begin
+        if (probe_answers.exists(pids[i]) && !probe_answers[pids[i]].hit) begin
+          fail($sformatf("queued probes: probe of %h answered without hit while its eviction was held", list[i]));
+        end
+      end
+      evict_hold = 0;
+      misses = 0;
+      foreach (pids[i]) begin
+        wait_probe(pids[i], ans);
+        if (!ans.hit) begin
+          misses++;
+          expect_true($sformatf("queued probes: probe of %h answered before its eviction was taken", list[i]),
+            evict_seen_at.exists(line_of(list[i])) && evict_seen_at[line_of(list[i])] >= t0 && ans.at > evict_seen_at[line_of(list[i])]);
+        end
+      end
+      expect_true($sformatf("queued probes: %0d probes missed, expected the queued line alone", misses), misses == 1);
+      wait_done(id, r);
+      wait_quiet();
+    end
   endtask
 
   // L2 INTERFACE
@@ -3519,6 +3941,7 @@ module dingo_l1d_tb;
       evict_seen_at.exists(line_of(v)) && ans.at > evict_seen_at[line_of(v)]);
     wait_done(id, r);
     wait_quiet();
+    queued_probes();
     evict_ready_pct = 70;
 
     // R2-5: a gang operation between the two beats of a fill completes, and so does the fill
@@ -3823,6 +4246,38 @@ module dingo_l1d_tb;
     expect_status("load after the scrub", r.status, ST_DONE);
   endtask
 
+  // CFG_BUSY WHILE A SEQUENCE CANNOT END
+  // With the L2 holding its eviction ready low, a third dirty victim keeps its bank's
+  // sequence waiting for the eviction channel, so a new SWAR cannot be applied and
+  // CFG_BUSY must stay 1. A CTRL write just ahead of it keeps the handshake busy too.
+  task automatic cfg_behind_sequence();
+    logic [43:0] list [$];
+    int ids [$];
+    result_t r;
+
+    for (int t = 0; t < 8; t++) begin
+      list.push_back(make_addr(3, 25, 1400 + t, 0));
+    end
+    warm(list, MESI_M);
+    wait_quiet();
+    evict_hold = 1;
+    for (int t = 0; t < 4; t++) begin
+      ids.push_back(post_load(t % 2, make_addr(3, 25, 1408 + t, 0), 2'd0, 0, 0, 0));
+    end
+    tick(150);
+    apb_write(REG_CTRL, 32'h0000_0003);
+    apb_write(REG_SWAR, 32'h0000_A50F);
+    for (int i = 0; i < 3; i++) begin
+      apb_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "CFG_BUSY while a bank sequence waits for the eviction channel");
+    end
+    evict_hold = 0;
+    wait_config();
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+    end
+    wait_quiet();
+  endtask
+
   // APB REGISTERS
   task automatic test_apb();
     longint since;
@@ -3893,6 +4348,8 @@ module dingo_l1d_tb;
     rst_n = 1'b1;
     wait_core_ready();
     wait_config();
+
+    cfg_behind_sequence();
 
     // Alert enable
     set_ctrl(32'h0000_0002);
@@ -4051,6 +4508,10 @@ module dingo_l1d_tb;
     responses_seen = 0;
     last_progress = 0;
     hit_latency_max = 0;
+    hit_valid_edge_max = -1;
+    gang_latency_max = -1;
+    ld_valid_since[0] = 0;
+    ld_valid_since[1] = 0;
     window_from = -1;
     window_to = -1;
     window_bytes = 0;
@@ -4165,6 +4626,16 @@ module dingo_l1d_tb;
       if (failed_due[c] != 0) begin
         fail($sformatf("failed commit of ctx %0d without any alert to it", c));
       end
+    end
+    // Fixed latencies, as edges counted from the accept at the port. The way select is
+    // registered two edges before the response leaves the top, and the tag read is two
+    // edges after the accept, so its cycle count follows from the hit latency.
+    if (hit_valid_edge_max >= 0) begin
+      $display("FIGURE load_hit_latency_cycles %0d", hit_valid_edge_max);
+      $display("FIGURE way_select_cycles %0d", hit_valid_edge_max - 4);
+    end
+    if (gang_latency_max >= 0) begin
+      $display("FIGURE gang_latency_cycles %0d", gang_latency_max);
     end
     $display("%0d answers, %0d evictions, alerts to ctx 0 to 3: %0d %0d %0d %0d, %0d cycles",
       responses_seen, evict_count, alerts_seen[0], alerts_seen[1], alerts_seen[2], alerts_seen[3], cycle);
