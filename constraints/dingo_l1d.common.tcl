@@ -83,8 +83,12 @@ if {$mode eq "flow"} {
         set bounded_inputs [concat $bounded_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]]
         set bounded_outputs [all_outputs]
     } else {
+        # In functional mode the scan ports only meet scan multiplexers that scan_en holds
+        # on the functional data, so they carry nothing that is timed here. They keep the
+        # bound of shift mode, half the 10 ns shift period, as their only constraint.
         set bounded_inputs [get_ports scan_in*]
         set bounded_outputs [get_ports scan_out*]
+        set port_bound 5000
     }
     set_max_delay -ignore_clock_latency -from $bounded_inputs $port_bound
     set_max_delay -ignore_clock_latency -to $bounded_outputs $port_bound
@@ -99,14 +103,11 @@ if {$mode eq "flow"} {
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
-# apb_presetn keeps its APB budget inside its own domain. Its paths into the core
-# domain end on a synchronizer and get the crossing bound below on top of that budget.
+# apb_presetn keeps its APB budget, and reaches only the APB domain's reset synchronizer.
 # In shift mode it has no budget and is bounded like rst_n.
 if {$mode eq "shift"} {
     set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] $core_period
     set_false_path -hold -from [get_ports apb_presetn]
-} else {
-    set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] -to [get_clocks clk] [expr {4000 + $core_period}]
 }
 
 # CLOCK CROSSINGS
