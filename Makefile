@@ -62,11 +62,12 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth
 
 # SIGN-OFF OF EVERY LEVEL
-# Each level is rebuilt to GDS first; the top needs the bank's routed views and GDS.
+# Each level is rebuilt to GDS first, the top with its ECO; the top needs the bank's routed
+# views and GDS.
 signoff-bank: bank-final bank-abstract
 	$(SIGNOFF) run signoff/l1d_bank.toml -j $(FLOW_THREADS)
 
-signoff-top: bank-final bank-abstract top-final
+signoff-top: bank-final bank-abstract top-eco
 	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(FLOW_THREADS)
 
 # The project's own checks of what the sign-off command does not measure. They read the

@@ -32,7 +32,7 @@ define top_stamp
 endef
 
 TOP_TARGETS := top-synth top-equiv top-floorplan top-place top-place-check top-floorplan-check top-picture \
-  top-cts top-grt top-route top-final
+  top-cts top-grt top-route top-final top-eco
 .PHONY: $(TOP_TARGETS) top-pin-order top-clean FORCE
 $(TOP_TARGETS) $(TOP_BUILD)/%: FLOW_THREADS = $(TOP_THREADS)
 
@@ -197,3 +197,40 @@ top-picture: $(TOP_FINAL)/dingo_l1d.gds
 	PICTURE_DEF=$(TOP_FINAL)/dingo_l1d.def PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=1.0 \
 	PICTURE_PNG=doc/images/dingo_l1d_routed.png openroad -exit -no_init flow/scripts/layout_picture.tcl \
 	  > $(TOP_LOGS)/6_5_picture.log 2>&1 || { tail -5 $(TOP_LOGS)/6_5_picture.log; exit 1; }
+
+# ECO ON THE ROUTED TOP
+# The routed top is changed in place and routed again only where it changed, as the
+# flow variant eco; its final stage and GDS then follow as in the base flow.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/dingo_l1d/eco
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/dingo_l1d/eco
+TOP_ECO_LOGS := $(TOP_BUILD)/logs/asap7/dingo_l1d/eco
+# The routed top after its ECO is the one that the checks and the hand-off read.
+TOP_HANDOFF := $(TOP_ECO_RESULTS)
+TOP_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6,$(cell)_ASAP7_75t_$(vt)))
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds flow/dingo_l1d/eco.tcl
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	ECO_SOURCE_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=constraints/dingo_l1d.func.sdc \
+	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	$(PNR_RUN) flow/dingo_l1d/eco.tcl > $(TOP_ECO_LOGS)/6_0_eco.log 2>&1 || { tail -5 $(TOP_ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/dingo_l1d/pre_final.tcl
+	$(TOP_CLOSURE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	$(TOP_LEVEL_VARS) LEVEL_DB=$(TOP_ECO_RESULTS)/6_final.odb LEVEL_REPORTS=$(TOP_ECO_REPORTS)/final \
+	LEVEL_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/dingo_l1d/routed_report.tcl > $(TOP_ECO_LOGS)/6_3_routed_report.log 2>&1 \
+	  || { tail -5 $(TOP_ECO_LOGS)/6_3_routed_report.log; exit 1; }
+	$(TOP_LEVEL_VARS) LEVEL_DB=$(TOP_ECO_RESULTS)/6_final.odb LEVEL_REPORTS=$(TOP_ECO_REPORTS)/final \
+	LEVEL_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/dingo_l1d/clock_report.tcl > $(TOP_ECO_LOGS)/6_4_clock_report.log 2>&1 \
+	  || { tail -5 $(TOP_ECO_LOGS)/6_4_clock_report.log; exit 1; }
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_FINAL)/dingo_l1d.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL)/dingo_l1d.gds
+	head -8 $(TOP_ECO_REPORTS)/final/routed_timing.rpt

@@ -8,13 +8,13 @@
 # parasitics written from the top's last database.
 FLAT_THREADS ?= 3
 FLAT_BUILD := build/flat
-FLAT_ROUTED := $(wildcard $(TOP_RESULTS)/6_final.v)
+FLAT_ROUTED := $(wildcard $(TOP_HANDOFF)/6_final.v)
 FLAT_RUN ?= $(if $(FLAT_ROUTED),routed,trial)
 FLAT_DIR := $(FLAT_BUILD)/$(FLAT_RUN)
-FLAT_TOP_DB ?= $(if $(FLAT_ROUTED),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/5_1_grt.odb)
-FLAT_TOP_DB_SPEF ?= $(if $(FLAT_ROUTED),$(TOP_RESULTS)/6_final.spef)
-FLAT_TOP_NETLIST ?= $(if $(FLAT_ROUTED),$(TOP_RESULTS)/6_final.v,$(FLAT_DIR)/dingo_l1d.v)
-FLAT_TOP_SPEF ?= $(if $(FLAT_ROUTED),$(TOP_RESULTS)/6_final.spef,$(FLAT_DIR)/dingo_l1d.spef)
+FLAT_TOP_DB ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.odb,$(TOP_RESULTS)/5_1_grt.odb)
+FLAT_TOP_DB_SPEF ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.spef)
+FLAT_TOP_NETLIST ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.v,$(FLAT_DIR)/dingo_l1d.v)
+FLAT_TOP_SPEF ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.spef,$(FLAT_DIR)/dingo_l1d.spef)
 FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 FLAT_BANK_SPEF ?= $(BANK_RESULTS)/6_final.spef
 FLAT_MARGIN ?= 20

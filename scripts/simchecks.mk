@@ -15,7 +15,7 @@ scan-shift-bank:
 # placed DEF, which has the chains, since they are stitched after global placement.
 SCAN_TOP_DEF ?= $(TOP_RESULTS)/3_place.def
 SCAN_TOP_PLACED := $(SIMCHECKS_BUILD)/top_placed/dingo_l1d.v
-SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_RESULTS)/6_final.v),$(TOP_RESULTS)/6_final.v,$(SCAN_TOP_PLACED))
+SCAN_TOP_NETLIST ?= $(if $(wildcard $(TOP_HANDOFF)/6_final.v),$(TOP_HANDOFF)/6_final.v,$(SCAN_TOP_PLACED))
 SCAN_TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath $(TOP_BANK_LEF))

@@ -4,7 +4,7 @@
 # The checks read what the flow and sign-off left behind and never start them, so a
 # missing netlist or report fails the check instead of rebuilding a level.
 SLVT_BANK ?= $(BANK_RESULTS)/6_final.v
-SLVT_TOP ?= $(TOP_RESULTS)/6_final.v
+SLVT_TOP ?= $(TOP_HANDOFF)/6_final.v
 
 slvt-check:
 	$(PYTHON) scripts/check_slvt.py --bank $(SLVT_BANK) --top $(SLVT_TOP)

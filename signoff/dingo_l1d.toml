@@ -1,10 +1,13 @@
 include = ["signoff/dingo_l1d.limits.toml", "signoff/dingo_l1d.bumps.toml"]
 design = "design.json"
 
+[vars]
+final = "build/dingo_l1d/final"
+
 [files]
 synth = "build/dingo_l1d/synth/dingo_l1d.v"
-def = "build/dingo_l1d/final/dingo_l1d.def"
-gds = "build/dingo_l1d/final/dingo_l1d.gds"
+def = "$final/dingo_l1d.def"
+gds = "$final/dingo_l1d.gds"
 
 [[mode]]
 name = "func"
@@ -84,3 +87,10 @@ reason = "line addresses from the L2 are read with PA[5:0] ignored"
 what = "constant_output"
 names = ["evict_addr[0]", "evict_addr[1]", "evict_addr[2]", "evict_addr[3]", "evict_addr[4]", "evict_addr[5]", "probe_rsp_addr[0]", "probe_rsp_addr[1]", "probe_rsp_addr[2]", "probe_rsp_addr[3]", "probe_rsp_addr[4]", "probe_rsp_addr[5]"]
 reason = "line addresses to the L2 carry PA[5:0] as zero"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_bank[*].u_bank.scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach the banks only through their scan chains, whose multiplexers the scan enable holds on the functional data in this mode"

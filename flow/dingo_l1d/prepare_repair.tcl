@@ -35,9 +35,8 @@ estimate_parasitics -placement
 # between a buffer in the channel between the rows and one in the lane above the strip.
 # Left to the repair, the north banks' response buses ran along that channel to the
 # middle of the die and came down together there, where 1,900 nets met in the junction
-# of the channels and detailed routing could not finish. The span and its driver are
-# kept as they are, because the repair sized some drivers down until the far end broke
-# the slew limit. The repair sizes the receiving buffer.
+# of the channels and detailed routing could not finish. The span between the two
+# buffers is kept as it is, and the repair sizes both.
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set strip $::env(STRIP_HEIGHT)
@@ -136,7 +135,6 @@ foreach inst [$block getInsts] {
                 -net [get_nets -of_objects [get_pins -of_objects $near -filter "direction == output"]] \
                 -location $lane_location -buffer_name north_span -net_name north_span
             set span [get_nets -of_objects [get_pins -of_objects $near -filter "direction == output"]]
-            set driver $near
         } else {
             set near [insert_buffer -buffer_cell $span_receiver -load_pins $pin \
                 -location $channel_location -buffer_name north_span -net_name north_span]
@@ -144,10 +142,8 @@ foreach inst [$block getInsts] {
                 -load_pins [get_pins -of_objects $near -filter "direction == input"] \
                 -location $lane_location -buffer_name north_span -net_name north_span]
             set span [get_nets -of_objects [get_pins -of_objects $far -filter "direction == output"]]
-            set driver $far
         }
         set_dont_touch $span
-        set_dont_touch $driver
         lappend span_nets $span
         incr rank
         incr span_count

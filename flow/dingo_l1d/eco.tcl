@@ -1,0 +1,280 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $::env(BANK_LEF)
+read_db $::env(ECO_SOURCE_DB)
+source $platform/setRC.tcl
+source $platform/fastroute.tcl
+set block [ord::get_db_block]
+
+# NET WALKS
+proc is_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The first scan flop behind a net, through buffers.
+proc first_flop {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[is_buffer $inst]} {
+                set net [[$inst findITerm Y] getNet]
+                break
+            }
+        }
+    }
+    return ""
+}
+
+set touched {}
+
+# SPAN DRIVERS
+# The repair sized some span drivers down until the far end of the span broke the slew
+# limit at SS. The routed top is extracted in full and timed, and the driver of every
+# span end over the limit goes back to the size it was placed at.
+foreach group {AO INVBUF OA SIMPLE} {
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+}
+foreach flavour {LVT RVT SLVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_*.lib]
+}
+read_liberty $::env(BANK_SLOW)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# The sign-off limit of 320 ps is tighter than the cells' own, so it is set here. Sign-off
+# read 418 ps at the worst span end where this extraction reads 290 ps, so the limit is
+# taken at 200 ps.
+set_max_transition 200 [current_design]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
+
+set span_driver [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+with_output_to_variable slews { report_check_types -max_slew -violators -digits 1 }
+set grown {}
+foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match north_span* [$net getName]]} {
+        continue
+    }
+    set driver [[driver_of $net] getInst]
+    if {[lsearch -exact $grown $driver] >= 0 || ![string match north_span* [$driver getName]]} {
+        continue
+    }
+    $driver swapMaster $span_driver
+    lappend grown $driver
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched [$iterm getNet]
+        }
+    }
+}
+utl::info FLW 174 "[llength $grown] span drivers sized up to BUFx6f for the slew limit"
+
+# SCAN ORDER
+# The stitch put a strip of the top's flops ahead of each bank's chain, so every bank's
+# scan_in[0] had a top flop as its driver, where the RTL has the scan input port. Each
+# chain is turned round here on its own wires: the port feeds the bank, the bank's chain
+# and the strip's second half follow as before, and the first half comes last, ahead of
+# the scan output. Buffers on the way stay where they are.
+# A buffer taken out of a path: its loads go to its input net.
+proc drop_buffer {block inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    foreach bterm [$out_net getBTerms] {
+        $bterm disconnect
+        $bterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    return $in_net
+}
+
+# Repeaters ahead of one load, evenly along the straight line from the net's driver,
+# at most a step apart. The ends of these nets lie in the strip, so the line does too.
+proc repeat_to {block load step master prefix} {
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$load getNet]
+    set source [driver_of $net]
+    if {$source eq ""} {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    } else {
+        set box [$source getBBox]
+    }
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set box [$load getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    set count [expr {int($length / $step)}]
+    set made {}
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set share [expr {double($index) / ($count + 1)}]
+        set name "${prefix}_$index"
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
+        $inst setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block "${name}_net"]
+        $load disconnect
+        $load connect $new_net
+        [$inst findITerm Y] connect $new_net
+        [$inst findITerm A] connect $net
+        set load [$inst findITerm A]
+        lappend made $inst
+    }
+    return $made
+}
+
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set bank [$block findInst "g_bank\[$chain\].u_bank"]
+    set port_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    # The hold buffers behind the port served the first flop of the old order. In both
+    # sign-off modes the scan inputs have no hold check, and the bank's path has to meet
+    # half a period, so all but the port's own buffer go.
+    set net $port_in
+    set path {}
+    while {[load_count $net] == 1} {
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load $iterm
+            }
+        }
+        if {$load eq "" || ![is_buffer [$load getInst]]} {
+            break
+        }
+        lappend path [$load getInst]
+        set net [[[$load getInst] findITerm Y] getNet]
+    }
+    foreach inst [lrange $path 1 end] {
+        lappend touched [drop_buffer $block $inst]
+    }
+
+    set head_pin [first_flop $port_in]
+    if {$head_pin eq ""} {
+        utl::error FLW 171 "no scan flop behind scan_in\[$chain\]"
+    }
+    set head_net [$head_pin getNet]
+
+    # Walking back from the bank's scan input and from the scan output port, through
+    # buffers that serve the scan path alone, gives the net where each path leaves the
+    # logic and the load that starts it. A buffer that also drives the flop's functional
+    # loads stays where it is.
+    set to_bank [$bank findITerm "scan_in\[0\]"]
+    set head_out [$to_bank getNet]
+    while {[set driver [driver_of $head_out]] ne "" && [is_buffer [$driver getInst]] && [load_count $head_out] == 1} {
+        set to_bank [[$driver getInst] findITerm A]
+        set head_out [$to_bank getNet]
+    }
+    set to_port [$block findBTerm "scan_out\[$chain\]"]
+    set tail_out [$to_port getNet]
+    while {[set driver [driver_of $tail_out]] ne "" && [is_buffer [$driver getInst]] && [load_count $tail_out] == 1} {
+        set to_port [[$driver getInst] findITerm A]
+        set tail_out [$to_port getNet]
+    }
+    if {[driver_of $head_out] eq "" || [driver_of $tail_out] eq ""} {
+        utl::error FLW 172 "chain $chain: no driver ahead of the bank or the scan output"
+    }
+
+    # Port to bank, last tail flop to first head flop, last head flop to scan output.
+    $to_bank disconnect
+    $to_bank connect $head_net
+    $head_pin disconnect
+    $head_pin connect $tail_out
+    $to_port disconnect
+    $to_port connect $head_out
+    lappend touched $head_net $tail_out $head_out
+
+    # Repeaters on the three new connections, which cross the strip.
+    foreach load [list $to_bank $head_pin $to_port] part {bank head port} {
+        if {[catch {$load getInst}]} {
+            continue
+        }
+        foreach inst [repeat_to $block $load 120 $repeater scan_eco_${chain}_$part] {
+            lappend grown $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend touched [$iterm getNet]
+                }
+            }
+        }
+    }
+    utl::info FLW 173 "chain $chain: scan_in\[$chain\] feeds [$bank getName] again"
+}
+
+# PLACEMENT AND ROUTING
+# Fillers make room for the larger drivers. Every other cell is locked while they are
+# legalized, so that only their nets and the rewired scan nets are routed again.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $grown $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -start_incremental
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
