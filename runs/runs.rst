@@ -154,3 +154,30 @@ Each record gives the inputs, the report lines, and the cause and fix.
      - 
      - 
      - sweeps over every set, way and bank: mutants pass at both levels (26 and 28 of 30)
+   * - bench-02
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - latency figures and directed cases: default draw passes (top 29, bank 27 of 30); the second draw fails at both levels
+   * - dingo_l1d-09, D
+     - global route
+     - -553.7
+     - -2,001,000
+     - not read
+     - 8,392
+     - not routed
+     - not read
+     - straight spans over the south row on open M7 tracks; the repair at global route adds 15,496 hold buffers on a 251 ps clock estimate
+   * - dingo_l1d-09, E
+     - GDS
+     - -287.9
+     - -192,000
+     - +6.3
+     - 8,392
+     - 0
+     - 245,407
+     - repair left to the routed parasitics; detailed routing clean in 6 minutes; setup open on the north banks' request inputs
