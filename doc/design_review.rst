@@ -112,7 +112,7 @@ The result column gives the state of the latest runs named in it.
        its inputs at its pins.
      - bank and top placement (placed timing), flat timing of all eight placements after
        routing, rebudget
-     - bank routed with setup +17.2 ps at sign-off (run l1d_bank-03); top placed at +9.9 ps (run dingo_l1d-06); flat timing not run yet
+     - bank routed with setup +17.2 ps at sign-off (run l1d_bank-03); flat timing of the routed top (run dingo_l1d-10 with its ECO): the request group needs 1.19 ns outside the bank, so the far banks miss by up to 294 ps at SS; open, the rebudget follows the top's timing closure
    * - DR-11
      - About 1,950 wires cross a 40 um strip that has about 1,450 tracks on M4 and M6, and
        a 772 x 380 um top is neither 2:1 nor as wide as four banks and three channels
@@ -122,7 +122,7 @@ The result column gives the state of the latest runs named in it.
        arbiters at each column's foot, and a top of about 830 x 415 um.
      - top floorplan check (outline ratio, channel widths), top global route (congestion
        map)
-     - strip deepened to 90 um and outline to 860 x 430 um (run dingo_l1d-02); the floorplan check passes, channels 11.92 um
+     - strip deepened to 90 um and outline to 860 x 430 um (run dingo_l1d-02); the floorplan check passes, channels 11.92 um; with the north buses in straight spans the global route has 8,392 tracks of overflow and detailed routing ends with no violation (run dingo_l1d-09, E)
    * - DR-12
      - The listed top units count to about 29,000 cells with wire buffers, against the
        estimate of 17,000.
@@ -138,7 +138,7 @@ The result column gives the state of the latest runs named in it.
      - Rejected. Port budgets count from the mean clock arrival at each level's
        registers, so a uniform insertion delay costs no budget.
      - top sign-off (port budget and port skew), flat timing
-     - not run yet (the top has no routed layout)
+     - top sign-off of run dingo_l1d-09 E (record dingo_l1d-10): port budgets met except two L2 outputs by 12.6 ps; flat timing shows the north banks' registers clocked 79 to 94 ps ahead of the top's at SS, against 33 ps; open
    * - DR-14
      - The plan put the tag macro's pins on a short side. They are on its 11.2 um long
        side.
@@ -196,4 +196,4 @@ The result column gives the state of the latest runs named in it.
        run by default, and the top's grid is sized for 230 mW of macros plus the banks'
        cells.
      - top ir check in a whole sign-off run
-     - not run yet (the top has no routed layout)
+     - top ir check in the whole sign-off of run E (record dingo_l1d-10), with each bank at its own 74.08 mW: VDD 4.27% and VSS 5.36% against 2.0%, largest at the banks' supply pins; open

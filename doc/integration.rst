@@ -109,16 +109,19 @@ Feed points                 3 per pad on each strap under it (pad's south edge,
 The static IR-drop check of the top feeds each rail at these points instead of at its
 supply pins. ``make bump-sources`` writes them into ``signoff/dingo_l1d.bumps.toml``
 from the routed top's DEF, and it must be run again whenever the top's grid changes.
-The file now in place was written from the placed top, whose straps the routing does
-not move.
+The file now in place was written from the routed top of run dingo_l1d-09 E, whose
+straps the ECO does not move.
 
 Not yet closed
 --------------
 
-* Sign-off of the bank and of the top, and flat timing of all eight bank placements.
-* The rebudget of the bank's ports from flat timing.
-* The cache's clock insertion delay.
-* The top's IR-drop check with the banks' current, which runs only in a whole sign-off
-  run.
-* The cell power, the scan chain lengths, and the final outline, which follows the
-  first synthesis count and the top's congestion map.
+* The top's sign-off: setup at SS misses by about 300 ps on the request paths to the
+  far banks, and the IR drop at the banks' supply pins is 4.27% on VDD and 5.36% on
+  VSS against the top's 2.0% (record dingo_l1d-10).
+* The rebudget of the bank's ports from flat timing, which follows the top's closure.
+* The cache's clock insertion delay. After routing, the top's registers see the clock
+  817 ps after ``clk`` on average at SS and 506 ps at FF (routed clock report of the
+  ECO's database), and that figure moves with the closure.
+* Scan chains: chains 0 to 5 hold one bank (3,880 flops) and 1,296 or 1,293 of the top's
+  flops each, chain 6 banks 6 and 7 and 1,296 top flops (9,056 in all), and chain 7 the
+  198 APB-domain flops. Each chain starts at its bank's scan input.

@@ -16,6 +16,15 @@ north bank signal now gets two buffers before the placement repair: one in the c
 between the rows at its pin, and one in the lane above the strip, with the 174 um wire
 between them held as it is. The repair then buffers the rest in the strip.
 
+Two changes came ahead of these runs. The clock gate of the evict queue's output
+register missed its gating check by 192.5 ps in record 08, run C, because its enable
+took ``evict_ready`` and the gate is clocked a subtree ahead of the registers. The
+response queues now open that gate whenever a word waits, and the ready only selects
+the load, with the same behaviour at the ports (bench and equivalence pass). In the
+flow constraints, ``scan_en`` into the APB domain's scan flops got half an APB period
+of its own instead of the one core period of the crossings, which had given the worst
+global-route path of record 08.
+
 Runs
 ----
 

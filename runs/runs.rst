@@ -6,6 +6,12 @@ corner (SS), hold at the fast corner (FF) or, before the clock tree, with ideal 
 Overflow before detailed routing comes from a trial global route of the placed cells.
 Each record gives the inputs, the report lines, and the cause and fix.
 
+The RTL is frozen from commit 9532a22 on, after the output register of the response
+queues took the port ready off its clock gate (record dingo_l1d-09). The flow uses a
+bank of 182 x 162 um (core 0.54 0.54 181.44 161.46) and a top of 860 x 430 um (core
+1.08 1.08 858.92 428.92). Later RTL changes need a reason from a report, a review or a
+failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 12 10 12 8 12 10 12 30
@@ -181,3 +187,30 @@ Each record gives the inputs, the report lines, and the cause and fix.
      - 0
      - 245,407
      - repair left to the routed parasitics; detailed routing clean in 6 minutes; setup open on the north banks' request inputs
+   * - l1d_bank-05, first
+     - GDS, sign-off
+     - +17.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 16,783
+     - whole sign-off while the bench was being edited: bench and gatesim fail on an unfinished latency check, the rest pass
+   * - dingo_l1d-10, E
+     - GDS, sign-off
+     - -300.0 (sign-off)
+     - -163,600 (sign-off)
+     - +8.8 (sign-off)
+     - 8,392
+     - 10,407 (deck, 740 windows)
+     - 245,407
+     - first whole sign-off of the top: setup, IR drop, grid via DRC and slew fail; scan order, structure and crossings follow
+   * - dingo_l1d-10, ECO
+     - GDS, checks with --only
+     - -300.0 (sign-off)
+     - -163,200 (sign-off)
+     - not rerun
+     - 8,392
+     - 0 (router)
+     - 245,408
+     - scripted ECO: banks' scan inputs on their RTL drivers, span drivers sized up; rtl and equiv pass
