@@ -214,3 +214,12 @@ failing test.
      - 0 (router)
      - 245,408
      - scripted ECO: banks' scan inputs on their RTL drivers, span drivers sized up; rtl and equiv pass
+   * - l1d_bank-05, second
+     - GDS, sign-off
+     - +17.2 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 16,783
+     - whole sign-off on the final bench with the record: SIGNOFF PASS, 27 checks
