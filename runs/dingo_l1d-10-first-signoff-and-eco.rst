@@ -66,7 +66,8 @@ Fixes
   the unused APB write bits and the zero line-offset bits, each with its rule from the
   interface specification, and the five crossing schemes of the handshakes and resets.
   Both pass on the routed top.
-* exceptions: the dead bound from ``apb_presetn`` is removed from the constraints.
+* exceptions: the dead bound from ``apb_presetn`` is removed from the constraints, and
+  the scan ports in functional mode are bounded by half the shift period.
 * rtl, equiv and electrical: a scripted ECO on the routed database
   (``flow/dingo_l1d/eco.tcl``, ``make top-eco``), described below.
 
@@ -103,6 +104,9 @@ electrical     10 pins over at SS      9 pins over at SS, worst ``output2011/A``
                                        span ends still over at TT (341 ps)
 slack          -300 ps, 2,199 ends     -300 ps, 2,203 ends; the two L2 outputs 12.5 ps over
 grid, routing  pass                    pass
+exceptions     2 of 3                  pass (constraints)
+clocks, sdc,   pass                    pass
+constrained
 placement,     pass                    pass
 corners,
 parasitics
