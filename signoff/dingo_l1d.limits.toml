@@ -60,3 +60,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 86.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 369800

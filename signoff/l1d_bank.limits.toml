@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+min = 29400
+max = 29500
