@@ -1,6 +1,6 @@
 # Included by the root Makefile, which includes tools/flow.mk first.
 
-BANK_BUILD := build/l1d_bank
+BANK_BUILD ?= build/l1d_bank
 BANK_STAMPS := $(BANK_BUILD)/stamps
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/base
 BANK_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/base

@@ -1,4 +1,4 @@
-TOP_BUILD := build/dingo_l1d
+TOP_BUILD ?= build/dingo_l1d
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/dingo_l1d/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/dingo_l1d/base
