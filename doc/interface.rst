@@ -16,14 +16,14 @@ Address
 
 Accesses are 32 bytes and aligned, so ``PA[4:0]`` is ignored.
 
-============  ====  =============================================
-Field         Bits  Use
-============  ====  =============================================
-``PA[5]``     1     half line (data macro row = set * 2 + half)
-``PA[8:6]``   3     bank
-``PA[13:9]``  5     set within the bank (32 sets)
-``PA[43:14]`` 30    tag
-============  ====  =============================================
+=============  ====  =============================================
+Field          Bits  Use
+=============  ====  =============================================
+``PA[5]``      1     half line (data macro row = set * 2 + half)
+``PA[8:6]``    3     bank
+``PA[13:9]``   5     set within the bank (32 sets)
+``PA[43:14]``  30    tag
+=============  ====  =============================================
 
 A line is named by ``PA[43:6]``. Fill, eviction and probe addresses carry
 ``PA[5:0]`` as zero and are read with ``PA[5:0]`` ignored.
@@ -184,18 +184,18 @@ Registers
 
 Offsets are byte addresses on ``apb_paddr``. Unused bits read 0.
 
-=======  ==============  ======  ============  =====================================================
-Offset   Name            Access  Reset         Fields
-=======  ==============  ======  ============  =====================================================
-0x000    ``ID``          RO      0x4C314430    constant
-0x004    ``CTRL``        RW      0x00000003    bit 0 ALERT_EN, bit 1 SIG_EN
-0x008    ``SWAR``        RW      0x0000A50F    2 bits per way: the context whose s-way it is (way 0 in bits 1:0)
-0x00C    ``CWAR``        RW      0x0000FA50    2 bits per way: the context whose c-way it is
-0x010    ``STATUS``      RO/W1C  0x00000000    bit 0 UNCORR, bit 1 CORR (W1C); bit 8 CFG_BUSY (RO)
-0x014    ``ERR_ADDR_LO`` RO      0x00000000    PA[31:6] of the last uncorrectable error, in bits 31:6
-0x018    ``ERR_ADDR_HI`` RO      0x00000000    PA[43:32] in bits 11:0
-0x01C    ``ECC_INJECT``  RW      0x00000000    bits 5:0 first bit, bit 6 first enable, bits 13:8 second bit, bit 14 second enable
-=======  ==============  ======  ============  =====================================================
+=======  ===============  ======  ============  =====================================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  =====================================================
+0x000    ``ID``           RO      0x4C314430    constant
+0x004    ``CTRL``         RW      0x00000003    bit 0 ALERT_EN, bit 1 SIG_EN
+0x008    ``SWAR``         RW      0x0000A50F    2 bits per way: the context whose s-way it is (way 0 in bits 1:0)
+0x00C    ``CWAR``         RW      0x0000FA50    2 bits per way: the context whose c-way it is
+0x010    ``STATUS``       RO/W1C  0x00000000    bit 0 UNCORR, bit 1 CORR (W1C); bit 8 CFG_BUSY (RO)
+0x014    ``ERR_ADDR_LO``  RO      0x00000000    PA[31:6] of the last uncorrectable error, in bits 31:6
+0x018    ``ERR_ADDR_HI``  RO      0x00000000    PA[43:32] in bits 11:0
+0x01C    ``ECC_INJECT``   RW      0x00000000    bits 5:0 first bit, bit 6 first enable, bits 13:8 second bit, bit 14 second enable
+=======  ===============  ======  ============  =====================================================
 
 The reset values of SWAR and CWAR are the 8-way 4-context allocation of Table I(b)
 and Table II(b) of the reference: context 0 has c-ways 0 and 1 and s-ways 2 and 3,
@@ -392,20 +392,21 @@ Timing
 
 Cycle 0 is the edge at which a port's request is accepted.
 
-* A load hit without bank conflict has its response valid from edge 5, so it can be
-  taken at edge 6. The limit is a response valid no later than edge 6, which leaves one
-  spare cycle for a register stage on the top's request or response path.
+* A load hit without bank conflict has its response valid from edge 6, so it can be
+  taken at edge 7. This is the limit, a response valid no later than edge 6. The top's
+  request stage (section Request stage) takes the cycle that was spare.
 * Responses leave each core port in the order of its requests.
 * In every cycle the cache can accept two loads and one store to three different
   banks, and with every ready high it sustains that rate, 86.4 GB/s at 1.111 ns.
 * A bank takes at most one request per cycle: L2 traffic first, then the oldest, and
   among requests accepted in one cycle the store, then ld0, then ld1.
-* A request that meets a running bank sequence, or whose data macro access would
-  meet an earlier store's write, is answered with retry. The load-store unit sends a
-  retried request again.
+* A request that meets a running bank sequence, that waits in its bank's request stage
+  while the bank's ready is low, or whose data macro access would meet an earlier
+  store's write, is answered with retry. The load-store unit sends a retried request
+  again.
 * A gang operation takes effect in every bank within 4 cycles of its command
-  register. The command register loads at edge G, each bank's gang register at G+1 and
-  the state flops at G+2.
+  register. The command register loads at edge G, the request stages at G+1, each
+  bank's gang register at G+2 and the state flops at G+3.
 * ``CTRL.ALERT_EN`` gates only the ``spec_`` port. The conflict flags are set by every
   alert whatever its value.
 
@@ -430,6 +431,19 @@ probe of a line in the eviction queue                  answered after the evicti
 load or store of a line in the eviction queue          retry
 two probes of different lines                          answers in any order, each with its address
 way-allocation write during traffic                    applied at one edge with no sequence running
+request in the request stage as its bank's ready       retry from the top, and the bank never sees it
+falls (a version creation, fill, probe or scrub
+starting ahead of it)
+fill whose beat 0 meets a low ready in the stage       both beats dropped, the fill sent again ahead
+                                                       of later L2 traffic
+gang operation of one context while another            the load is entirely before or after it
+context's load to the same set is in the stage
+store in the stage when a gang operation reaches       the gang waits until the store is answered
+the head of the store port
+way-allocation write with loads in the stages          each load uses the old or the new allocation
+                                                       entirely
+load or store issued as its line's eviction            retry
+sequence ends
 =====================================================  ==============================================
 
 Resets
@@ -453,6 +467,9 @@ asserted and leaves it at the second edge after the input is released.
 * While the core domain is in reset every core-clock ready and valid output is low, and
   while the APB domain is in reset ``apb_pready`` is low. A request in the first cycle
   after the domain leaves reset is accepted.
+* A core reset empties the request stages without answering what they hold, as it does
+  the port registers. The gang commands, grants and retry answers held beside the
+  requests clear too, and so do the stages' copies of the banks' ready.
 
 Bank ports
 ----------
@@ -468,8 +485,8 @@ Port                Dir  W    Meaning
 ``scan_en``         in   1
 ``scan_in``         in   4    four chains
 ``scan_out``        out  4
-``req_valid``       in   1    a request, registered at the bank's pins
-``req_ready``       out  1    registered; the top issues only while it is high
+``req_valid``       in   1    a request from the top's request stage, registered at the bank's pins
+``req_ready``       out  1    registered; the stage sends only while it is high, except fill beat 1
 ``req_op``          in   2    0 load, 1 store, 2 fill, 3 probe
 ``req_src``         in   2    0 ld0, 1 ld1, 2 st, 3 L2
 ``req_set``         in   5
@@ -481,7 +498,7 @@ Port                Dir  W    Meaning
 ``req_state``       in   2    fill MESI state
 ``req_data``        in   256
 ``req_be``          in   32
-``gang_valid``      in   1
+``gang_valid``      in   1    from the request stage, one edge after the command register
 ``gang_op``         in   2    1 commit, 2 restore, 3 clear, 0 load new SWAR and CWAR
 ``gang_ctx``        in   2
 ``cfg_swar``        in   16
@@ -502,7 +519,7 @@ Port                Dir  W    Meaning
 ``busy``            out  1    a sequence is running or starting (plain requests in the pipeline do not count)
 ``l2_req``          out  1    the sequencer asks for the eviction or probe channel
 ``l2_chan``         out  1    0 eviction, 1 probe answer
-``l2_grant``        in   1    one-cycle grant, both beats reserved in the queue
+``l2_grant``        in   1    one-cycle grant, both beats reserved in the queue, from the request stage
 ``l2_valid``        out  1    an L2 beat on ``rsp_data``
 ``l2_beat``         out  1
 ``l2_line``         out  35   ``{tag, set}`` of the line
@@ -515,7 +532,7 @@ Port                Dir  W    Meaning
 ``cfg_inject`` carries ``{second_en, second_bit[5:0], first_en, first_bit[5:0]}``,
 that is ECC_INJECT bits 14, 13:8, 6 and 5:0.
 
-A request entering at the bank's pins at edge 1 is answered on ``rsp_`` at edge 4,
+A request registered at the bank's pins at edge 2 is answered on ``rsp_`` at edge 5,
 whatever it is. A fill is issued as two requests in consecutive cycles, beat 0 then
 beat 1, and the bank accepts beat 1 whatever its ready. An L2 request is answered once,
 at beat 0's slot for a fill, with ``rsp_src`` = 3 and status 0 (taken: the bank will
@@ -525,3 +542,68 @@ that was taken is answered later on the L2 channel.
 
 The sequencer uses ``rsp_data`` for L2 beats only in cycles in which no pipeline
 answer leaves, and ``l2_valid`` and ``rsp_valid`` are never high together.
+
+Request stage
+-------------
+
+The top has one request register per bank, the request stage, between the bank's
+arbiter and its pins. A request is issued into the stage at edge 1 and registered at the
+bank's pins at edge 2. The stage is the only driver of the bank's ``req_`` pins, and it
+also carries the gang command and ``l2_grant`` to the bank.
+
+The arbitration issues into a stage only while the stage's registered copy of the
+bank's ``req_ready`` is high. The copy is the ready of the cycle before, so the
+arbitration and the port heads never see a bank output in the cycle in which it leaves
+the bank. The stage itself looks at the bank's ``req_ready`` of the current cycle:
+
+======================================  ==========  ==================  ==============================
+In the stage                            Bank ready  At the bank's pins  Answer
+======================================  ==========  ==================  ==============================
+core request, probe or fill beat 0      high        the request         the bank's, at edge 5
+core request, probe or fill beat 0      low         nothing             retry from the top, at edge 5
+fill beat 1 after beat 0 was sent       any         beat 1              none (given at beat 0's slot)
+fill beat 1, beat 0 dropped             any         nothing             none (given at beat 0's slot)
+======================================  ==========  ==================  ==============================
+
+Edge 5 is the edge at which the bank's answer is registered at its outputs, so a core
+port sees a dropped request answered retry at edge 6, as it would a retry of the bank.
+The top's answer carries the request's ``rsp_src``, and for an L2 request status 2.
+
+* Every request issued into a stage is answered exactly once, by the bank or by the
+  top, in the same slot. A dropped request has not reached the bank, so a retried store,
+  fill or probe has changed nothing.
+* Beat 1 of a fill is issued into the stage in the cycle after beat 0 whatever the
+  copy of the ready (``l2_force``), and it follows beat 0 to the pins in the next cycle
+  or is dropped with it. The L2 interface keeps a fill or probe that was dropped and
+  sends it again ahead of later L2 traffic, as it does after a retry of the bank.
+* Up to two requests are dropped each time a bank's ready falls, those issued in the
+  cycle before the fall and in the cycle of it.
+* The gang command and ``l2_grant`` are registered in every stage in every cycle and
+  reach the bank one edge later, whatever the ready. They are never dropped. A bank
+  therefore sees requests, gang commands and grants in the order and spacing in which
+  the top issued them. The channel a grant reserves stays held from the grant until its
+  beat 1 is in the queue, so the bank's request, which falls one edge later than without
+  the stage, cannot win a second grant.
+* ``cfg_swar``, ``cfg_cwar`` and ``cfg_inject`` are not delayed by the stage. SWAR and
+  CWAR are stable from three edges before the configuration gang command until it has
+  landed, and the stage only moves the command one edge later.
+* The gang command register loads only when no store and no L2 request waits in a
+  stage or a bank. A store in a stage therefore delays the gang operation until it has
+  been answered, by the bank or with the stage's retry, and its alert has reached the
+  conflict flags. The load-store unit does not send a gang operation while a store of
+  the same context is unanswered, so the store in the stage is always another
+  context's.
+* Loads pass the stage while a gang operation or a way-allocation write waits and
+  executes. A load that leaves the stage in the same cycle as the gang command, or
+  later, is ordered after the gang operation, and one that leaves it earlier is ordered
+  before it. The same holds for the configuration command (gang op 0) and the allocation
+  that a load's lookup uses.
+* A core request is compared with the eviction queue when it is issued into the stage.
+  The eviction sequence of a line keeps its bank's ready low until after the line's beat
+  0 is in the compare, so a request issued before that meets the low ready in the stage
+  and is answered retry.
+* After a core reset the banks raise their ready at the first edge after the reset
+  ends, and the stages see it one edge later. A request accepted in the first cycle after
+  the reset therefore reaches its bank two edges later than in steady operation. The
+  reset has emptied the cache, so such a load cannot hit, and the load-hit latency is
+  not affected.

@@ -7,12 +7,12 @@ Speculative Versioning in Multithreaded Cores* (section 2.1). It is built in ASA
 900 MHz at SS, 0.63 V, 100 C. Each of the 96 cores of the chip has one copy.
 
 The cache has two levels. The top ``dingo_l1d`` holds the load-store unit ports, the
-request crossbar with one arbiter per bank, the response muxes, the L2 queues, the
-conflict detector and the control registers. It has no SRAM. The hardened bank
-``l1d_bank`` is placed eight times. Each bank holds 32 sets of eight ways in eight data
-macros, eight tag macros and a flop array of version state, and runs a sequencer
-for fills, evictions, probes, version creation and scrubbing. Banks are interleaved on
-``PA[8:6]``, and consecutive lines fall in different banks.
+request crossbar with one arbiter and one request register per bank, the response
+muxes, the L2 queues, the conflict detector and the control registers. It has no SRAM.
+The hardened bank ``l1d_bank`` is placed eight times. Each bank holds 32 sets of eight
+ways in eight data macros, eight tag macros and a flop array of version state, and runs
+a sequencer for fills, evictions, probes, version creation and scrubbing. Banks are
+interleaved on ``PA[8:6]``, and consecutive lines fall in different banks.
 
 What is seen at the ports and registers is specified in the *Interface specification*.
 The testbench and the reference model are written from it, and this plan does not
@@ -81,7 +81,7 @@ those 32 bits. The other 7 bits of the 46-bit word are written as zero and cover
 the same code. The data macros carry no code.
 
 The syndromes of all eight ways are registered with the way select, and the writes at
-edge 4 are gated by them. A correctable error is answered with retry while the sequencer
+edge 5 are gated by them. A correctable error is answered with retry while the sequencer
 writes the corrected word back. If the same word fails again, the line is invalidated
 (written back first if dirty), so no request is retried twice for one error. An
 uncorrectable error is reported on the response, the probe answer included, and in the
@@ -120,14 +120,19 @@ Unit                     Function
 ``l1d_xbar``             One arbiter per bank at the foot of its column, fed by request buses
                          along the strip. At most one request per bank and cycle, L2 traffic
                          first, then the oldest, and among requests accepted together the
-                         store, ld0, ld1. Issues only while the bank's registered ready is
-                         high.
+                         store, ld0, ld1. Issues into the bank's request stage while the
+                         stage's registered copy of the bank's ready is high.
+``l1d_request_stage``    One per bank, beside its arbiter. The request register in front of
+                         the bank's pins, with the gang command and ``l2_grant`` delayed
+                         beside it, the copy of the bank's ready, and the retry of a request
+                         that the bank cannot take.
 ``l1d_rsp_mux``          One-hot AND-OR muxes from the eight banks to ld0, ld1 and st, with a
-                         response queue per core port sized to its request credit.
+                         response queue per core port sized to its request credit. Answers
+                         retry for a request that a request stage dropped.
 ``l1d_l2_if``            Fill collection, the eviction and probe-answer queues of whole lines,
                          the channel grants, and the eviction-queue compare.
-``l1d_gang_ctl``         Gang command register, its broadcast to the banks, and the sticky
-                         conflict flag per context.
+``l1d_gang_ctl``         Gang command register, its broadcast to the banks through the
+                         request stages, and the sticky conflict flag per context.
 ``l1d_conflict``         One 128-bit read signature per tracked context.
 ``l1d_csr``              APB slave on ``apb_pclk`` with ID, CTRL, SWAR, CWAR, STATUS, ERR_ADDR
                          and ECC_INJECT. Values reach ``clk`` through ``l1d_cdc_handshake``,
@@ -166,44 +171,114 @@ Edge 0 is the edge at which the top's port register accepts a request.
 Edge  Where                       What is registered
 ====  ==========================  ============================================================
 0     top, port register          the request, with the port's ready from a register
-1     bank, ``l1d_bank_in``       the request, after arbitration, crossbar and the wire
-2     bank, tag macros            the tag address, and the set's version state, read bits
+1     top, request stage          the request, after arbitration, crossbar and the strip, at
+                                  the foot of the bank's column
+2     bank, ``l1d_bank_in``       the request, after the span from the stage to the pins
+3     bank, tag macros            the tag address, and the set's version state, read bits
                                   and dirty bits
-3     bank, ``l1d_way_select``    the one-hot way select and the eight syndromes, and the hit
+4     bank, ``l1d_way_select``    the one-hot way select and the eight syndromes, and the hit
                                   way's data macro address for a read (its enable is taken
                                   from the select's D input)
-4     bank, ``l1d_bank_out``      the 8:1 AND-OR of the read data under the registered
+5     bank, ``l1d_bank_out``      the 8:1 AND-OR of the read data under the registered
                                   select, and store data into the data macro, partial stores
-                                  merged with the data read at edge 3
-5     top, response register      the response mux output, which is then on the load port
+                                  merged with the data read at edge 4
+6     top, response register      the response mux output, which is then on the load port
 ====  ==========================  ============================================================
 
-The bank pipeline has a fixed length. Every request leaves the bank four edges after it
-enters, with data, an answer (miss, conflict, error) or retry. Each core port therefore
-gets its responses in order and one at a time, and a response mux does not see two banks
-for one destination. Version state, read bits and dirty bits registered at edge 2 are
-bypassed from the writes of the two requests ahead in the same set.
+The pipeline has a fixed length. Every request that the stage sends leaves the bank
+three edges after it enters, with data, an answer (miss, conflict, error) or retry, and a
+request that the stage drops is answered retry by the top in the same slot. Each core
+port therefore gets its responses in order and one at a time, and a response mux does
+not see two banks for one destination. Version state, read bits and dirty bits
+registered at edge 3 are bypassed from the writes of the two requests ahead in the same
+set.
 
-A request is answered with retry when a sequence starts ahead of it in its bank, or when
-its data read at edge 3 would meet a store's write at edge 4 on the same data macro. The
-load-store unit sends a retried request again.
+A request is answered with retry when its bank's ready is low while it waits in the
+request stage, when a sequence starts ahead of it in its bank, or when its data read at
+edge 4 would meet a store's write at edge 5 on the same data macro. The load-store unit
+sends a retried request again.
+
+Request stage
+~~~~~~~~~~~~~
+
+Flat timing of the routed top (*Partition budget*, section Flat timing of the routed
+top) showed the request path into every bank too long by up to 294 ps. The two worst
+paths split as follows at SS (ps):
+
+==========================================  ===============  ===================
+Share                                       L2 beat, bank 5  store data, bank 7
+==========================================  ===============  ===================
+clock to output of the top's register       73               135
+select decode and arbitration               220              none
+strip wire and its repeaters                388              612
+request AND-OR at the foot of the column    120              83
+span over the south row to the pins         177              193
+bank pins to the input register             136              129
+launch clock later than the bank's capture  228              174
+==========================================  ===============  ===================
+
+The strip and the arbitration take about 0.8 ns and the span and the bank's inputs about
+0.3 ns. We therefore place a request register per bank right after the request AND-OR,
+at the foot of the bank's column, in the 12 um band beside the arbiter. The path into the
+stage stays within the top's own clock, and the path out of it is a short launch into the
+span, which leaves most of the bank's input budget unused.
+
+The stage holds one request and sends it to the bank in the next cycle. It uses the
+bank's ``req_ready`` in two ways, both at the stage:
+
+* The stage sends its request only while ``req_ready`` is high, because the bank takes
+  whatever is on its pins. A request that meets a low ready is dropped, and the top
+  answers it retry in the slot in which the bank would have answered.
+* The stage registers ``req_ready``, and the arbitration issues into the stage only
+  while that copy is high. Neither the arbitration nor the port heads see a bank output
+  in the cycle it leaves the bank.
+
+The only path from a bank output back into a bank within one cycle is therefore
+``req_ready`` through one gate at the stage into ``req_valid``, which crosses the span
+twice and passes no arbitration. The copy is one cycle old, so up to two requests are
+dropped each time a bank's ready falls (issued in the cycle before and the cycle of the
+fall), and a bank loses two slots when it rises. A bank drops its ready only for fills
+and sequences, so this costs little.
+
+We chose dropping over a two-entry skid buffer. A skid would hold a request for as long as
+the bank's ready stays low, so a later request of the same port to another bank could
+overtake it. The fixed latency from issue to answer would then be gone, and with it the
+port order, the one-bank-per-destination response mux, the in-flight records and the
+drain conditions of the gang operations. It would also double the stage's flops. A
+dropped request costs one retry, and the ports already send again a request that meets
+a starting sequence.
+
+The gang command and ``l2_grant`` pass through the stage as well, so the bank sees
+requests, gang commands and grants in the same order and spacing as without it. The
+bank's rules for gang operations on its pipeline, its ``busy`` and its sequence timing
+therefore hold unchanged. The configuration copies keep their one register near the bank,
+because they are stable from three edges before the configuration gang command until it
+has landed, and the stage only adds an edge to the command. Each stage holds about
+350 flops, about 2,800 over the eight banks.
+
+A fill leaves the stage as two requests in consecutive cycles. Beat 0 is sent only while
+the ready is high, and beat 1 in the next cycle whatever the ready (``l2_force``). When
+beat 0 is dropped, beat 1 is dropped with it, and the fill is answered retry. The *Interface
+specification*, section Request stage, gives the rules in full.
 
 Latencies
 ~~~~~~~~~
 
-* A load hit is valid on its port from edge 5 and can be taken at edge 6, against the
-  limit of 6 cycles. The spare cycle is held for one register stage on the top's request
-  or response path, added uniformly if flat timing asks for it.
-* Tag read, compare and mask take the single cycle from edge 2 to edge 3.
-* A gang operation spans three edges, from its command register at G to the state
-  flops at G+2, against the limit of four cycles:
+* A load hit is valid on its port from edge 6 and can be taken at edge 7, which meets the
+  limit of 6 cycles with no cycle to spare. The request stage has taken the spare cycle
+  that the first plan held (valid from edge 5 without it).
+* Tag read, compare and mask take the single cycle from edge 3 to edge 4.
+* A gang operation takes three cycles, from its command register at G to the state flops
+  at G+3, against the limit of four cycles (two without the stage). The gang answer
+  waits one cycle longer for the same reason.
 
 ====  ==========================  ============================================================
 Edge  Where                       What happens
 ====  ==========================  ============================================================
 G     top, ``l1d_gang_ctl``       command register loaded, with no bank sequence running
-G+1   every bank                  gang register at the pins loaded
-G+2   every bank                  version-state and read-bit flops written, and the same
+G+1   top, every request stage    command registered beside the bank's request
+G+2   every bank                  gang register at the pins loaded
+G+3   every bank                  version-state and read-bit flops written, and the same
                                   function applied to requests in the pipeline
 ====  ==========================  ============================================================
 
@@ -302,8 +377,8 @@ tag, one a way    fakeram_32x46      6.08 x 11.20     8          100, on the 11.
 ================  =================  ===============  =========  ================================
 
 A data macro row holds half a line (row = set x 2 + ``PA[5]``). The data macro has no
-write mask, and partial stores are read-modify-write. The line half is read at edge 3
-and merged at edge 4. Both macros have only a typical Liberty view and no GDS, so their
+write mask, and partial stores are read-modify-write. The line half is read at edge 4
+and merged at edge 5. Both macros have only a typical Liberty view and no GDS, so their
 timing carries a 10% derate, and power and IR-drop figures that rest on them are
 estimates. The kit ships no simulation model of ``fakeram7_64x256``, and the project
 keeps models of both macros, used behind the wrappers ``l1d_data_ram`` and
@@ -327,11 +402,11 @@ dirty bit              1               256
 The gang operations update the version-state and read-bit flops, (512 + 1,024) x 8 =
 12,288 over the eight banks. Inside a bank the decoded gang command drives, per way, the
 64 version-state flops of that way (32 sets x 2 bits), and the read-bit clear drives the
-context's 256 read bits. Both fan-outs are buffered within the cycle from G+1 to G+2.
+context's 256 read bits. Both fan-outs are buffered within the cycle from G+2 to G+3.
 The top holds 4 x 128 = 512 signature flops.
 
 Eight data macros converge 8 x 256 = 2,048 read bits on the way select. The select is
-registered at edge 3 and the read data is AND-ORed under it at edge 4. The 2,048 bits
+registered at edge 4 and the read data is AND-ORed under it at edge 5. The 2,048 bits
 therefore meet only a registered select. The single-cycle path is the tag read,
 compare and mask into the select register and the data macros' enables.
 
@@ -412,8 +487,8 @@ and M6 and leave M2 to the strip's cells. M4 has 1 / 0.048 = 20.8 tracks per um 
 depth and M6 has 1 / 0.064 = 15.6, 36.5 in all. Allowing 70% of them for these wires,
 1,950 / (0.7 x 36.5) = 76 um, so the strip is about 75 um deep. A 40 um strip would give
 only about 1,450 tracks. The port registers, response muxes and queues sit in the
-strip's middle third, each bank's arbiter at the foot of its column, and the CSR block
-at the west end by the APB pins.
+strip's middle third, each bank's arbiter and request stage at the foot of its column,
+and the CSR block at the west end by the APB pins.
 
 The response count is the early estimate of the bank's outputs. The bank ports in the
 *Interface specification* carry about 390, which would raise the count to about 2,350
@@ -431,7 +506,8 @@ rounded to 430 um, and the width to 860 um to stay 2:1, so the end margins are a
 48 um. Rows now stop 6 um short of every bank side, which keeps cells out of the
 channels and leaves them to the buses. Channels are drawn at 11.9 um, because a bank
 snapped to the routing tracks can move by up to a track pitch and must stay within the
-12 um limit. Each column has a 12 um band at its foot for its two arbiters.
+12 um limit. Each column has a 12 um band at its foot for its two arbiters and their
+request stages.
 
 Layers
 ~~~~~~
@@ -495,6 +571,15 @@ unbuffered M7 over the south row. We estimate it at 0.77 ns at SS with OCV.
   the response AND-OR. Placed timing of the top checks it. The bank launches from output
   registers at its pins, which need far less than the remaining 0.56 ns.
 
+Flat timing later put the request path at about 1.19 ns outside the bank. The request
+stage now ends it at the foot of the column (section Request stage), and from there the
+request group crosses only the span, about 0.26 ns with the stage's launch, plus the up
+to 0.09 ns by which the north banks' registers are clocked ahead of the top's. The gang
+command and ``l2_grant`` leave the same stage. ``req_ready`` now ends at the stage, and
+its return through the stage's gate into ``req_valid`` is timed by the top's sign-off
+with the bank's timing views. The first budget stands for these groups, and the
+rebudget comes from flat timing with the stage in place.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 10 20
@@ -529,6 +614,9 @@ Run                   Covers
 ====================  ======================================================================
 ``test=workload``     throughput and load latency at full rate, and the activity for power
 ``test=basic``        misses, fills, hits, full and partial stores, port order
+``test=stage``        requests, fills and probes meeting a bank's falling ready in the
+                      request stage, and gang operations and way-allocation writes with the
+                      stages full
 ``test=version``      version creation, gang operations, lookups by every context, alerts
 ``test=l2``           fills, evictions and probes under random backpressure
 ``test=ecc``          injected single, double and stuck tag bits

@@ -10,7 +10,7 @@ MODEL_DECISIONS := \
 	version:GANG_DRAIN version:CLEAR_KEEPS version:STICKY_PROBES \
 	version:HOLD_SPEC_LOADS version:CREATION_ALERTS \
 	pipeline:CAPTURE_BYPASS pipeline:LOOKUP_BYPASS pipeline:GANG_ON_PIPELINE \
-	pipeline:COLLISION_RETRY
+	pipeline:COLLISION_RETRY pipeline:READY_AT_STAGE
 
 .PHONY: model model-counterexamples
 .SECONDARY: $(foreach name,version pipeline,$(MODEL_BUILD)/$(name).c $(MODEL_BUILD)/$(name).verifier)

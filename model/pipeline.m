@@ -1,4 +1,5 @@
--- Bank pipeline of one set, edge by edge, against the same requests taken one at a time.
+-- Request stage and bank pipeline of one set, edge by edge, against the same requests taken
+-- one at a time.
 
 -- SIZES
 const
@@ -11,10 +12,11 @@ const
 -- DECISIONS
 -- Each one closes a counterexample. Setting one to false brings its trace back.
 const
-  CAPTURE_BYPASS: true;       -- row capture at edge 2 takes the write landing at the same edge
-  LOOKUP_BYPASS: true;        -- lookup between edges 2 and 3 takes the write pending in stage 3
+  CAPTURE_BYPASS: true;       -- row capture at edge 3 takes the write landing at the same edge
+  LOOKUP_BYPASS: true;        -- lookup between edges 3 and 4 takes the write pending in stage 3
   GANG_ON_PIPELINE: true;     -- gang function also applied to the captured row and pending write
-  COLLISION_RETRY: true;      -- data read at edge 3 meeting a write at edge 4 on one macro retries
+  COLLISION_RETRY: true;      -- data read at edge 4 meeting a write at edge 5 on one macro retries
+  READY_AT_STAGE: true;       -- the top's stage sends only while the bank's ready is high, else retries
   CREATION_ALERTS: true;
   CLEAR_KEEPS: true;
 
@@ -49,7 +51,7 @@ type
     set_rd: boolean;
     rd_ctx: Ctx;
     set_dirty: boolean;
-    data: boolean;            -- data macro write at edge 4
+    data: boolean;            -- data macro write at edge 5
   end;
 
   Outcome: record
@@ -57,7 +59,7 @@ type
     way: Way;
     alerts: array [Ctx] of boolean;
     write: Write;
-    reads_macro: boolean;     -- data macro read at edge 3
+    reads_macro: boolean;     -- data macro read at edge 4
   end;
 
   Gang: record
@@ -84,6 +86,9 @@ var
   -- TOP
   gang_pending: Gang;
   gang_command: Gang;
+  top_stage: Request;         -- request register in front of the bank's pins
+  top_stage_gang: Gang;       -- the gang broadcast, delayed by the same stage
+  ready_seen: boolean;        -- the bank's ready, registered at the stage
 
   -- REFERENCE STATE
   serial: Row;
@@ -284,7 +289,8 @@ end;
 
 function holds_store_or_l2(): boolean;
 begin
-  return stage1.kind = K_STORE | stage1.kind = K_L2
+  return top_stage.kind = K_STORE | top_stage.kind = K_L2
+       | stage1.kind = K_STORE | stage1.kind = K_L2
        | stage2.kind = K_STORE | stage2.kind = K_L2
        | stage3.kind = K_STORE | stage3.kind = K_L2;
 end;
@@ -325,22 +331,27 @@ begin
   clear_gang(bank_gang);
   clear_gang(gang_pending);
   clear_gang(gang_command);
+  clear_request(top_stage);
+  clear_gang(top_stage_gang);
+  ready_seen := true;
 end;
 
 -- CLOCK EDGE
--- One rule is one rising edge. Its parameters are the request offered by the top, a gang
--- operation arriving at the head of the store port, and the way a fill would take.
+-- One rule is one rising edge. Its parameters are the request that the arbitration issues
+-- into the top's stage, a gang operation arriving at the head of the store port, and the way
+-- a fill would take.
 ruleset kind: Kind; ctx: Ctx; spec: boolean; partial: boolean;
         new_gang: boolean; gang_op: GangOp; gang_ctx: Ctx; fill_way: Way do
   rule "edge"
-    -- offered request
+    -- issued request, against the registered copy of the bank's ready
     (kind = K_NONE -> (ctx = 0 & !spec & !partial))
     & (kind = K_LOAD -> (((ctx = READER) | !spec) & !partial))
     & (kind = K_STORE -> ctx = WRITER)
     & (kind = K_L2 -> (ctx = 0 & !spec & !partial))
     -- stores and L2 traffic wait behind a gang operation
-    & ((kind = K_STORE | kind = K_L2) -> (!gang_pending.valid & !gang_command.valid & !bank_gang.valid))
-    & (kind != K_NONE -> ready)
+    & ((kind = K_STORE | kind = K_L2)
+       -> (!gang_pending.valid & !gang_command.valid & !top_stage_gang.valid & !bank_gang.valid))
+    & (kind != K_NONE -> ready_seen)
     & (new_gang -> (!gang_pending.valid & kind != K_STORE))
     & (!new_gang -> (gang_op = G_COMMIT & gang_ctx = 0))
     & (fill_way = 0 | sequence_left = 1)
@@ -354,10 +365,19 @@ ruleset kind: Kind; ctx: Ctx; spec: boolean; partial: boolean;
     flops_next: Row;
     sequence_starts: boolean;
     creating: boolean;
+    ready_before: boolean;
+    enters: boolean;
   begin
     gang_now := bank_gang;
+    ready_before := ready;
 
-    -- EDGE 3: lookup of the request in stage 2, taken against the serial order
+    -- EDGE 2: the top's stage sends its request to the bank's pins, or answers it retry
+    enters := top_stage.kind != K_NONE & (ready_before | !READY_AT_STAGE);
+    if enters & !ready_before then
+      error "request at the bank's pins while its ready is low";
+    endif;
+
+    -- EDGE 4: lookup of the request in stage 2, taken against the serial order
     undefine outcome;
     outcome.status := R_RETRY;
     outcome.write := no_write();
@@ -392,14 +412,14 @@ ruleset kind: Kind; ctx: Ctx; spec: boolean; partial: boolean;
     endif;
     serial := gang_row(serial, gang_now);
 
-    -- EDGE 4: stage 3 writes and answers
+    -- EDGE 5: stage 3 writes and answers
     flops_next := apply_write(flops, stage3_outcome.write);
     flops_next := gang_row(flops_next, gang_now);
     sequence_starts := stage3.kind != K_NONE
                      & (stage3_outcome.status = R_CREATE | stage3_outcome.status = R_TAKEN);
     creating := stage3_outcome.status = R_CREATE;
 
-    -- EDGE 2: set row of the request in stage 1
+    -- EDGE 3: set row of the request in stage 1
     if stage1.kind != K_NONE then
       row := flops;
       if CAPTURE_BYPASS then row := apply_write(row, stage3_outcome.write); endif;
@@ -429,11 +449,17 @@ ruleset kind: Kind; ctx: Ctx; spec: boolean; partial: boolean;
     stage3 := stage2;
     stage3_outcome := outcome;
     stage2 := stage1;
-    stage1.kind := kind;
-    stage1.ctx := ctx;
-    stage1.spec := spec;
-    stage1.partial := partial;
-    if kind = K_NONE then clear_request(stage1); endif;
+    if enters then
+      stage1 := top_stage;
+    else
+      clear_request(stage1);
+    endif;
+    top_stage.kind := kind;
+    top_stage.ctx := ctx;
+    top_stage.spec := spec;
+    top_stage.partial := partial;
+    if kind = K_NONE then clear_request(top_stage); endif;
+    ready_seen := ready_before;
     stage1_retry := sequence_left > 0 | sequence_starts;
     if stage2.kind = K_NONE then clear_request(stage2); endif;
     if stage3.kind = K_NONE then
@@ -445,10 +471,13 @@ ruleset kind: Kind; ctx: Ctx; spec: boolean; partial: boolean;
     endif;
     ready := sequence_left = 0 & !(stage3_outcome.status = R_CREATE | stage3_outcome.status = R_TAKEN);
 
-    -- GANG PATH: command register, bank gang register, then the state flops
-    bank_gang := gang_command;
+    -- GANG PATH: command register, the top's stage, bank gang register, then the state flops
+    bank_gang := top_stage_gang;
+    top_stage_gang := gang_command;
     clear_gang(gang_command);
-    if gang_pending.valid & sequence_left = 0 & !holds_store_or_l2() then
+    -- the next gang operation waits until the one before has reached the flops
+    if gang_pending.valid & sequence_left = 0 & !holds_store_or_l2()
+       & !top_stage_gang.valid & !bank_gang.valid then
       gang_command := gang_pending;
       clear_gang(gang_pending);
     endif;
