@@ -1,8 +1,8 @@
 # SCAN STITCH
-# Chains 0 to 6 run from scan_in[k] through the first half of a strip of the top's
-# core-domain flops into bank k, and from the bank's last chain (bank 7's for chain 6)
-# through the second half to scan_out[k]. Chain 7 holds the APB-domain flops alone, so
-# that no chain crosses between the clocks.
+# Chains 0 to 6 run from scan_in[k] into bank k, as the RTL connects them, and from the
+# bank's last chain (bank 7's for chain 6) through a strip of the top's core-domain flops
+# to scan_out[k]. Chain 7 holds the APB-domain flops alone, so that no chain crosses
+# between the clocks.
 set block [ord::get_db_block]
 
 set placed 0
@@ -65,10 +65,10 @@ foreach inst [$block getInsts] {
 
 # ORDER
 # The core flops are cut into seven strips from west to east, and each strip goes to the
-# chain whose first bank stands above it. A strip is walked north along its west half
-# into the bank and back south along its east half, so that both scan ports and the bank
-# pins have a flop of the strip near them. With the bank at the end of the chain, bank
-# 4's last scan pin drove scan_out[4] across the die.
+# chain whose first bank stands above it. Behind the bank a strip is walked south along
+# its east half and back north along its west half. With the bank at the end of a chain,
+# bank 4's last scan pin drove scan_out[4] across the die, and with the strip ahead of
+# the bank, its scan_in[0] lost the driver that the RTL gives it.
 proc walk_north {flops} {
     set flops [lsort -integer -index 0 $flops]
     set half [expr {[llength $flops] / 2}]
@@ -98,13 +98,11 @@ proc keep_first_stage_inside {chain} {
 set core_flops [lsort -integer -index 0 $core_flops]
 set strip_order {0 4 1 5 2 6 3}
 set size [expr {int(ceil([llength $core_flops] / double([llength $strip_order])))}]
-set heads [dict create]
-set tails [dict create]
+set strips [dict create]
 foreach chain $strip_order {
-    set strip [dict size $heads]
-    set members [lrange $core_flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    dict set heads $chain [walk_north $members]
-    dict set tails $chain [keep_first_stage_inside [walk_south $members]]
+    set index [dict size $strips]
+    set members [lrange $core_flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    dict set strips $chain [keep_first_stage_inside [concat [walk_south $members] [walk_north $members]]]
 }
 
 # STITCH
@@ -126,20 +124,16 @@ proc link {block previous flops} {
     return $previous
 }
 
-# Core chains: scan input, head of the strip, the bank (or banks 6 and 7), tail of the
-# strip, scan output.
-dict for {chain flops} $heads {
+# Core chains: scan input, the bank (or banks 6 and 7), the strip, scan output.
+dict for {chain strip} $strips {
     set bank [$block findInst "g_bank\[$chain\].u_bank"]
     if {$bank eq "NULL"} {
         utl::error FLW 152 "bank instance g_bank\[$chain\].u_bank not found"
     }
-    set bank_in [$bank findITerm "scan_in\[0\]"]
-    set head [$bank_in getNet]
+    set head [[$bank findITerm "scan_in\[0\]"] getNet]
     if {$head eq "NULL" || [llength [$head getBTerms]] == 0} {
         utl::error FLW 153 "scan_in\[0\] of bank $chain is not fed from a scan input port"
     }
-    $bank_in disconnect
-    $bank_in connect [link $block $head $flops]
 
     set last [expr {$chain == 6 ? 7 : $chain}]
     set bank_out [[$block findInst "g_bank\[$last\].u_bank"] findITerm "scan_out\[3\]"]
@@ -150,9 +144,8 @@ dict for {chain flops} $heads {
     }
     set port [$block findBTerm "scan_out\[$chain\]"]
     $port disconnect
-    $port connect [link $block $chain_net [dict get $tails $chain]]
-    utl::info FLW 154 "Chain $chain: [llength $flops] top flops ahead of bank $chain,\
- [llength [dict get $tails $chain]] behind bank $last"
+    $port connect [link $block $chain_net $strip]
+    utl::info FLW 154 "Chain $chain: scan_in\[$chain\] into bank $chain, [llength $strip] top flops behind bank $last"
 }
 
 # APB chain: the port's tie cell goes once the last flop drives the scan output.
