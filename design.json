@@ -25,6 +25,7 @@
     "rtl/l1d_lsu_port.sv",
     "rtl/l1d_arbiter.sv",
     "rtl/l1d_xbar.sv",
+    "rtl/l1d_request_stage.sv",
     "rtl/l1d_l2_if.sv",
     "rtl/l1d_rsp_mux.sv",
     "rtl/l1d_sig_hash.sv",
@@ -68,6 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
+      "+test=stage",
       "+test=version",
       "+test=l2",
       "+test=ecc",

@@ -249,9 +249,12 @@ What the figures say
 * The request group needs 1.19 ns outside the bank against a room of 0.87 ns, and
   gang, l2_grant, req_ready, rsp and ecc need more than their first budget too. No
   split of the period between the levels closes these, so the first budget stands and
-  the top's paths must get shorter. The plan holds one spare cycle of load latency for
-  a register stage on the top's request or response path, and the request path to the
-  far banks is where flat timing asks for it.
+  the top's paths must get shorter. The spare cycle of load latency that the plan held
+  now goes to a request register stage at the foot of each bank's column (*Design
+  plan*, section Request stage). From there the request group, the gang command and
+  ``l2_grant`` cross only the span, and ``req_ready`` ends at the stage. A load hit is
+  then valid at edge 6, the limit, so no cycle is left for the response path, which
+  must close by placement and the rebudget.
 * The north banks' registers are clocked 79 to 94 ps ahead of the top's at SS and 46 to
   57 ps at FF, and bank 0's 25 ps at FF, over the targets of 33 and 8 ps. The tree
   builder brings the north banks' clock pins in about 70 ps earlier than the south

@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and recomputed 
 budgets, and each fault below comes with the case that shows it. The plan was then
 fixed. DR-01 to DR-14 are from that review. R2-1 to R2-6 are from a second review of the
 architecture as changed afterwards, and most of their fixes are rules of the *Interface
-specification*.
+specification*. R3-1 to R3-7 are from a third review, of the request register stage in
+front of each bank, made from the requirements and both documents alone.
 
 Severity is high for wrong data, a lost transfer, a hang or a failed budget, medium for
 a fault that costs area, margin or a check, and low for an error in the plan's text.
@@ -197,3 +198,90 @@ The result column gives the state of the latest runs named in it.
        cells.
      - top ir check in a whole sign-off run
      - top ir check in the whole sign-off of run E (record dingo_l1d-10), with each bank at its own 74.08 mW: VDD 4.27% and VSS 5.36% against 2.0%, largest at the banks' supply pins; open
+   * - R3-1
+     - A load that meets a correctable tag error at the bank's pins from G-2 to G starts
+       its scrub at G+1 to G+3, while the gang command lands. If the word is stuck and the
+       line is the S line of a context that is committing, the scrub invalidates it and
+       alerts the context after the failed-commit decision has read its flag, so the
+       commit can be answered done with its S data gone.
+     - high
+     - Open. The top-only fix stops issuing every request once a gang operation is at the
+       head of the store port, and loads the command register only when no load has been
+       issued for five cycles and every bank's busy copy has then been low for two. A
+       sequence started by a load issued into its stage at edge e shows in the busy copy
+       from e+5, so the command register loads at G >= e+6. That stops loads for at
+       least six cycles at every gang operation and breaks the specification's rule that
+       loads keep flowing while a gang operation waits, which the gang latency part of
+       test=workload checks. The rule and the bench must change together, so this waits
+       for that decision. The sequencer writes no state flop of a load's scrub before a
+       gang command loaded while busy was low has landed, so whether data is lost rests
+       on the state the stuck-bit invalidation reads.
+     - test=ecc with test=version (stuck tag bit under A's S/C pair, B's loads swept from
+       G-4 to G+2 around A's commit)
+     - open
+   * - R3-2
+     - The plan said that every bank output is registered near the bank, while the
+       pipeline has none on the response. A register there puts a load hit past edge 6,
+       and none leaves the span, strip and AND-OR in one cycle against the 0.55 ns share.
+     - high
+     - The plan now lists the first register at the top of each bank output. Core answers
+       on ``rsp_`` have none before the port's response register at edge 6. The bank's
+       ``rsp_`` and ``l2_`` outputs leave from registers at its pins, and the rebudget
+       gives the top most of the period for these groups. Flat timing from bank 7's
+       response pins to the response register decides.
+     - test=workload and test=basic (load hit valid no later than edge 6), flat timing
+     - bench case written, not yet run; flat timing not yet run with the stage
+   * - R3-3
+     - A fill dropped in its stage is sent again about four cycles later, and an
+       invalidate probe of the same line sent in between can act first. The cache then
+       holds a line the L2 recorded as invalidated, and two probes of one line can be
+       answered out of order.
+     - high
+     - The L2 interface sends an L2 request only after the answer to the one before has
+       come back, from the bank or from the stage, so consecutive L2 requests enter the
+       stages at least eight edges apart. Fills and probes of one line act in the order
+       the cache accepted them.
+     - test=stage (one- or two-cycle ready dip as fill X's beat 0 enters its stage, with
+       an invalidate probe of X behind it; then two probes of X)
+     - bench case written, not yet run
+   * - R3-4
+     - ``req_ready`` is in the 0.55 ns output group, and ``req_valid`` is due at 0.85 ns.
+       That leaves the top 0.32 ns for the loop from the ready through the stage's gate
+       to the pins, against 0.33 to 0.40 ns for a north bank.
+     - medium
+     - At the rebudget ``req_ready`` gets its own group with an output delay of 0.85 ns,
+       which leaves the bank 0.228 ns from its pin register and the top 0.62 ns for the
+       loop (*Design plan*, section Partition budget).
+     - flat timing of ``req_ready`` to ``req_valid`` for all eight placements at both
+       corners
+     - not yet run; waits for the rebudget
+   * - R3-5
+     - A request right after a core reset is accepted, but the banks hold the reset values
+       of SWAR and CWAR until the reload's configuration command lands. A fill and a
+       speculative store then place a pair by the wrong allocation, and another context
+       can later match the S line.
+     - high
+     - After a core reset the top sends no store, fill or probe to a bank until the
+       reload's configuration command has been applied in every bank. Loads go at once
+       and miss, since nothing can be filled before then. The ports keep accepting as
+       their queues allow.
+     - test=reset_core (SWAR and CWAR away from their reset values, core reset, a fill
+       and a speculative store in the first cycles, then loads from every context)
+     - bench case written, not yet run
+   * - R3-6
+     - "Those issued in the cycle before the fall and in the cycle of it" does not say
+       which two requests are dropped.
+     - low
+     - Stated by edges. With the registered ready first low in the cycle after edge f,
+       the requests issued into the stage at f and at f+1 are dropped, the second only
+       while the ready stays low.
+     - test=stage (exactly two drops)
+     - bench case written, not yet run
+   * - R3-7
+     - The priority between fill beat 1 and a probe at one arbiter in one cycle is not
+       stated.
+     - low
+     - Beat 1 always wins. The L2 interface drives beat 1 in the cycle after beat 0 and
+       nothing else, so a probe cannot meet it.
+     - test=l2 (a probe and beat 1 for one bank together)
+     - bench case written, not yet run

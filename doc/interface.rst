@@ -394,7 +394,9 @@ Cycle 0 is the edge at which a port's request is accepted.
 
 * A load hit without bank conflict has its response valid from edge 6, so it can be
   taken at edge 7. This is the limit, a response valid no later than edge 6. The top's
-  request stage (section Request stage) takes the cycle that was spare.
+  request stage (section Request stage) takes the cycle that was spare. The bank's
+  answer leaves its pin register at edge 5 and enters the port's response register at
+  edge 6, with no register at the top between them.
 * Responses leave each core port in the order of its requests.
 * In every cycle the cache can accept two loads and one store to three different
   banks, and with every ready high it sustains that rate, 86.4 GB/s at 1.111 ns.
@@ -436,6 +438,9 @@ falls (a version creation, fill, probe or scrub
 starting ahead of it)
 fill whose beat 0 meets a low ready in the stage       both beats dropped, the fill sent again ahead
                                                        of later L2 traffic
+fill then probe of one line, or two probes of it,      in the order accepted: the second is sent
+the first dropped in its stage or retried              only after the first has been answered
+fill beat 1 and a probe for one bank in one cycle      cannot occur; beat 1 always goes first
 gang operation of one context while another            the load is entirely before or after it
 context's load to the same set is in the stage
 store in the stage when a gang operation reaches       the gang waits until the store is answered
@@ -466,10 +471,19 @@ asserted and leaves it at the second edge after the input is released.
   working. STATUS bits cleared by the APB reset are set again only by new errors.
 * While the core domain is in reset every core-clock ready and valid output is low, and
   while the APB domain is in reset ``apb_pready`` is low. A request in the first cycle
-  after the domain leaves reset is accepted.
+  after the domain leaves reset is accepted, and after a core reset the rule below
+  decides when it is sent to its bank.
 * A core reset empties the request stages without answering what they hold, as it does
   the port registers. The gang commands, grants and retry answers held beside the
   requests clear too, and so do the stages' copies of the banks' ready.
+* The banks leave a core reset with the reset values of SWAR and CWAR. Stores, fills and
+  probes accepted after a core reset are therefore not sent to any bank until the
+  reload's configuration command has been applied in every bank, a few cycles before
+  ``STATUS.CFG_BUSY`` falls. Loads are sent at once and miss, because the cache is empty
+  and nothing can be filled before then. The ports keep accepting as their queues allow,
+  so the store port takes two requests and the fill port one line before its ready falls.
+  With ``apb_pclk`` running at 100 MHz and the APB domain out of reset, the wait ends
+  within 50 core cycles of the release of ``rst_n``.
 
 Bank ports
 ----------
@@ -576,8 +590,18 @@ The top's answer carries the request's ``rsp_src``, and for an L2 request status
   copy of the ready (``l2_force``), and it follows beat 0 to the pins in the next cycle
   or is dropped with it. The L2 interface keeps a fill or probe that was dropped and
   sends it again ahead of later L2 traffic, as it does after a retry of the bank.
-* Up to two requests are dropped each time a bank's ready falls, those issued in the
-  cycle before the fall and in the cycle of it.
+* Beat 1 always wins its arbiter. No probe or other request can meet it there, because
+  the L2 interface drives beat 1 in the cycle after beat 0 and nothing else in that cycle.
+* Up to two requests are dropped each time a bank's ready falls. With the bank's
+  registered ``req_ready`` first low in the cycle after edge f, they are the requests
+  issued into the stage at edge f and at edge f+1, the second only if the ready is still
+  low in the cycle after edge f+1.
+* The L2 interface sends an L2 request only after the answer to the one before has come
+  back, from the bank or from the stage, so consecutive L2 requests enter the stages at
+  least eight edges apart. Fills and probes of one line therefore act in the order in
+  which the cache accepted them (a fill counts from its beat 1), also when one of them is
+  dropped in its stage or retried by its bank, and answers to probes of one line return
+  in request order.
 * The gang command and ``l2_grant`` are registered in every stage in every cycle and
   reach the bank one edge later, whatever the ready. They are never dropped. A bank
   therefore sees requests, gang commands and grants in the order and spacing in which

@@ -60,9 +60,13 @@ Bank pipeline model
 -------------------
 
 ``model/pipeline.m`` is the bank pipeline of one set, one rule per rising edge, with
-the stage registers of edges 1 to 3, the write at edge 4, the gang command register,
-the bank's gang register and the sequencer. Each edge also takes the request offered
-by the top and a gang operation arriving at the head of the store port. A second copy
+the top's request stage at edge 1, the bank's stage registers of edges 2 to 4, the write
+at edge 5, the gang command register, its copy in the request stage, the bank's gang
+register and the sequencer. The arbitration issues into the stage on the stage's
+registered copy of ``req_ready``, and the stage sends on the live ready or drops the
+request, which is then answered retry. Each edge also takes the request offered by the
+top and a gang operation arriving at the head of the store port, one gang operation at
+a time as the top's running count allows. A second copy
 of the set state takes the same requests one at a time, in the order in which their
 way selects are registered, and the gang operation at the edge at which it reaches the
 flops.
@@ -71,30 +75,33 @@ The model has two contexts and two ways (Table I(a) cut to two ways), one line, 
 full and partial stores, L2 requests, version creation and the three gang operations.
 It checks that every answer and every set state equals the serial one, so every
 request is entirely before or after a gang operation and no read bit is lost in the
-bypass. It also checks that no data macro is read and written at one edge. Answers
-leave at the fourth edge in order by construction, and the model does not check that
-separately. It leaves out ECC, the tags (one line per set), the data values and more
-than one set, so the bypass set compare is not checked.
+bypass. It also checks that no data macro is read and written at one edge, and that no
+request reaches the bank's pins while its ready is low. Answers leave at the fifth edge
+in order by construction, and the model does not check that separately. It leaves out
+ECC, the tags (one line per set), the data values, more than one set, the fill's two
+beats, resets, the top's retry slot and the eviction compare, so the bypass set compare
+is not checked.
 
 The pipeline follows these rules, each of which the model showed to be needed:
 
-* A request is ordered at edge 3, when its way select is registered.
-* The set row captured at edge 2 takes the write landing at the same edge, and the
-  lookup between edges 2 and 3 takes the write pending in stage 3.
+* A request is ordered at edge 4, when its way select is registered.
+* The set row captured at edge 3 takes the write landing at the same edge, and the
+  lookup between edges 3 and 4 takes the write pending in stage 4.
 * At the edge at which the gang operation reaches the flops, the row captured at that
   edge has the gang function applied, and the pending write of the request whose way
   select is registered at that edge passes through it (a read bit of the gang's
   context is dropped).
-* A request whose data macro read at edge 3 meets a write at edge 4 on the same macro
+* A request whose data macro read at edge 4 meets a write at edge 5 on the same macro
   is answered with retry and does not enable the macro.
-* Retry is decided by edge 3, since a sequence started by the request ahead is known
+* Retry is decided by edge 4, since a sequence started by the request ahead is known
   from its registered way select.
 
 Results
 -------
 
-Run on 4 threads with ``make model`` (generated C compiled with ``-O2 -mcx16``).
-Times were taken on a loaded machine.
+Run with ``make model`` (generated C compiled with ``-O2 -mcx16``), on 4 threads
+before the request stage and on 2 threads after it. Times were taken on a loaded
+machine.
 
 ==================================  ==========  ===============  ========
 Model                               States      Rules fired      Time
@@ -102,11 +109,11 @@ Model                               States      Rules fired      Time
 ``version.m``                       299,260     4,742,120        63 s
 ``version.m``, Table I(a)           1,786,270   29,048,438       558 s
 ``pipeline.m``                      218,345     2,064,726        14 s
+``pipeline.m``, request stage       1,697,201   17,405,964       265 s
 ==================================  ==========  ===============  ========
 
-No error was found in the three runs. ``make model-counterexamples`` sets each decision
-below to false in a copy, and every copy gives its trace again, in about a minute for
-all nine.
+No error was found in the four runs. ``make model-counterexamples`` sets each decision
+below to false in a copy, and every copy gives its trace again, for all ten.
 
 Counterexamples and decisions
 -----------------------------
@@ -169,6 +176,14 @@ testbench repeats each one.
        edge at which the store writes it.
      - Retry on the collision. Case: store then load of one line on the next cycle,
        and partial store then partial store (DR-07).
+   * - ``READY_AT_STAGE``
+     - A speculative store of the writer to its N line starts a version creation. A
+       load issued into the stage three cycles after the store reaches the pins in the
+       cycle in which ``req_ready`` is low.
+     - The stage sends only while ``req_ready`` is high and answers retry otherwise.
+       Case: speculative store to an E line, then a load to the same bank 2, 3 and 4
+       cycles later. The load is answered retry and no request reaches the bank's pins
+       while its ready is low.
 
 Besides these, we decided two points that the specification did not settle. A
 speculative load answered with ``ldN_rsp_conflict`` sets its context's conflict flag,

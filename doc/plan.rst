@@ -132,7 +132,9 @@ Unit                     Function
 ``l1d_l2_if``            Fill collection, the eviction and probe-answer queues of whole lines,
                          the channel grants, and the eviction-queue compare.
 ``l1d_gang_ctl``         Gang command register, its broadcast to the banks through the
-                         request stages, and the sticky conflict flag per context.
+                         request stages, and the sticky conflict flag per context. Holds
+                         stores and L2 requests after a core reset until the reloaded
+                         SWAR and CWAR are in use.
 ``l1d_conflict``         One 128-bit read signature per tracked context.
 ``l1d_csr``              APB slave on ``apb_pclk`` with ID, CTRL, SWAR, CWAR, STATUS, ERR_ADDR
                          and ECC_INJECT. Values reach ``clk`` through ``l1d_cdc_handshake``,
@@ -185,6 +187,11 @@ Edge  Where                       What is registered
 6     top, response register      the response mux output, which is then on the load port
 ====  ==========================  ============================================================
 
+The bank's answer leaves from the output register at its pins at edge 5 and passes no
+further register on its way to the port. It crosses the span and the strip, through the
+response AND-OR under the port's in-flight record, straight into the response register
+at edge 6. That path is timed flat across both levels (section Partition budget).
+
 The pipeline has a fixed length. Every request that the stage sends leaves the bank
 three edges after it enters, with data, an answer (miss, conflict, error) or retry, and a
 request that the stage drops is answered retry by the top in the same slot. Each core
@@ -236,9 +243,11 @@ bank's ``req_ready`` in two ways, both at the stage:
 The only path from a bank output back into a bank within one cycle is therefore
 ``req_ready`` through one gate at the stage into ``req_valid``, which crosses the span
 twice and passes no arbitration. The copy is one cycle old, so up to two requests are
-dropped each time a bank's ready falls (issued in the cycle before and the cycle of the
-fall), and a bank loses two slots when it rises. A bank drops its ready only for fills
-and sequences, so this costs little.
+dropped each time a bank's ready falls, and a bank loses two slots when it rises. If the
+registered ready is first low in the cycle after edge f, the dropped requests are those
+issued into the stage at edge f and at edge f+1. The second goes only if the ready is
+still low in the cycle after f+1. A bank drops its ready only for fills and sequences, so
+this costs little.
 
 We chose dropping over a two-entry skid buffer. A skid would hold a request for as long as
 the bank's ready stays low, so a later request of the same port to another bank could
@@ -258,8 +267,16 @@ has landed, and the stage only adds an edge to the command. Each stage holds abo
 
 A fill leaves the stage as two requests in consecutive cycles. Beat 0 is sent only while
 the ready is high, and beat 1 in the next cycle whatever the ready (``l2_force``). When
-beat 0 is dropped, beat 1 is dropped with it, and the fill is answered retry. The *Interface
-specification*, section Request stage, gives the rules in full.
+beat 0 is dropped, beat 1 is dropped with it, and the fill is answered retry. Beat 1
+always wins its arbiter, because the L2 interface has a single request to the crossbar
+and drives beat 1 in the cycle after beat 0, so no probe can reach the arbiter with it.
+
+The L2 interface sends one L2 request at a time and the next only after the answer to
+the last has come back, from the bank or from the stage. The answer is registered twice
+on its way, so consecutive L2 requests enter the stages at least eight edges apart. A
+retried fill or probe is therefore sent again before any later L2 request, and a probe
+can never overtake a fill or probe of the same line that is waiting for its retry. The
+*Interface specification*, section Request stage, gives the rules in full.
 
 Latencies
 ~~~~~~~~~
@@ -344,11 +361,13 @@ handshake, and status events cross back through a second one. A new SWAR or CWAR
 applied in all banks at one edge through the gang broadcast path (gang op 0), while no
 sequence runs.
 
-Each domain has a reset synchronizer at the top. The banks take the core reset
-from the top's synchronizer as a synchronous input. A reset of one domain alone
-resets that domain's logic and keeps the other's registers, and no port accepts a
-transfer while the logic behind it is in reset. The *Interface specification*, section
-Resets, gives what each reset does to the other domain's copies.
+Each domain has a reset synchronizer at the top. The banks take the core reset from the
+top's synchronizer as a synchronous input. A reset of one domain alone resets that
+domain's logic and keeps the other's registers, and no port accepts a transfer while the
+logic behind it is in reset. The banks leave a core reset with the reset values of SWAR
+and CWAR, so the top sends no store, fill or probe to a bank until the reload of the APB
+values has been applied by its configuration command. The *Interface specification*,
+section Resets, gives what each reset does to the other domain's copies.
 
 Scan
 ----
@@ -580,6 +599,15 @@ its return through the stage's gate into ``req_valid`` is timed by the top's sig
 with the bank's timing views. The first budget stands for these groups, and the
 rebudget comes from flat timing with the stage in place.
 
+The loop from ``req_ready`` through the stage's gate back to ``req_valid`` crosses the
+span twice within one cycle. In the 0.55 ns output group the bank may present the ready
+0.528 ns after the edge, and with ``req_valid`` due 0.85 ns after the edge that leaves
+the top 0.32 ns, against about 0.33 to 0.40 ns for a north bank. At the rebudget
+``req_ready`` therefore gets a group of its own with an output delay of 0.85 ns. The bank
+keeps 1.111 - 0.033 - 0.85 = 0.228 ns from its pin register, ample for a flop at the pin,
+and the top gets 0.62 ns for the span, the gate and the span back. Flat timing checks
+this loop for all eight placements at both corners.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 10 20
@@ -592,7 +620,7 @@ rebudget comes from flat timing with the stage in place.
      - 0.85 ns
    * - ``req_ready``, ``rsp_``, ``alert_``, ``sig_``, ``ecc_``, ``busy`` and the other ``l2_`` ports
      - out
-     - 0.55 ns
+     - 0.55 ns (``req_ready`` 0.85 ns at the rebudget)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
      - shift mode only
@@ -686,7 +714,7 @@ document's commit).
    * - top, rest
      - 11,134
      -
-     - ports, CSR, gang control, registered bank outputs, arbiters
+     - ports, CSR, gang control, arrival registers of bank outputs, arbiters
    * - **top**
      - **31,693**
      - **8,883**
@@ -698,9 +726,31 @@ document's commit).
 
 ``SPEC_CONTEXTS`` stays at 4. The bank, which it sizes through the read bits, lands
 within 3% of its estimate at 4, and 2 would take it about 1,000 cells under. The top's
-excess does not come from the contexts: the response queues and the L2 queues hold
-whole 256-bit beats, and every bank output is registered once near the bank for timing,
-as the review expected (DR-12). We correct the planned top size to 32,000 cells and
-the cache to about 197,000, with no function cut or padded. The bank outline of 182 x
-162 um stands, since the count matches the estimate it was derived from, and placement
-reached 57% utilization with taps and repair.
+excess does not come from the contexts: the response queues and the L2 queues hold whole
+256-bit beats, and most bank outputs are registered as they arrive at the top, as the
+review expected (DR-12). The table below lists them. The core answers on ``rsp_`` are
+the exception, since a register there would move the load-hit response past edge 6. We
+correct the planned top size to 32,000 cells and the cache to about 197,000, with no
+function cut or padded. The bank outline of 182 x 162 um stands, since the count matches
+the estimate it was derived from, and placement reached 57% utilization with taps and
+repair.
+
+Bank outputs reach their first register at the top as follows, one cycle after they
+leave the bank's pin registers:
+
+=============================================  ==================================================
+Bank output                                    First register at the top
+=============================================  ==================================================
+``req_ready``                                  the request stage's copy, and live through the
+                                               stage's send gate into ``req_valid``
+``rsp_`` for ld0, ld1 and st                   the port's response queue at edge 6, after the
+                                               response AND-OR, with no register before it
+``rsp_`` answer to an L2 request               the answer register per bank in the response mux
+``l2_`` beats with ``rsp_data``                the L2 interface's beat register, after the AND-OR
+                                               under the channel owner
+``l2_req``, ``l2_chan``                        the request copy per bank in the L2 interface
+``busy``                                       the busy copy per bank in the gang control
+``alert_``, ``sig_``                           the arrival registers per bank of the read
+                                               signatures and the conflict flags
+``ecc_``                                       the arrival registers per bank of the status path
+=============================================  ==================================================

@@ -117,6 +117,25 @@ module dingo_l1d
     .rst_out_n (apb_rst_n)
   );
 
+  // REQUEST STAGE INPUTS
+  logic [NUM_BANKS-1:0]     stage_valid;
+  logic [NUM_BANKS-1:0]     stage_force;
+  logic [NUM_BANKS-1:0]     stage_ready_copy;
+  logic [1:0]               stage_op    [NUM_BANKS];
+  logic [1:0]               stage_src   [NUM_BANKS];
+  logic [SET_W-1:0]         stage_set   [NUM_BANKS];
+  logic                     stage_half  [NUM_BANKS];
+  logic [TAG_W-1:0]         stage_tag   [NUM_BANKS];
+  logic [1:0]               stage_ctx   [NUM_BANKS];
+  logic                     stage_spec  [NUM_BANKS];
+  logic                     stage_nsro  [NUM_BANKS];
+  logic [1:0]               stage_state [NUM_BANKS];
+  logic [DATA_W-1:0]        stage_data  [NUM_BANKS];
+  logic [BE_W-1:0]          stage_be    [NUM_BANKS];
+  logic [NUM_BANKS-1:0]     stage_grant;
+  logic [NUM_BANKS-1:0]     stage_drop;
+  logic [1:0]               stage_drop_src [NUM_BANKS];
+
   // BANK SIGNALS
   logic [NUM_BANKS-1:0]     bank_req_valid;
   logic [NUM_BANKS-1:0]     bank_req_ready;
@@ -148,6 +167,9 @@ module dingo_l1d
   logic [NUM_BANKS-1:0]     bank_l2_req;
   logic [NUM_BANKS-1:0]     bank_l2_chan;
   logic [NUM_BANKS-1:0]     bank_l2_grant;
+  logic [NUM_BANKS-1:0]     bank_gang_valid;
+  logic [1:0]               bank_gang_op    [NUM_BANKS];
+  logic [1:0]               bank_gang_ctx   [NUM_BANKS];
   logic [NUM_BANKS-1:0]     bank_l2_valid;
   logic [NUM_BANKS-1:0]     bank_l2_beat;
   logic [LINE_W-1:0]        bank_l2_line    [NUM_BANKS];
@@ -190,6 +212,8 @@ module dingo_l1d
   logic [2:0]               credit_ok;
   logic [2:0]               issue;
   logic [2:0]               inflight_valid;
+  logic [2:0]               inflight_drop;
+  logic [2:0]               port_drop;
   logic [2:0]               inflight_any;
   logic [2:0][7:0]          inflight_bank;
   logic [2:0][ADDR_W-1:5]   head_addr;
@@ -235,7 +259,9 @@ module dingo_l1d
     .credit_ok      (credit_ok[0]),
     .issue          (issue[0] || gang_issue),
     .issue_tag      (store_issue_tag),
+    .drop           (port_drop[0]),
     .inflight_valid (inflight_valid[0]),
+    .inflight_drop  (inflight_drop[0]),
     .inflight_tag   (store_tag),
     .inflight_bank  (inflight_bank[0]),
     .inflight_any   (inflight_any[0])
@@ -284,7 +310,9 @@ module dingo_l1d
     .credit_ok      (credit_ok[1]),
     .issue          (issue[1]),
     .issue_tag      (load_issue_tag[0]),
+    .drop           (port_drop[1]),
     .inflight_valid (inflight_valid[1]),
+    .inflight_drop  (inflight_drop[1]),
     .inflight_tag   (load_tag[0]),
     .inflight_bank  (inflight_bank[1]),
     .inflight_any   (inflight_any[1])
@@ -314,7 +342,9 @@ module dingo_l1d
     .credit_ok      (credit_ok[2]),
     .issue          (issue[2]),
     .issue_tag      (load_issue_tag[1]),
+    .drop           (port_drop[2]),
     .inflight_valid (inflight_valid[2]),
+    .inflight_drop  (inflight_drop[2]),
     .inflight_tag   (load_tag[1]),
     .inflight_bank  (inflight_bank[2]),
     .inflight_any   (inflight_any[2])
@@ -370,20 +400,41 @@ module dingo_l1d
     .l2_state      (l2_state),
     .l2_data       (l2_data),
     .l2_issued     (l2_issued),
-    .bank_ready    (bank_req_ready),
-    .req_valid     (bank_req_valid),
-    .req_op        (bank_req_op),
-    .req_src       (bank_req_src),
-    .req_set       (bank_req_set),
-    .req_half      (bank_req_half),
-    .req_tag       (bank_req_tag),
-    .req_ctx       (bank_req_ctx),
-    .req_spec      (bank_req_spec),
-    .req_nsro      (bank_req_nsro),
-    .req_state     (bank_req_state),
-    .req_data      (bank_req_data),
-    .req_be        (bank_req_be)
+    .ready_copy    (stage_ready_copy),
+    .req_valid     (stage_valid),
+    .req_force     (stage_force),
+    .req_op        (stage_op),
+    .req_src       (stage_src),
+    .req_set       (stage_set),
+    .req_half      (stage_half),
+    .req_tag       (stage_tag),
+    .req_ctx       (stage_ctx),
+    .req_spec      (stage_spec),
+    .req_nsro      (stage_nsro),
+    .req_state     (stage_state),
+    .req_data      (stage_data),
+    .req_be        (stage_be)
   );
+
+  // DROPPED REQUESTS
+  // A request that its stage dropped is answered retry by the top, through the
+  // in-flight record of its port or the L2 interface.
+  logic l2_drop;
+
+  always_comb begin
+    port_drop = '0;
+    l2_drop = 1'b0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (stage_drop[bank]) begin
+        unique case (stage_drop_src[bank])
+          SRC_ST:  port_drop[0] = 1'b1;
+          SRC_LD0: port_drop[1] = 1'b1;
+          SRC_LD1: port_drop[2] = 1'b1;
+          default: l2_drop = 1'b1;
+        endcase
+      end
+    end
+  end
 
   // BANKS
   // Chains 0 to 5 run through banks 0 to 5, chain 6 through bank 6 and then
@@ -406,6 +457,49 @@ module dingo_l1d
       cwar_near <= cfg_cwar;
       inject_near <= cfg_inject;
     end
+
+    l1d_request_stage u_stage (
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .in_valid      (stage_valid[bank]),
+      .in_force      (stage_force[bank]),
+      .in_op         (stage_op[bank]),
+      .in_src        (stage_src[bank]),
+      .in_set        (stage_set[bank]),
+      .in_half       (stage_half[bank]),
+      .in_tag        (stage_tag[bank]),
+      .in_ctx        (stage_ctx[bank]),
+      .in_spec       (stage_spec[bank]),
+      .in_nsro       (stage_nsro[bank]),
+      .in_state      (stage_state[bank]),
+      .in_data       (stage_data[bank]),
+      .in_be         (stage_be[bank]),
+      .ready_copy    (stage_ready_copy[bank]),
+      .gang_in_valid (gang_valid),
+      .gang_in_op    (gang_op),
+      .gang_in_ctx   (gang_ctx),
+      .grant_in      (stage_grant[bank]),
+      .bank_ready    (bank_req_ready[bank]),
+      .req_valid     (bank_req_valid[bank]),
+      .req_op        (bank_req_op[bank]),
+      .req_src       (bank_req_src[bank]),
+      .req_set       (bank_req_set[bank]),
+      .req_half      (bank_req_half[bank]),
+      .req_tag       (bank_req_tag[bank]),
+      .req_ctx       (bank_req_ctx[bank]),
+      .req_spec      (bank_req_spec[bank]),
+      .req_nsro      (bank_req_nsro[bank]),
+      .req_state     (bank_req_state[bank]),
+      .req_data      (bank_req_data[bank]),
+      .req_be        (bank_req_be[bank]),
+      .gang_valid    (bank_gang_valid[bank]),
+      .gang_op       (bank_gang_op[bank]),
+      .gang_ctx      (bank_gang_ctx[bank]),
+      .l2_grant      (bank_l2_grant[bank]),
+      .drop_valid    (stage_drop[bank]),
+      .drop_src      (stage_drop_src[bank])
+    );
 
     if (bank == NUM_BANKS - 1) begin : g_chain_tail
       assign chain_in = bank_scan_out[bank-1][3];
@@ -432,9 +526,9 @@ module dingo_l1d
       .req_state    (bank_req_state[bank]),
       .req_data     (bank_req_data[bank]),
       .req_be       (bank_req_be[bank]),
-      .gang_valid   (gang_valid),
-      .gang_op      (gang_op),
-      .gang_ctx     (gang_ctx),
+      .gang_valid   (bank_gang_valid[bank]),
+      .gang_op      (bank_gang_op[bank]),
+      .gang_ctx     (bank_gang_ctx[bank]),
       .cfg_swar     (swar_near),
       .cfg_cwar     (cwar_near),
       .cfg_inject   (inject_near),
@@ -512,7 +606,7 @@ module dingo_l1d
     .l2_error         (bank_l2_error),
     .expect_valid     (inflight_valid),
     .expect_bank      (inflight_bank),
-    .retry_now        ({load_tag_retry, store_tag_retry}),
+    .retry_now        ({load_tag_retry, store_tag_retry} | inflight_drop),
     .gang_now         (inflight_valid[0] && store_tag_gang),
     .gang_failed      (store_tag_failed),
     .ld0_rsp_valid    (ld0_valid),
@@ -600,6 +694,7 @@ module dingo_l1d
     .idle              (l2_idle),
     .answer_valid      (answer_valid),
     .answer_retry      (answer_retry),
+    .stage_drop        (l2_drop),
     .evict_in_valid    (evict_in_valid),
     .evict_in_beat     (evict_in_beat),
     .evict_in_line     (evict_in_line),
@@ -614,7 +709,7 @@ module dingo_l1d
     .probe_in_data     (probe_in_data),
     .chan_req          (bank_l2_req),
     .chan_probe        (bank_l2_chan),
-    .chan_grant        (bank_l2_grant),
+    .chan_grant        (stage_grant),
     .evict_owner       (evict_owner),
     .probe_owner       (probe_owner),
     .head_line         (head_line),

@@ -34,7 +34,7 @@ module l1d_gang_ctl
   output logic [SPEC_CONTEXTS-1:0] clear
 );
 
-  localparam int RUN_CYCLES = 4;
+  localparam int RUN_CYCLES = 5;
 
   logic [NUM_BANKS-1:0]     busy_in;        // bank busy, registered at arrival
   logic                     busy_before;
@@ -58,6 +58,21 @@ module l1d_gang_ctl
     end
   end
 
+  // ALLOCATION AFTER A CORE RESET
+  // The banks come out of reset with the reset values of SWAR and CWAR, while the APB
+  // registers may hold others. Stores, fills and probes are therefore not sent to any
+  // bank until the reload's configuration command has landed. Loads go, because the
+  // cache is empty and nothing can be filled before then.
+  logic alloc_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_loaded <= 1'b0;
+    end else if (cfg_done) begin
+      alloc_loaded <= 1'b1;
+    end
+  end
+
   // START
   // Stores and L2 requests are held first, so the only sequences left are
   // those already running. Busy must stay low for two cycles, which lets an
@@ -71,8 +86,8 @@ module l1d_gang_ctl
   assign start_cfg = cfg_request && quiet;
   assign start_gang = !cfg_request && gang_wanted && quiet;
 
-  assign hold_l2 = cfg_request || gang_wanted || (running != '0);
-  assign hold_store = cfg_request || (running != '0);
+  assign hold_l2 = cfg_request || gang_wanted || (running != '0) || !alloc_loaded;
+  assign hold_store = cfg_request || (running != '0) || !alloc_loaded;
 
   // A commit whose context was alerted, the alerts of this cycle included,
   // is executed as a restore.
@@ -98,7 +113,7 @@ module l1d_gang_ctl
   end
 
   // The answer leaves once the operation has reached the state flops of
-  // every bank, four edges after the command register.
+  // every bank, through the request stages, five edges after the command register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= '0;

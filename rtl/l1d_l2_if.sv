@@ -56,6 +56,7 @@ module l1d_l2_if
   // BANK ANSWER TO AN L2 REQUEST
   input  logic                    answer_valid,
   input  logic                    answer_retry,
+  input  logic                    stage_drop,    // a request stage dropped the request
 
   // BEATS FROM THE CHANNEL OWNERS
   input  logic                    evict_in_valid,
@@ -351,13 +352,19 @@ module l1d_l2_if
   assign l2_state = fill_mesi;
   assign l2_data = (send_state == SEND_SECOND) ? fill_second : fill_first;
 
+  // A request that its stage dropped is answered retry in the slot in which its bank
+  // would have answered, four edges after the drop is seen.
+  logic [3:0] drop_wait;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drop_wait <= '0;
       answer_seen <= 1'b0;
       answer_again <= 1'b0;
     end else begin
-      answer_seen <= answer_valid;
-      answer_again <= answer_retry;
+      drop_wait <= {drop_wait[2:0], stage_drop};
+      answer_seen <= answer_valid || drop_wait[3];
+      answer_again <= answer_retry || drop_wait[3];
     end
   end
 
@@ -435,8 +442,9 @@ module l1d_l2_if
   endfunction
 
   // The banks' requests are registered as they arrive and the round robin
-  // reads only registers. A granted bank drops its request two edges after the
-  // grant, while it still holds the channel, so the late copy cannot win twice.
+  // reads only registers. The grant passes the bank's request stage, and a granted
+  // bank drops its request three edges after the grant, while it still holds the
+  // channel, so the late copy cannot win twice.
   logic [NUM_BANKS-1:0] chan_req_q;
   logic [NUM_BANKS-1:0] chan_probe_q;
 
@@ -551,7 +559,10 @@ module l1d_l2_if
   end
 
   answer_expected : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
-    answer_valid |-> (send_state == SEND_WAIT && !answer_seen));
+    (answer_valid || drop_wait[3]) |-> (send_state == SEND_WAIT && !answer_seen));
+
+  one_answer : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    !(answer_valid && drop_wait[3]));
 
   line_list_room : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     line_push |-> !(line_valid[line_write]));

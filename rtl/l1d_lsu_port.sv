@@ -2,7 +2,7 @@
 module l1d_lsu_port #(
   parameter int PAYLOAD_W = 43,
   parameter int TAG_W = 1,
-  parameter int CREDITS = 6
+  parameter int CREDITS = 7
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -30,7 +30,9 @@ module l1d_lsu_port #(
   // ISSUE
   input  logic                 issue,
   input  logic [TAG_W-1:0]     issue_tag,
+  input  logic                 drop,           // entry 1 was dropped by its request stage
   output logic                 inflight_valid, // its answer is on the bank outputs
+  output logic                 inflight_drop,  // the top answers it retry
   output logic [TAG_W-1:0]     inflight_tag,
   output logic [7:0]           inflight_bank,  // one-hot, the bank that answers
   output logic                 inflight_any
@@ -40,7 +42,7 @@ module l1d_lsu_port #(
   localparam logic [1:0] FROM_SECOND = 2'd1;
   localparam logic [1:0] FROM_NEW = 2'd2;
   localparam logic [1:0] FROM_NONE = 2'd3;
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
   localparam int COUNT_W = (CREDITS > 3) ? 3 : 2;
 
   logic                 accept;
@@ -150,15 +152,21 @@ module l1d_lsu_port #(
   end
 
   // IN FLIGHT
+  // Entry 0 is the request in its bank's request stage. A request that the stage
+  // dropped keeps its slot but names no bank, so that no bank output is selected for
+  // its answer.
   logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:2] stage_drop;
   logic [TAG_W-1:0]  stage_tag [STAGES];
   logic [7:0]        stage_bank [STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      stage_drop <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], issue};
+      stage_drop <= {stage_drop[STAGES-2:2], drop};
     end
   end
 
@@ -169,9 +177,13 @@ module l1d_lsu_port #(
       stage_tag[stage] <= stage_tag[stage-1];
       stage_bank[stage] <= stage_bank[stage-1];
     end
+    if (drop) begin
+      stage_bank[2] <= '0;
+    end
   end
 
   assign inflight_valid = stage_valid[STAGES-1];
+  assign inflight_drop = stage_drop[STAGES-1];
   assign inflight_tag = stage_tag[STAGES-1];
   assign inflight_bank = stage_bank[STAGES-1];
   assign inflight_any = |stage_valid;
@@ -197,6 +209,9 @@ module l1d_lsu_port #(
 
   issue_needs_credit : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     issue |-> (head_valid && credit_ok));
+
+  drop_in_flight : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    drop |-> stage_valid[1]);
 
   credit_in_range : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     credits <= COUNT_W'(CREDITS));

@@ -65,7 +65,7 @@ module l1d_rsp_mux
 );
 
   localparam int LOAD_W = 1 + 2 + DATA_W;
-  localparam int RSP_DEPTH = 6;
+  localparam int RSP_DEPTH = 7;
 
   // DESTINATION SELECTS
   // Core answers are selected by the in-flight record of their port and L2

@@ -1,4 +1,4 @@
-// Request crossbar with one arbiter per bank, oldest request first.
+// Request crossbar with one arbiter per bank, oldest request first, into the request stages.
 module l1d_xbar
   import l1d_pkg::*;
 (
@@ -38,9 +38,10 @@ module l1d_xbar
   input  logic [DATA_W-1:0]     l2_data,
   output logic                  l2_issued,
 
-  // BANK REQUESTS
-  input  logic [NUM_BANKS-1:0]  bank_ready,
+  // REQUESTS INTO THE STAGES
+  input  logic [NUM_BANKS-1:0]  ready_copy,    // each stage's copy of its bank's ready
   output logic [NUM_BANKS-1:0]  req_valid,
+  output logic [NUM_BANKS-1:0]  req_force,
   output logic [1:0]            req_op    [NUM_BANKS],
   output logic [1:0]            req_src   [NUM_BANKS],
   output logic [SET_W-1:0]      req_set   [NUM_BANKS],
@@ -113,6 +114,8 @@ module l1d_xbar
   end
 
   // BANK ARBITERS
+  // Each arbiter issues into its bank's request stage while the stage's copy of the
+  // bank's ready is high, so no bank output reaches the arbitration in its own cycle.
   logic [NUM_BANKS-1:0] l2_go;
   logic [2:0]           bank_issue [NUM_BANKS];
 
@@ -147,7 +150,7 @@ module l1d_xbar
       .l2_state    (l2_state),
       .l2_data     (l2_data),
       .l2_go       (l2_go[bank]),
-      .bank_ready  (bank_ready[bank]),
+      .bank_ready  (ready_copy[bank]),
       .req_valid   (req_valid[bank]),
       .req_op      (req_op[bank]),
       .req_src     (req_src[bank]),
@@ -171,6 +174,7 @@ module l1d_xbar
   end
 
   assign l2_issued = |l2_go;
+  assign req_force = l2_go & {NUM_BANKS{l2_force}};
 
   // CHECKS
   one_bank_per_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
