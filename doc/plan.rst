@@ -754,3 +754,27 @@ Bank output                                    First register at the top
                                                signatures and the conflict flags
 ``ecc_``                                       the arrival registers per bank of the status path
 =============================================  ==================================================
+
+Cells after layout
+~~~~~~~~~~~~~~~~~~
+
+The routed cells of both levels were split by kind (record dingo_l1d-13, before the
+request stage). The cache's logic, flops and clock gates count 197,018 placed cells, 8 x
+20,466 in the banks and 33,290 in the top. This matches the corrected 197,000 and is 11%
+over the 177,000 first planned. Layout adds buffers on top of that:
+
+=====================  ==========  ==========
+Added in layout        Bank        Top
+=====================  ==========  ==========
+repair and repeaters   3,977       20,887
+hold buffers           1,369       8,334
+span buffers           none        6,304
+clock tree             239         529
+=====================  ==========  ==========
+
+The placed total is then 277,797 cells, 1.57 times the first estimate. A bank places 1.27
+cells per logic cell and the top 2.08. Most of the top's hold buffers sit behind its wide
+data inputs (``st_req_data``, ``fill_data``), whose capture registers are clocked after
+the mean arrival that the input budgets count from, and 655 behind ``scan_en``, which the
+flow constraints timed although neither sign-off mode does. The request stage adds about
+6,500 cells to the top at synthesis (39,487 cells, 12,632 flops, record dingo_l1d-15).

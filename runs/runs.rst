@@ -223,3 +223,30 @@ failing test.
      - 0
      - 16,783
      - whole sign-off on the final bench with the record: SIGNOFF PASS, 27 checks
+   * - dingo_l1d-13
+     - cell split of run E and record l1d_bank-05
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 245,407
+     - the top doubles from 33,233 to 69,357 cells in buffers: 20,887 repair, 8,334 hold, 6,304 span, 529 clock
+   * - dingo_l1d-14
+     - ECO database, slew and flat hold probes
+     - not changed
+     - not changed
+     - +8.0 (flat, own reference)
+     - none
+     - 0 (router)
+     - not read
+     - span ends read 15% fast in the router's extraction; the ECO now sizes by sign-off's parasitics; flat hold miss came from the port reference register
+   * - dingo_l1d-15
+     - synthesis and equivalence
+     - not placed
+     - not placed
+     - not placed
+     - none
+     - none
+     - not placed
+     - request register stage per bank: 39,487 cells, 12,632 flops at synthesis, equivalent; load hit valid from edge 6

@@ -7,16 +7,22 @@
 # FLAT_TOP_SPEF. Until the top is routed, a trial reads a netlist and global-route
 # parasitics written from the top's last database.
 FLAT_THREADS ?= 3
-FLAT_BUILD := build/flat
+FLAT_BUILD ?= build/flat
 FLAT_ROUTED := $(wildcard $(TOP_HANDOFF)/6_final.v)
 FLAT_RUN ?= $(if $(FLAT_ROUTED),routed,trial)
 FLAT_DIR := $(FLAT_BUILD)/$(FLAT_RUN)
+
+# PARASITICS
+# Both routed levels are read with the sign-off command's extraction of each corner, so
+# that flat timing and each level's sign-off time the same wires. A sign-off folder of an
+# older layout leaves the ECO's new nets unannotated, which fails the session.
+FLAT_SIGNOFF ?= build/signoff
 FLAT_TOP_DB ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.odb,$(TOP_RESULTS)/5_1_grt.odb)
-FLAT_TOP_DB_SPEF ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.spef)
 FLAT_TOP_NETLIST ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.v,$(FLAT_DIR)/dingo_l1d.v)
-FLAT_TOP_SPEF ?= $(if $(FLAT_ROUTED),$(TOP_HANDOFF)/6_final.spef,$(FLAT_DIR)/dingo_l1d.spef)
+FLAT_TOP_SPEF ?= $(if $(FLAT_ROUTED),$(FLAT_SIGNOFF)/dingo_l1d/parasitics/%.spef,$(FLAT_DIR)/dingo_l1d.spef)
+FLAT_TOP_DB_SPEF ?= $(if $(FLAT_ROUTED),$(FLAT_TOP_SPEF))
 FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
-FLAT_BANK_SPEF ?= $(BANK_RESULTS)/6_final.spef
+FLAT_BANK_SPEF ?= $(FLAT_SIGNOFF)/l1d_bank/parasitics/%.spef
 FLAT_MARGIN ?= 20
 
 # A SPEF path may hold % for the corner (SS or FF), as the sign-off command's
@@ -36,6 +42,7 @@ FLAT_VARS = PLATFORM_DIR=$(FLAT_PLATFORM) FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" BAN
 # A session per level, mode and corner: $(call flat_session,LEVEL,DESIGN,MODE,CORNER)
 define flat_session
 	$(FLAT_VARS) FLAT_LEVEL=$(1) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=constraints/$(2).$(3).sdc \
+	BANK_VIEW=$(if $(filter ss,$(4)),$(TOP_BANK_SLOW),$(TOP_BANK_FAST)) \
 	TOP_SPEF=$(call flat_corner_file,$(FLAT_TOP_SPEF),$(4)) BANK_SPEF=$(call flat_corner_file,$(FLAT_BANK_SPEF),$(4)) \
 	FLAT_REPORT=$(FLAT_DIR)/$(1)_$(3)_$(4).rpt \
 	$(PNR_RUN) flow/scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(3)_$(4).log 2>&1 \
@@ -64,7 +71,7 @@ flat-trial-top:
 # Flat and bank-alone timing in both modes at both corners, and the top's own clock.
 flat-timing: $(if $(FLAT_ROUTED),,flat-trial-top)
 	@mkdir -p $(FLAT_DIR)
-	@for file in $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_DB) \
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_DB) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) \
 	  $(foreach corner,ss ff,$(call flat_corner_file,$(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF),$(corner))); do \
 	  test -f $$file || { echo "missing $$file"; exit 1; }; done
 	$(foreach mode,func shift,$(foreach corner,ss ff,$(call flat_session,bank,l1d_bank,$(mode),$(corner))))

@@ -4,6 +4,18 @@ foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $::env(BANK_LEF)
+
+# The libraries come before the database. Read after it, a driver sized from BUFx5 to
+# BUFx6f at low threshold read no slew, and the slew step took that as met.
+foreach group {AO INVBUF OA SIMPLE} {
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+}
+foreach flavour {LVT RVT SLVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_*.lib]
+}
+read_liberty $::env(BANK_SLOW)
 read_db $::env(ECO_SOURCE_DB)
 source $platform/setRC.tcl
 source $platform/fastroute.tcl
@@ -53,53 +65,83 @@ proc first_flop {net} {
     return ""
 }
 
-set touched {}
-
-# SPAN DRIVERS
-# The repair sized some span drivers down until the far end of the span broke the slew
-# limit at SS. The routed top is extracted in full and timed, and the driver of every
-# span end over the limit goes back to the size it was placed at.
-foreach group {AO INVBUF OA SIMPLE} {
-    foreach flavour {LVT RVT SLVT} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
-    }
-}
-foreach flavour {LVT RVT SLVT} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_*.lib]
-}
-read_liberty $::env(BANK_SLOW)
+# SLEW
+# Slews are judged on the sign-off command's parasitics of the source database where
+# ECO_SPEF names them. The router's own extraction reads the spans' wires with 15% less
+# resistance, and the far end of a 175 um span then reads about 100 ps faster at SS than
+# sign-off reads it (264 against 371 ps), so the spans that missed were never seen.
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    read_spef $::env(ECO_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
+}
 
-# The sign-off limit of 320 ps is tighter than the cells' own, so it is set here. Sign-off
-# read 418 ps at the worst span end where this extraction reads 290 ps, so the limit is
-# taken at 200 ps.
-set_max_transition 200 [current_design]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
+# The sign-off limit is 320 ps. Drivers are sized against 300 ps, which leaves room for
+# the rerouted ends of the nets they drive.
+set slew_limit 300
+set_max_transition $slew_limit [current_design]
 
-set span_driver [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+# Each driver of a pin over the limit takes the least of the larger sizes of its own kind
+# and threshold that brings every pin of its net under the limit, or the largest. Span
+# drivers run up a 175 um wire that no row can break. Scan flops are the flow's SDFHx1,
+# and one that drives a port buffer across the strip cannot reach it at SS.
+set ladders {
+    {^BUFx}  {BUFx6f BUFx12f BUFx16f BUFx24}
+    {^SDFHx} {SDFHx2 SDFHx3 SDFHx4}
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 with_output_to_variable slews { report_check_types -max_slew -violators -digits 1 }
 set grown {}
+set touched {}
 foreach line [split $slews "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
         continue
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+    set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver_pin]} {
         continue
     }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || ![string match north_span* [$net getName]]} {
+    set driver [$block findInst [get_full_name [get_cells -of_objects $driver_pin]]]
+    if {[lsearch -exact $grown $driver] >= 0} {
         continue
     }
-    set driver [[driver_of $net] getInst]
-    if {[lsearch -exact $grown $driver] >= 0 || ![string match north_span* [$driver getName]]} {
+    set master [[$driver getMaster] getName]
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $master -> size flavour
+    set sizes {}
+    foreach {pattern ladder} $ladders {
+        if {[regexp $pattern $size]} {
+            set sizes [lrange $ladder [expr {[lsearch -exact $ladder $size] + 1}] end]
+        }
+    }
+    if {![llength $sizes]} {
+        utl::warn FLW 175 "[$driver getName] ($master) over the slew limit has no larger size"
         continue
     }
-    $driver swapMaster $span_driver
+    foreach candidate $sizes {
+        $driver swapMaster [[ord::get_db] findMaster ${candidate}_ASAP7_75t_$flavour]
+        set slew [net_slew $net]
+        if {$slew > 0.0 && $slew <= $slew_limit} {
+            break
+        }
+    }
+    if {$slew <= 0.0 || $slew > 10 * $slew_limit} {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        utl::warn FLW 178 "[$driver getName] reads no slew once sized and keeps $master"
+        continue
+    }
+    utl::info FLW 174 [format "%s %s to %s, %.1f ps" [$driver getName] $master \
+        [[$driver getMaster] getName] [net_slew $net]]
     lappend grown $driver
     foreach iterm [$driver getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -107,7 +149,7 @@ foreach line [split $slews "\n"] {
         }
     }
 }
-utl::info FLW 174 "[llength $grown] span drivers sized up to BUFx6f for the slew limit"
+utl::info FLW 176 "[llength $grown] drivers sized up for the slew limit"
 
 # SCAN ORDER
 # The stitch put a strip of the top's flops ahead of each bank's chain, so every bank's
@@ -174,6 +216,31 @@ set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 for {set chain 0} {$chain < 7} {incr chain} {
     set bank [$block findInst "g_bank\[$chain\].u_bank"]
     set port_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    # A database that has had this ECO already has the port on the bank.
+    set net $port_in
+    set turned 0
+    for {set depth 0} {$depth < 64 && !$turned} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[$iterm getInst] eq $bank && [[$iterm getMTerm] getName] eq "scan_in\[0\]"} {
+                set turned 1
+            } elseif {[is_buffer [$iterm getInst]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    if {$turned} {
+        utl::info FLW 177 "chain $chain: scan_in\[$chain\] already feeds [$bank getName]"
+        continue
+    }
 
     # The hold buffers behind the port served the first flop of the old order. In both
     # sign-off modes the scan inputs have no hold check, and the bank's path has to meet

@@ -18,11 +18,30 @@ foreach lib $::env(FLAT_SRAM_LIBS) {
     read_liberty $lib
 }
 
-# NETLISTS AND PARASITICS
-# Each bank instance takes the bank's own SPEF under its hierarchical path.
+# TOP PORT REFERENCES
+# The top's port delays count from the register nearest the mean clock arrival, and the
+# sign-off helper that picks it leaves macros out. Flat, the banks' own registers would
+# join the mean and move the reference (20 ps earlier at FF, which showed as a hold miss
+# from evict_ready that the top's sign-off does not have). The top's constraints are
+# therefore read with the banks as their timing views first, written out with the
+# reference pins resolved, and read again once the banks are netlists.
 set banks {}
 if {$level eq "flat"} {
+    set top_sdc [file rootname $::env(FLAT_REPORT)].sdc
+    read_liberty $::env(BANK_VIEW)
     read_verilog $::env(TOP_NETLIST)
+    link_design dingo_l1d
+    read_spef $::env(TOP_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(FLAT_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 6 $top_sdc
+}
+
+# NETLISTS AND PARASITICS
+# Each bank instance takes the bank's own SPEF under its hierarchical path. Relinking
+# binds l1d_bank to the bank's netlist, since a module wins over a library cell.
+if {$level eq "flat"} {
     read_verilog $::env(BANK_NETLIST)
     link_design dingo_l1d
     foreach cell [get_cells -filter "ref_name == l1d_bank" *] {
@@ -41,11 +60,36 @@ if {$level eq "flat"} {
     read_spef $::env(BANK_SPEF)
 }
 
+# A SPEF of another layout of a level leaves nets unannotated, and their wires then time
+# as ideal, so the session stops on any loaded net without parasitics. Unused adder
+# carries and the like drive nothing and have none in any extraction.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    error "no parasitic annotation report"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unannotated
+    }
+}
+if {$unannotated > 0} {
+    error "$unannotated loaded nets have no parasitics"
+}
+
 # CONSTRAINTS
 # Both levels have their clock trees built. The SRAMs keep the doubled derate that the
 # bank's constraints give them, because their view is typical only.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {$level eq "flat"} {
+    read_sdc $top_sdc
+} else {
+    read_sdc $::env(FLAT_SDC)
+}
 set_propagated_clock [all_clocks]
 if {$level eq "flat"} {
     set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
@@ -57,6 +101,7 @@ puts $report "session $level $mode $corner"
 if {$level eq "flat"} {
     puts $report "input top_netlist $::env(TOP_NETLIST)"
     puts $report "input top_spef $::env(TOP_SPEF)"
+    puts $report "input top_sdc $top_sdc"
 }
 puts $report "input bank_netlist $::env(BANK_NETLIST)"
 puts $report "input bank_spef $::env(BANK_SPEF)"
