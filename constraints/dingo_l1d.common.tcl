@@ -77,6 +77,11 @@ if {$mode eq "flow"} {
     # The tester sets scan_en with both clocks stopped or at shift speed, so these paths
     # get half an APB period and not the one core period of the crossings below.
     set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] [expr {$apb_period / 2}]
+
+    # scan_en is held by case analysis in both sign-off modes, so no hold check of it
+    # exists there, and the tester changes it with the clocks stopped. Its hold paths
+    # only added buffers (655 in record dingo_l1d-13).
+    set_false_path -hold -from [get_ports scan_en]
 } else {
     if {$mode eq "shift"} {
         set bounded_inputs [get_ports -filter "direction == input" {ld0_* ld1_* st_* spec_* fill_* evict_* probe_* scan_in*}]

@@ -208,9 +208,23 @@ TOP_ECO_LOGS := $(TOP_BUILD)/logs/asap7/dingo_l1d/eco
 TOP_HANDOFF := $(TOP_ECO_RESULTS)
 TOP_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6,$(cell)_ASAP7_75t_$(vt)))
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds flow/dingo_l1d/eco.tcl
+# The ECO judges slew on the sign-off command's parasitics of the routed top, since the
+# router's own extraction reads the long spans about 15% fast (record dingo_l1d-14).
+TOP_PRE_ECO := $(TOP_BUILD)/final_pre_eco
+TOP_PRE_ECO_SPEF := $(TOP_BUILD)/signoff_pre_eco/parasitics/SS.spef
+
+$(TOP_PRE_ECO_SPEF): $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_PRE_ECO) $(TOP_ECO_LOGS)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_PRE_ECO)/dingo_l1d.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO)/dingo_l1d.gds
+	$(SIGNOFF) run signoff/dingo_l1d.toml --only parasitics -j $(TOP_THREADS) -D final=$(TOP_PRE_ECO) \
+	  --out $(TOP_BUILD)/signoff_pre_eco > $(TOP_ECO_LOGS)/6_0_parasitics.log 2>&1 \
+	  || { tail -5 $(TOP_ECO_LOGS)/6_0_parasitics.log; exit 1; }
+	test -s $@
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO_SPEF) flow/dingo_l1d/eco.tcl
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) ECO_SPEF=$(TOP_PRE_ECO_SPEF) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(TOP_FILL_CELLS)" \
 	ECO_SOURCE_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=constraints/dingo_l1d.func.sdc \
 	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \
