@@ -295,6 +295,8 @@ module l1d_bank_ctl
   logic [7:0]         scrub_way_next;
 
   logic               seq_active;       // registered copy of step != SEQ_IDLE
+  logic               l2_wait_q;        // registered copy of step == SEQ_L2_REQ
+  logic               l2_chan_q;        // pin copy of answer_chan
   logic               seq_start;
   logic               busy_q;
 
@@ -1061,9 +1063,13 @@ module l1d_bank_ctl
       grant_q <= 1'b0;
       seq_active <= 1'b0;
       busy_q <= 1'b0;
+      l2_wait_q <= 1'b0;
+      l2_chan_q <= CHAN_EVICT;
     end else begin
       grant_q <= l2_grant;
       seq_active <= step_next != SEQ_IDLE;
+      l2_wait_q <= step_next == SEQ_L2_REQ;
+      l2_chan_q <= answer_chan_next;
       busy_q <= (step_next != SEQ_IDLE)
                 || (s1_valid && s1_op != OP_LOAD)
                 || (s2_valid && s2_op != OP_LOAD);
@@ -1168,8 +1174,10 @@ module l1d_bank_ctl
   assign busy = busy_q;
 
   // The grant is registered at the pin, so the request is dropped in the cycle after it.
-  assign l2_req = (step == SEQ_L2_REQ) && !grant_q;
-  assign l2_chan = answer_chan;
+  // Both L2 outputs come from registers of their own at the pins, because answer_chan
+  // also selects l2_line_d and the step decode is several gates deep.
+  assign l2_req = l2_wait_q && !grant_q;
+  assign l2_chan = l2_chan_q;
 
   // ASSERTIONS
   // Runs that start from a random state would trip these before the first reset. They
