@@ -277,6 +277,7 @@ module l1d_bank
   logic            write_copy;
   logic [7:0]      read_select;
   logic [255:0]    read_data;
+  logic [255:0]    copy_data;
 
   l1d_data_array u_data (
     .clk         (clk),
@@ -289,7 +290,7 @@ module l1d_bank
     .load_stage3 (load_stage3),
     .write_full  (write_full),
     .write_copy  (write_copy),
-    .copy_data   (rsp_data),
+    .copy_data   (copy_data),
     .read_select (read_select),
     .read_data   (read_data)
   );
@@ -455,7 +456,8 @@ module l1d_bank
     .l2_dirty       (l2_dirty),
     .l2_hit         (l2_hit),
     .l2_state       (l2_state),
-    .l2_error       (l2_error)
+    .l2_error       (l2_error),
+    .copy_data      (copy_data)
   );
 
 endmodule

@@ -44,7 +44,10 @@ module l1d_bank_out (
   output logic         l2_dirty,
   output logic         l2_hit,
   output logic [1:0]   l2_state,
-  output logic         l2_error
+  output logic         l2_error,
+
+  // SEQUENCER COPY
+  output logic [255:0] copy_data
 );
 
   // EVENTS
@@ -81,6 +84,14 @@ module l1d_bank_out (
     l2_error <= l2_error_d;
     if (data_load) begin
       rsp_data <= read_data;
+    end
+  end
+
+  // The sequencer's copy between ways takes the staged line from a register of its own,
+  // so that rsp_data drives its pins alone and stays beside them.
+  always_ff @(posedge clk) begin
+    if (data_load) begin
+      copy_data <= read_data;
     end
   end
 
