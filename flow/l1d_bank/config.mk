@@ -44,6 +44,8 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(BANK_SCRIPTS)/bank_pdn.tcl
 
 # PLACEMENT
+# The output registers are held to a strip along the pins before the first placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_SCRIPTS)/bank_port_registers.tcl
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
