@@ -181,6 +181,10 @@ Unchecked and open
 * ``l2_req`` cannot gain much more while ``l2_grant`` and ``l2_req`` stand at
   opposite ends of the pin row. Moving ``l2_grant`` beside the other L2 pins would
   change the bank's abstract and the top's routes.
+* The project's floorplan check (``make floorplan-check``) now fails on the starting
+  utilization: 56.1% of the core against its band of 53% +- 3, where record 05's
+  placement had 55.6%. The 256 copy flops and their enable muxes add 143 um2 of cells.
+  The band or the copy register has to give.
 * ``copy_data`` loads on every load hit, as ``rsp_data`` does, so its 256 flops add
   switching power. Loading it only for the sequencer's copy would need one more signal
   from the control. Power was not judged in this run.
