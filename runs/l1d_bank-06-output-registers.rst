@@ -159,10 +159,18 @@ timing,clocks,electrical,routing,drc,ir,equiv,rtl -j 4 --out build/signoff/bank1
     SIGNOFF PARTIAL l1d_bank (not signed off): 13 passed
 
 The scan shift through all four chains of the final netlist passes
-(``make scan-shift-bank``), with all 4,138 flops on the chains. Every run of the bench
-passes on the four-state simulator (``make bench-sim``, ``build/bench_sim``), with the
-same workload figures as the main tree's run: 2,229 cycles, load hit latency 5 and gang
-latency 2.
+(``make scan-shift-bank``), with all 4,138 flops on the chains. The bench check of the
+bank (``--only lock,design,bench,coverage --out build/signoff/bench1``) passes every
+run in every bank copy, with the figures of record 05 (2,220 cycles, 86.41 Gbit/s,
+load hit latency 5, gang latency 2) and coverage of 99.52% of lines and 98.85% of
+branches::
+
+    PASS  design       14 of 14 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+
+Every run also passes on the four-state simulator (``make bench-sim``,
+``build/bench_sim``).
 
 With 258 flops more and the output registers moved to the edge, the tree changed. The
 bank's mean clock arrival at SS rose by 16 ps and its skew by 17 ps, and the clocks
