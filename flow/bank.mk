@@ -70,7 +70,7 @@ bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 $(BANK_STAMPS)/place.hash: $(BANK_RESULTS)/2_floorplan.odb FORCE
-	$(call bank_stamp,$@,$< flow/l1d_bank/config.mk flow/scripts/scan_stitch.tcl,)
+	$(call bank_stamp,$@,$< flow/l1d_bank/config.mk flow/scripts/scan_stitch.tcl flow/scripts/bank_port_registers.tcl,)
 
 $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place.hash
 	$(BANK_FLOW) do-place
