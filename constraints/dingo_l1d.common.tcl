@@ -82,6 +82,11 @@ if {$mode eq "flow"} {
     # exists there, and the tester changes it with the clocks stopped. Its hold paths
     # only added buffers (655 in record dingo_l1d-13).
     set_false_path -hold -from [get_ports scan_en]
+
+    # Inside the core domain scan_en fans out to every clock gate's test enable, and the
+    # gates at the banks' request stages are clocked early. It gets one core period from
+    # the port, as rst_n does, and not a port delay against the gates' early clocks.
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk] $core_period
 } else {
     if {$mode eq "shift"} {
         set bounded_inputs [get_ports -filter "direction == input" {ld0_* ld1_* st_* spec_* fill_* evict_* probe_* scan_in*}]
