@@ -20,7 +20,8 @@ SYNTH_RUN = env TMPDIR=/tmp NUM_CORES=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_HOME)/
 # Arguments for make -f $(FLOW_HOME)/Makefile, which runs the flow's stages on the router.
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   REPAIR_PRICING_TCL=$(abspath $(TOOLS_DIR))/hooks/repair_pricing.tcl \
-  SPAN_LAYERS_TCL=$(abspath $(TOOLS_DIR))/hooks/span_layers.tcl
+  SPAN_LAYERS_TCL=$(abspath $(TOOLS_DIR))/hooks/span_layers.tcl \
+  CLOCK_LAYERS_TCL=$(abspath $(TOOLS_DIR))/hooks/clock_layers.tcl
 
 # Repair on extracted parasitics after detailed routing, as a hook of that stage. It takes
 # ROUTED_HOLD_MARGIN from the level's settings.
