@@ -116,7 +116,9 @@ top-place-check: $(TOP_RESULTS)/3_place.def
 # The stages from the tree on read their settings from closure.mk, which takes in
 # config.mk, so that changing them does not place the top again.
 TOP_CLOSURE := flow/dingo_l1d/closure.mk
-TOP_TREE_INPUTS := $(TOP_CLOSURE) flow/dingo_l1d/pre_cts.tcl flow/dingo_l1d/post_cts.tcl
+TOP_TREE_INPUTS := $(TOP_CLOSURE) flow/dingo_l1d/pre_cts.tcl flow/dingo_l1d/post_cts.tcl \
+  flow/dingo_l1d/clock_trunk.tcl flow/dingo_l1d/clock_arrival.tcl $(TOOLS_DIR)/hooks/clock_layers.tcl \
+  $(BANK_REPORTS)/final/clock.rpt
 TOP_CLOSURE_FLOW = $(TOP_FLOW) DESIGN_CONFIG=$(abspath $(TOP_CLOSURE))
 TOP_LEVEL_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_SDC=constraints/dingo_l1d.flow.sdc \
   BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) BANK_FAST=$(TOP_BANK_FAST)

@@ -1,10 +1,11 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # CLOCK TREE
-# The tree runs from clk at the middle of the south edge to the eight bank clock pins
-# and the top's registers. Each bank's model gives its own insertion delay, so the tree
-# builder clocks the bank pins that much ahead of the top's registers.
+# A trunk of our own runs from clk at the middle of the south edge to the eight bank
+# clock pins, and the tree builder grows the register tree beside it. The bank's routed
+# clock report gives its own insertion delay at each corner.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export BANK_CLOCK_REPORT ?= $(BANK_VIEWS)/../reports/asap7/l1d_bank/base/final/clock.rpt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
