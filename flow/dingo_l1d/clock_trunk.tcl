@@ -66,13 +66,12 @@ foreach iterm [$clock_net getITerms] {
 utl::info FLW 170 "clock trunk: [llength $bank_pins] bank clock pins, [llength $register_pins] register and gate pins"
 
 # PLACES
-# Trunk buffers stand in the lane under the south row and in the channel between the
-# rows, right at the bank pins.
+# Banks are grouped into rows by the height of their clock pins.
 set lane_y [expr {$::env(STRIP_HEIGHT) - $::env(BANK_ROW_GAP) - 0.5}]
-set columns [dict create]
-foreach entry [lsort -real -index 1 $bank_pins] {
+set rows [dict create]
+foreach entry [lsort -real -index 0 $bank_pins] {
     lassign $entry x y pin
-    dict lappend columns [expr {round($x)}] $entry
+    dict lappend rows [expr {round($y)}] $entry
 }
 lassign $port_place port_x port_y
 set root_y [expr {$port_y + 1.0}]
@@ -83,34 +82,43 @@ set root_y [expr {$port_y + 1.0}]
 set trunk_cells {}
 set bank_root [trunk_buffer $trunk_cell [lmap entry $bank_pins {lindex $entry 2}] $port_x $root_y]
 
-# HUBS AND COLUMNS
-# Each side of the port gets a hub midway between its columns, so that every column is
-# as far from the root as any other on its side.
+# HUBS
+# Each side of the port gets a hub in the lane, midway between its columns and so at
+# the foot of the channel between them. From there one row hub drives the side's banks
+# of each row, just below their pins: the south one beside the side hub, the north one
+# in the channel between the rows. The north wire runs up the channel between the
+# columns, because M7 over the south row is taken by the north banks' signal spans.
 foreach side {west east} {
-    set side_columns [dict filter $columns script {x entries} {
-        expr {$side eq "west" ? $x < $port_x : $x >= $port_x}
-    }]
-    if {![dict size $side_columns]} {
+    set side_rows [dict create]
+    dict for {row entries} $rows {
+        foreach entry $entries {
+            if {([lindex $entry 0] < $port_x) == ($side eq "west")} {
+                dict lappend side_rows $row $entry
+            }
+        }
+    }
+    if {![dict size $side_rows]} {
         continue
     }
-    set hub_x [expr {[tcl::mathop::+ {*}[dict keys $side_columns]] / double([dict size $side_columns])}]
     set side_pins {}
-    dict for {x entries} $side_columns {
+    set side_x {}
+    dict for {row entries} $side_rows {
         lappend side_pins {*}[lmap entry $entries {lindex $entry 2}]
+        lappend side_x {*}[lmap entry $entries {lindex $entry 0}]
     }
+    set hub_x [expr {([tcl::mathfunc::min {*}$side_x] + [tcl::mathfunc::max {*}$side_x]) / 2.0}]
     set hub [trunk_buffer $trunk_cell $side_pins $hub_x $lane_y]
     repeat_to [input_pin $hub] [list $port_x $root_y] [list $hub_x $lane_y]
 
-    dict for {x entries} $side_columns {
-        set column [trunk_buffer $trunk_cell [lmap entry $entries {lindex $entry 2}] $x $lane_y]
-        repeat_to [input_pin $column] [list $hub_x $lane_y] [list $x $lane_y]
+    dict for {row entries} $side_rows {
+        set row_y [expr {$row - $::env(BANK_ROW_GAP) - 0.5}]
+        set row_hub [trunk_buffer $trunk_cell [lmap entry $entries {lindex $entry 2}] $hub_x $row_y]
 
-        # One leaf buffer per bank: at the pin for the south row, and in the channel
-        # between the rows for the north row, whose wire crosses the south row on M7.
+        # One leaf buffer per bank, at its pin.
         foreach entry $entries {
             lassign $entry pin_x pin_y pin
-            set leaf_y [expr {$pin_y < $lane_y + 1.0 ? $lane_y : $pin_y - $::env(BANK_ROW_GAP) - 0.5}]
-            trunk_buffer $leaf_cell $pin $pin_x $leaf_y
+            set leaf [trunk_buffer $leaf_cell $pin $pin_x $row_y]
+            repeat_to [input_pin $leaf] [list $hub_x $row_y] [list $pin_x $row_y]
         }
     }
 }
