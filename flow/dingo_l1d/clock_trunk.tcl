@@ -218,5 +218,6 @@ foreach entry $bank_pins {
     lassign $entry x y pin
     set trims [trim $pin [list bank_lead $pin $goals] $bank_targets \
         [list $x [expr {$y - $::env(BANK_ROW_GAP) - 0.5}]]]
-    utl::info FLW 173 "clock trunk: [get_full_name $pin] [join [bank_lead $pin $goals]] ps early after $trims trims"
+    set early [lmap value [bank_lead $pin $goals] {format %.1f $value}]
+    utl::info FLW 173 "clock trunk: [get_full_name $pin] [join $early] ps early after $trims trims"
 }

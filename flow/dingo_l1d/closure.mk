@@ -6,6 +6,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # clock report gives its own insertion delay at each corner.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export BANK_CLOCK_REPORT ?= $(BANK_VIEWS)/../reports/asap7/l1d_bank/base/final/clock.rpt
+
+# After the tree, the banks' registers are brought this much later than the top's, in
+# ps at SS and FF.
+export CLOCK_BANK_AIM = 0 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
