@@ -223,3 +223,39 @@ failing test.
      - 0
      - 16,783
      - whole sign-off on the final bench with the record: SIGNOFF PASS, 27 checks
+   * - dingo_l1d-11, A
+     - clock tree
+     - -60.3
+     - -3,025
+     - +5.1
+     - not routed
+     - not routed
+     - not read
+     - own trunk to the bank pins, registers left to the tree builder on the port's net: top insertion 542 ps at SS against 665 stock
+   * - dingo_l1d-11, B
+     - clock tree
+     - -92.8
+     - -7,043
+     - +8.2
+     - not routed
+     - not routed
+     - not read
+     - pin trims before the tree and a trim after it bring every bank within 13 ps (SS) and 3 ps (FF) of the top's registers
+   * - dingo_l1d-11, C
+     - clock tree, detailed route stopped
+     - -100.5
+     - -6,245
+     - +7.3
+     - 8,544
+     - 964 (router, M7 shorts on north spans, pass 7)
+     - not read
+     - LVT trunk: top insertion 504 ps at SS; the route's M7 shorts lie on signal spans, not on the clock
+   * - dingo_l1d-11, D
+     - routed, final
+     - -187.9
+     - -25,379
+     - +1.6
+     - 8,769
+     - 1,630 at pass 10 (router, north spans)
+     - 244,939
+     - north wire up the column channels: top insertion 490 ps routed (817 stock), but the south banks come 39 to 53 ps late at SS and the clock report fails
