@@ -155,6 +155,9 @@ where the strip's buses take M6 and the north banks' spans come down on M7, and
 detoured there. The two trim buffers behind bank 0's leaf (BUFx2 LVT and BUFx4 RVT)
 add another 56 ps at SS.
 
+The tree stage of run D was run again with the committed scripts and
+``CLOCK_BANK_AIM`` at 0 0 (``logs/top-cts-5.log``), and gave the same figures to 0.1 ps.
+
 The fast-corner figures were read again in a session of that corner alone
 (``flat_clock.tcl``, ``logs/flat-clock-ff-D.rpt``) and agree with the report to 0.1 ps.
 
