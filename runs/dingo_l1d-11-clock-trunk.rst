@@ -149,11 +149,14 @@ late at SS and 22 to 36 ps at FF.
 
 The south banks' pins moved by +21 to +38 ps at SS from the estimate to the routed
 database, while every other sink came 3 to 16 ps earlier. The routed clock path to bank
-0 shows the cause: the south row hub drives 54 fF where the north row hub, with the same
-two 97 um branches, drives 26 fF. Its branches run along the lane under the south row,
-where the strip's buses take M6 and the north banks' spans come down on M7, and
-detoured there. The two trim buffers behind bank 0's leaf (BUFx2 LVT and BUFx4 RVT)
-add another 56 ps at SS.
+0 shows the cause: the west south row hub drives 54 fF where the north row hub, with the
+same two 97 um branches, drives 26 fF. The routed wire of the south row hubs is 232 um
+(west) and 216 um (east) against 194 um for the north ones, so the south branches are
+a little longer and carry about twice the capacitance per um. They run along the lane
+under the south row, between the strip's buses on M6 and the north banks' spans coming
+down on M7, which the extraction counts and the estimate does not. The longer west
+branch matches the west banks coming 13 ps later than the east ones. The two trim
+buffers behind bank 0's leaf (BUFx2 LVT and BUFx4 RVT) add another 56 ps at SS.
 
 The tree stage of run D was run again with the committed scripts and
 ``CLOCK_BANK_AIM`` at 0 0 (``logs/top-cts-5.log``), and gave the same figures to 0.1 ps.
