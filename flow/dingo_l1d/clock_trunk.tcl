@@ -1,9 +1,11 @@
+# The flow sources this file inside a procedure, so the procedures below share these
+# as globals.
 global dbu trunk_cells repeater_step repeater_cell trim_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The trunk is built from the same RVT buffers as the bank's own tree, so that both
-# levels' insertion delays scale alike from SS to FF.
+# LVT buffers take about 60 ps off the insertion at SS against the RVT of the bank's own
+# tree, and the balance below makes up for their other ratio between corners.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set repeater_cell BUFx12f_ASAP7_75t_L
 set leaf_cell BUFx12f_ASAP7_75t_L
