@@ -45,10 +45,10 @@ set span_receiver BUFx4_ASAP7_75t_R
 set span_count 0
 set span_nets {}
 
-# The supply straps on M9 and the via stacks under them, down to the banks' M6, close
-# every M7 track beneath them over the south row. A span whose pin lies under one is
-# moved to the nearest open track beside it, or the router takes it round through the
-# channels between the columns.
+# The M7 supply straps and their vias down to the banks' M6 close the M7 tracks beneath
+# them over the south row. A span whose pin lies under one is moved to the nearest open
+# track beside it, or the router takes it round through the channels between the columns.
+# M8 and M9 are joined to M7 only through the straps, so they close nothing.
 # A buffer stands to the right of its location, so the margin on the left side holds
 # its width too.
 set strap_margin_left 0.8
@@ -64,7 +64,7 @@ foreach net [$block getNets] {
                 continue
             }
             set layer [[$wire getTechLayer] getName]
-            if {($layer ne "M7" && $layer ne "M9") || [$wire yMax] < $strip * $dbu} {
+            if {$layer ne "M7" || [$wire yMax] < $strip * $dbu} {
                 continue
             }
             lappend closed [list [expr {[$wire xMin] / double($dbu) - $strap_margin_left}] \
