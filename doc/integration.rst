@@ -77,22 +77,53 @@ chain lengths will be given here once the chains are stitched.
 Power
 -----
 
-VDD and VSS are carried on the top's mesh on M8 and M9 and fed from the supply bumps on
+VDD and VSS enter at the supply bumps on M9 and are spread by the top's mesh on M8 and
 M9. Signals route on M1 to M7. The cache's own grids take the whole static IR-drop
-limit of 3%, counted from the bumps, as the *Design plan*, section Power, shares it out.
+limit of 3%, counted from the bumps, as the *Design plan*, section Power, shares it out
+(2.0% in the top, 1.0% in the bank). The workload run on the routed top gives
+606 mW, of which 74 mW in each bank, so each rail carries about 0.87 A.
 
-The macros are estimated at 230 mW for the cache. The cells' power will come from the
-workload run on the routed netlist.
+Below the mesh every step down is a strap crossing the strap beneath it, so each via
+array lies between two straps and no stacked via leaves a pad on M6 or M7:
+
+=====  ==========  ==========  ===================================================
+Layer  Width (um)  Pitch (um)  Use
+=====  ==========  ==========  ===================================================
+M9     1.6         20          VDD and VSS straps, north-south, the block's pins
+M8     1.2         5           east-west, across the whole die
+M7     0.544       12.117      VDD and VSS pairs, 0.16 um apart, north-south; one
+                               pair runs over the middle of every bank
+M6     0.288       21.6        pairs in the strip, the end margins and the channel
+                               between the rows; over a bank, the bank's own M6
+                               straps (4.32 um pitch) take their place
+M5     0.12        4.32        on the rows, joined to the M1 and M2 rails
+=====  ==========  ==========  ===================================================
+
+The M7 pitch is a sixteenth of the bank pitch of 193.872 um. Each bank draws about
+106 mA through its 38 M6 straps of each rail, which are 1.3 ohm/um, and the drop
+analysis takes each strap's share at its midpoint. A pair over the middle of the bank
+takes that current up at once, and 16 um of M7 between pairs leave the north banks'
+M7 spans over the south row enough open tracks. Cut pitches of 0.078 um on V6 and
+0.114 um on V8 keep the via arrays within the kit's spacing rules.
 
 Supply bumps
 ~~~~~~~~~~~~
 
+The cache is a block of the core, and the core's package puts an area array of bumps
+over the whole die, so the supply enters from above every part of the cache and not
+from its edges. The *Design plan*, section Power, therefore counts the static drop from
+the supply bumps on M9, which are the top's real feed points, and not from all of its
+M9 straps, which would hide the drop along the mesh. No package drawing is given for
+the cache. We take 16 um pads on a 40 um pitch per rail, with the two rails in a
+checkerboard, as the micro-bump array that such a die carries. The model is part of
+the limit and is not changed to meet it.
+
 Each rail has its own square grid of pads on the M9 straps, and the VSS grid is offset
-from the VDD grid by half a pitch in both directions, so the two rails form a
-checkerboard. Every pad is centred on an M9 strap of its own net. The VSS straps lie
-3.6 um west of the VDD straps, so each VSS pad moves that far west from its grid place
-onto its strap. A pad that would stand outside the die or over no strap of its net is
-left out.
+from the VDD grid by half a pitch in both directions. Every pad is centred on an M9
+strap of its own net. The VSS straps lie 3.6 um west of the VDD straps, so each VSS pad
+moves that far west from its grid place onto its strap. A pad that would stand outside
+the die or over no strap of its net is left out. A pad feeds its strap over its whole
+width, so the drop check takes three feed points on each strap under a pad.
 
 ==========================  ========================================================
 Item                        Value
@@ -106,11 +137,11 @@ Feed points                 3 per pad on each strap under it (pad's south edge,
                             middle and north edge)
 ==========================  ========================================================
 
-The static IR-drop check of the top feeds each rail at these points instead of at its
-supply pins. ``make bump-sources`` writes them into ``signoff/dingo_l1d.bumps.toml``
-from the routed top's DEF, and it must be run again whenever the top's grid changes.
-The file now in place was written from the routed top of run dingo_l1d-09 E, whose
-straps the ECO does not move.
+``scripts/bump_sources.py`` places the pads on the straps of the routed top's DEF and
+writes their feed points into ``signoff/dingo_l1d.bumps.toml`` (``make bump-sources``),
+which the top's sign-off configuration includes. It must be run again whenever the
+top's grid changes. The file now in place was written from the routed top of record
+dingo_l1d-12.
 
 Not yet closed
 --------------
