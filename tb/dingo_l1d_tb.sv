@@ -32,6 +32,8 @@ module dingo_l1d_tb;
   localparam int PORT_LD1 = 1;
   localparam int PORT_ST = 2;
 
+  localparam int HIT_LIMIT_EDGE = 6;    // a load hit is valid no later than this edge after its accept
+  localparam int ANSWER_EDGE = 6;       // a core answer without bank conflict is valid from this edge
   localparam int ALERT_WAIT = 300;       // cycles an expected alert may take, backpressure included
   localparam int STALE_MISS_WINDOW = 40; // a miss of a request accepted this soon after its fill is not refilled
 
@@ -248,6 +250,8 @@ module dingo_l1d_tb;
     logic [2:0]   first_status;
     longint       first_accept;
     longint       first_answered;
+    longint       first_edge;   // edge after its accept from which the first answer was valid
+    longint       last_edge;    // the same for the last answer
   } result_t;
 
   // Keyed by port number: a fixed array of queues loses elements on delete in Verilator.
@@ -344,6 +348,8 @@ module dingo_l1d_tb;
   fill_t         fill_cur;
   bit            fill_active;
   bit            fill_next_beat;
+  longint        fill_beat0_at;     // accept cycle of the last beat 0
+  longint        accept_since [4];  // first accept of ld0, ld1, st and fill beat 0 since cleared
   int            fill_gap_left;
   logic [511:0]  fill_line_data;
   int            fill_gap_max;
@@ -405,6 +411,7 @@ module dingo_l1d_tb;
   longint hit_valid_edge_max;     // edge from which a hit of a latency-checked load was valid
   longint gang_latency_max;
   longint ld_valid_since [2];
+  longint st_valid_since;
   longint window_from;
   longint window_to;
   longint window_bytes;
@@ -814,14 +821,17 @@ module dingo_l1d_tb;
   endfunction
 
   // REQUEST BOOKKEEPING
-  function automatic void record_response(req_t r, logic [2:0] status, logic [255:0] data, logic conflict);
+  // A response sampled first at cycle k has been valid from edge k - 1.
+  function automatic void record_response(req_t r, logic [2:0] status, logic [255:0] data, logic conflict, longint valid_since);
     result_t e;
     e = results[r.id];
     e.responses++;
+    e.last_edge = valid_since - 1 - r.accept;
     if (e.responses == 1) begin
       e.first_status = status;
       e.first_accept = r.accept;
       e.first_answered = cycle;
+      e.first_edge = e.last_edge;
     end
     e.status = status;
     e.data = data;
@@ -928,17 +938,15 @@ module dingo_l1d_tb;
     if ($isunknown(ld_rsp_status[port]) || (status == ST_DONE && ($isunknown(ld_rsp_data[port]) || $isunknown(ld_rsp_conflict[port])))) begin
       fail($sformatf("ld%0d answer with unknown bits", port));
     end
-    record_response(r, status, ld_rsp_data[port], ld_rsp_conflict[port]);
+    record_response(r, status, ld_rsp_data[port], ld_rsp_conflict[port], ld_valid_since[port]);
     case (status)
       ST_DONE: begin
-        if (r.check_latency && cycle - r.accept > 6) begin
-          fail($sformatf("ld%0d hit of %h taken %0d cycles after its accept", port, r.addr, cycle - r.accept));
+        if (r.check_latency && ld_valid_since[port] - 1 - r.accept > HIT_LIMIT_EDGE) begin
+          fail($sformatf("ld%0d hit of %h valid from edge %0d after its accept", port, r.addr, ld_valid_since[port] - 1 - r.accept));
         end
         if (cycle - r.accept > hit_latency_max) begin
           hit_latency_max = cycle - r.accept;
         end
-
-        // A response sampled first at cycle k has been valid from edge k - 1
         if (r.check_latency && ld_valid_since[port] - 1 - r.accept > hit_valid_edge_max) begin
           hit_valid_edge_max = ld_valid_since[port] - 1 - r.accept;
         end
@@ -1082,7 +1090,7 @@ module dingo_l1d_tb;
     if ($isunknown(st_rsp_status)) begin
       fail("st answer with unknown bits");
     end
-    record_response(r, status, '0, 1'b0);
+    record_response(r, status, '0, 1'b0, st_valid_since);
     if (r.op != OP_STORE) begin
       take_gang_response(r, status);
       finish_request(r);
@@ -1304,6 +1312,8 @@ module dingo_l1d_tb;
     e.first_status = '0;
     e.first_accept = -1;
     e.first_answered = -1;
+    e.first_edge = -1;
+    e.last_edge = -1;
     results[r.id] = e;
     send_q[r.port].push_back(r);
   endfunction
@@ -1489,6 +1499,9 @@ module dingo_l1d_tb;
           moved.accept = cycle;
           flight_q[p].push_back(moved);
           ld_taken[p] = 1;
+          if (accept_since[p] < 0) begin
+            accept_since[p] = cycle;
+          end
         end
       end
       if (st_req_valid && st_req_ready === 1'b1) begin
@@ -1500,6 +1513,9 @@ module dingo_l1d_tb;
         end
         flight_q[PORT_ST].push_back(moved);
         st_taken = 1;
+        if (accept_since[PORT_ST] < 0) begin
+          accept_since[PORT_ST] = cycle;
+        end
       end
 
       // Core answers
@@ -1519,6 +1535,9 @@ module dingo_l1d_tb;
       if (prev_st_stall && (st_rsp_valid !== 1'b1 || st_rsp_status !== prev_st_payload)) begin
         fail("st answer changed before it was taken");
       end
+      if (st_rsp_valid === 1'b1 && !prev_st_stall) begin
+        st_valid_since = cycle;
+      end
       prev_st_stall = st_rsp_valid === 1'b1 && !st_rsp_ready;
       prev_st_payload = st_rsp_status;
       if (st_rsp_valid === 1'b1 && st_rsp_ready) begin
@@ -1529,6 +1548,10 @@ module dingo_l1d_tb;
       if (fill_valid && fill_ready === 1'b1) begin
         fill_taken = 1;
         if (!fill_next_beat) begin
+          fill_beat0_at = cycle;
+          if (accept_since[3] < 0) begin
+            accept_since[3] = cycle;
+          end
           fill_next_beat = 1;
           fill_gap_left = fill_cur.gap >= 0 ? fill_cur.gap : $urandom_range(fill_gap_max);
         end else begin
@@ -2150,7 +2173,7 @@ module dingo_l1d_tb;
   // Context k holds a pair in banks k and k + 4, and another context loads both pair lines
   // every cycle while k commits. The C line answers with conflict until the commit lands, so
   // the first load without conflict shows the edge at which each bank's state flops changed:
-  // that load registered its set's version state at edge 2 of its own pipeline. The command
+  // that load registered its set's version state at edge 3 of its own pipeline. The command
   // register loads one edge after the store port accepted the operation at the earliest,
   // so the figure is an upper bound of command register to effect.
   task automatic gang_latency();
@@ -2207,7 +2230,7 @@ module dingo_l1d_tb;
         if (first_new <= 0) begin
           fail($sformatf("gang latency: no switch from the old to the new state seen in bank %0d", k + 4 * p));
         end else begin
-          effect = base + first_new + 2;
+          effect = base + first_new + 3;
           if (effect - (rg.accept + 1) > gang_latency_max) begin
             gang_latency_max = effect - (rg.accept + 1);
           end
@@ -2390,10 +2413,10 @@ module dingo_l1d_tb;
     load(PORT_LD0, a, 2'd0, 0, 0, r);
     expect_status("first load", r.first_status, ST_MISS);
     expect_status("first load after its fill", r.status, ST_DONE);
-    expect_true($sformatf("miss answered %0d cycles after its accept", r.first_answered - r.first_accept), r.first_answered - r.first_accept <= 6);
+    expect_true($sformatf("miss valid from edge %0d after its accept", r.first_edge), r.first_edge <= HIT_LIMIT_EDGE);
     load(PORT_LD1, a | 44'h20, 2'd1, 0, 0, r);
     expect_status("load of a present line", r.first_status, ST_DONE);
-    expect_true($sformatf("hit answered %0d cycles after its accept", r.answered - r.accept), r.answered - r.accept <= 6);
+    expect_true($sformatf("hit valid from edge %0d after its accept", r.last_edge), r.last_edge <= HIT_LIMIT_EDGE);
 
     // Full and partial stores
     store(a, 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
@@ -2757,9 +2780,9 @@ module dingo_l1d_tb;
       id_gang = post_gang(OP_COMMIT, 2'd1, t0 + 8);
       foreach (ids[i]) begin
         wait_done(ids[i], r);
-        if (r.status !== ST_DONE || r.responses != 1 || r.answered - r.accept > 6) begin
-          fail($sformatf("case 9: load %0d answered %0d after %0d answers, %0d cycles after its accept",
-            ids[i], r.status, r.responses, r.answered - r.accept));
+        if (r.status !== ST_DONE || r.responses != 1 || r.last_edge > HIT_LIMIT_EDGE) begin
+          fail($sformatf("case 9: load %0d answered %0d after %0d answers, valid from edge %0d after its accept",
+            ids[i], r.status, r.responses, r.last_edge));
         end
       end
       wait_done(id_gang, rg);
@@ -3160,6 +3183,74 @@ module dingo_l1d_tb;
     end
   endtask
 
+  // C LINES IN EVERY ROW AND WAY
+  // Each context in turn makes two pairs in four sets of every bank, which puts its C
+  // lines into both of its c-ways. Bank b takes sets 4k to 4k + 3, with k = b - c mod 8
+  // for context c, so the four rounds leave a C line in every row and way, and each round
+  // starts from empty sets. In the last round context 0 also takes all other sets of bank
+  // 7. A commit of the context whose s-ways these are then clocks every row and must leave
+  // the C lines, and that context must still see them, with conflict. The owner's restore
+  // must turn every C line to N, which the same context then sees without conflict.
+  task automatic c_line_sweep();
+    logic [43:0] lines [$];
+    int ids [$];
+    int owner;
+    int other;
+    req_t q;
+    result_t r;
+
+    core_reset(6);
+    wait_core_ready();
+    wait_config();
+    for (int round = 0; round < 4; round++) begin
+      owner = (round + 1) % 4;
+      other = (owner + 3) % 4;
+      lines.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int set = 0; set < 32; set++) begin
+          if (set / 4 == (bank + 8 - owner) % 8 || (bank == 7 && owner == 0)) begin
+            for (int k = 0; k < 2; k++) begin
+              lines.push_back(make_addr(bank, set, 1600 + 2 * owner + k, k));
+            end
+          end
+        end
+      end
+      warm(lines, MESI_E);
+      ids.delete();
+      foreach (lines[i]) begin
+        ids.push_back(post_store(lines[i], owner, 1, random_data(), $urandom() | 32'h0000_0001, 0));
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        if (r.status !== ST_DONE || r.retries < 1) begin
+          fail($sformatf("C line sweep: speculative store of ctx %0d to %h answered %0d after %0d retries",
+            owner, lines[i], r.status, r.retries));
+        end
+      end
+
+      for (int pass = 0; pass < 2; pass++) begin
+        gang(pass ? OP_RESTORE : OP_COMMIT, pass ? owner : other, r);
+        expect_status($sformatf("C line sweep: %s of ctx %0d", pass ? "restore" : "commit", pass ? owner : other), r.status, ST_DONE);
+        ids.delete();
+        foreach (lines[i]) begin
+          q = blank_request(i % 2);
+          q.addr = lines[i];
+          q.ctx = other;
+          q.auto_miss = 0;
+          post(q);
+          ids.push_back(q.id);
+        end
+        foreach (ids[i]) begin
+          wait_done(ids[i], r);
+          if (r.status !== ST_DONE || r.conflict !== !pass) begin
+            fail($sformatf("C line sweep: load of %h by ctx %0d %s the restore of ctx %0d answered %0d conflict %0d",
+              lines[i], other, pass ? "after" : "before", owner, r.status, r.conflict));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_version();
     logic [43:0] line_addr;
     req_t q;
@@ -3293,9 +3384,9 @@ module dingo_l1d_tb;
       void'(post_gang(OP_RESTORE, 2'd3, t0 + 220));
       foreach (ids[i]) begin
         wait_done(ids[i], r);
-        if (r.status !== ST_DONE || r.responses != 1 || r.answered - r.accept > 6) begin
-          fail($sformatf("DR-06 load %0d answered %0d after %0d answers, %0d cycles after its accept",
-            ids[i], r.status, r.responses, r.answered - r.accept));
+        if (r.status !== ST_DONE || r.responses != 1 || r.last_edge > HIT_LIMIT_EDGE) begin
+          fail($sformatf("DR-06 load %0d answered %0d after %0d answers, valid from edge %0d after its accept",
+            ids[i], r.status, r.responses, r.last_edge));
         end
       end
       wait_quiet();
@@ -3380,6 +3471,7 @@ module dingo_l1d_tb;
     signature_banks();
     wait_quiet();
     expect_no_tag_errors("STATUS after the version cases");
+    c_line_sweep();
     core_reset(6);
     wait_core_ready();
     wait_config();
@@ -3564,6 +3656,89 @@ module dingo_l1d_tb;
     apb_write(REG_STATUS, 32'h0000_0003);
   endtask
 
+  // CORRECTION OF EVERY DATA BIT
+  // Bit p of the tag and MESI field gets a single error in one line of set p in every
+  // bank, written by a share probe under the injection. With the injection off, the first
+  // load of each line is retried, and a resent load must then hit, so a bit that the scrub
+  // leaves wrong loses its line. A MESI bit left wrong shows in the state that the
+  // invalidate probes of sets 30 and 31 report.
+  function automatic int correct_tag(int position);
+    return 30'h2B4_0000 ^ (position << 9) ^ position;
+  endfunction
+
+  task automatic correct_sweep();
+    logic [43:0] list [$];
+    int pids [$];
+    int ids [$];
+    probe_answer_t ans;
+    result_t r;
+    req_t q;
+
+    for (int p = 0; p < 32; p++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        list.push_back(make_addr(bank, p, correct_tag(p), 0));
+      end
+    end
+    warm(list, MESI_E);
+    wait_quiet();
+
+    for (int p = 0; p < 32; p++) begin
+      set_inject(32'h0000_0040 | p);
+      pids.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        pids.push_back(post_probe(list[8 * p + bank], 1'b1, 1, 0));
+      end
+      foreach (pids[i]) begin
+        wait_probe(pids[i], ans);
+        expect_true($sformatf("correction sweep: share probe of %h missed", list[8 * p + i]), ans.hit);
+      end
+    end
+    set_inject(0);
+
+    for (int p = 0; p < 32; p++) begin
+      ids.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        q = blank_request(bank % 2);
+        q.addr = list[8 * p + bank];
+        q.ctx = p % 4;
+        q.auto_retry = 0;
+        q.auto_miss = 0;
+        post(q);
+        ids.push_back(q.id);
+      end
+      foreach (ids[i]) begin
+        wait_done(ids[i], r);
+        expect_status($sformatf("correction sweep: first load of %h with bit %0d in error", list[8 * p + i], p), r.status, ST_RETRY);
+      end
+    end
+    ids.delete();
+    foreach (list[i]) begin
+      q = blank_request(i % 2);
+      q.addr = list[i];
+      q.ctx = (i / 8) % 4;
+      q.auto_miss = 0;
+      post(q);
+      ids.push_back(q.id);
+    end
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+      expect_status($sformatf("correction sweep: load of %h after the scrub of bit %0d", list[i], i / 8), r.status, ST_DONE);
+    end
+
+    pids.delete();
+    for (int i = 8 * 30; i < 8 * 32; i++) begin
+      pids.push_back(post_probe(list[i], 1'b0, 1, 0));
+    end
+    foreach (pids[i]) begin
+      wait_probe(pids[i], ans);
+      expect_true($sformatf("correction sweep: invalidate probe of %h answered hit %0d state %0d", list[8 * 30 + i], ans.hit, ans.state),
+        ans.hit && ans.state == MESI_S);
+    end
+    wait_status_bit(1, "correction sweep");
+    tick(400);
+    apb_write(REG_STATUS, 32'h0000_0003);
+  endtask
+
   task automatic test_ecc();
     result_t r;
     logic [43:0] a;
@@ -3578,6 +3753,7 @@ module dingo_l1d_tb;
 
     inject_sweep();
     scrub_sweep();
+    correct_sweep();
 
     // Single bit: retry, scrub, hit
     a = make_addr(1, 5, 90, 0);
@@ -3588,23 +3764,26 @@ module dingo_l1d_tb;
     apb_write(REG_STATUS, 32'h0000_0002);
     apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0103, "STATUS after clearing CORR");
 
-    // Double bit: error, invalidated way, address captured
-    b = make_addr(2, 6, 91, 1);
-    fill_with_injection(b, 32'h0000_4040 | (41 << 8) | 43, MESI_E);
-    set_inject(0);
-    error_status_allowed = 1;
-    single_load(PORT_LD0, b, 2'd2, r);
-    expect_status("load meeting an uncorrectable tag error", r.status, ST_ERROR);
-    error_status_allowed = 0;
-    wait_status_bit(0, "uncorrectable error");
-    apb_expect(REG_ERR_LO, {b[31:6], 6'd0}, 32'hFFFF_FFC0, "ERR_ADDR_LO");
-    apb_expect(REG_ERR_HI, {20'd0, b[43:32]}, 32'h0000_0FFF, "ERR_ADDR_HI");
-    single_load(PORT_LD1, b, 2'd2, r);
-    expect_status("load after the failing way was invalidated", r.status, ST_MISS);
-    load(PORT_LD0, b, 2'd3, 0, 0, r);
-    expect_status("load after the refill", r.status, ST_DONE);
-    apb_write(REG_STATUS, 32'h0000_0003);
-    apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0103, "STATUS after clearing both");
+    // Double bit: error, invalidated way, address captured. The second line has every
+    // address bit of the first inverted, so each bit of ERR_ADDR is seen at 0 and at 1.
+    for (int k = 0; k < 2; k++) begin
+      b = k ? make_addr(5, 25, 30'h3FFF_FFA4, 0) : make_addr(2, 6, 91, 1);
+      fill_with_injection(b, 32'h0000_4040 | (41 << 8) | 43, MESI_E);
+      set_inject(0);
+      error_status_allowed = 1;
+      single_load(PORT_LD0, b, 2'd2, r);
+      expect_status("load meeting an uncorrectable tag error", r.status, ST_ERROR);
+      error_status_allowed = 0;
+      wait_status_bit(0, "uncorrectable error");
+      apb_expect(REG_ERR_LO, {b[31:6], 6'd0}, 32'hFFFF_FFC0, "ERR_ADDR_LO");
+      apb_expect(REG_ERR_HI, {20'd0, b[43:32]}, 32'h0000_0FFF, "ERR_ADDR_HI");
+      single_load(PORT_LD1, b, 2'd2, r);
+      expect_status("load after the failing way was invalidated", r.status, ST_MISS);
+      load(PORT_LD0, b, 2'd3, 0, 0, r);
+      expect_status("load after the refill", r.status, ST_DONE);
+      apb_write(REG_STATUS, 32'h0000_0003);
+      apb_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0103, "STATUS after clearing both");
+    end
 
     // A fill and a probe meeting a correctable error in their set are retried inside
     e = make_addr(5, 9, 94, 0);
@@ -3680,7 +3859,8 @@ module dingo_l1d_tb;
   // that takes another line's write shows in the answer. The second line is filled clean
   // and made dirty by a store, which covers the pipeline's write. Once the whole bank is
   // full, every gang operation of every context runs over the Normal lines, which must
-  // then still hit without conflict, and an invalidate probe finds each line clean.
+  // then still hit without conflict. Speculative loads of every line follow, which must
+  // leave the dirty flops alone, and an invalidate probe then finds each line clean.
   // Each part starts with a core reset, which empties the cache, so the eight lines of a
   // set take its eight ways. The banks are spread over four runs to keep each run short.
   // The set is part of the tag, so that a tag macro address fault shows as a wrong word.
@@ -3752,6 +3932,32 @@ module dingo_l1d_tb;
           fail($sformatf("sweep: load %0d of bank %0d after the gang operations answered %0d conflict %0d",
             i, bank, r.status, r.conflict));
         end
+      end
+
+      // Speculative loads of the clean lines mark read bits only, and the restores clear
+      // those bits again before the probes, so that the probes alert nobody.
+      loads.delete();
+      for (int set = 0; set < 32; set++) begin
+        for (int t = 0; t < 8; t++) begin
+          q = blank_request((set + t + 1) % 2);
+          q.addr = make_addr(bank, set, sweep_tag(t, set), (t + 1) % 2);
+          q.ctx = (set + t + 1) % 4;
+          q.spec = 1;
+          q.auto_retry = 0;
+          q.auto_miss = 0;
+          post(q);
+          loads.push_back(q.id);
+        end
+      end
+      foreach (loads[i]) begin
+        wait_done(loads[i], r);
+        if (r.status !== ST_DONE || r.conflict !== 1'b0) begin
+          fail($sformatf("sweep: speculative load %0d of bank %0d answered %0d conflict %0d", i, bank, r.status, r.conflict));
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        gang(OP_RESTORE, c, r);
+        expect_status("sweep: restore after the speculative loads", r.status, ST_DONE);
       end
 
       for (int set = 0; set < 32; set++) begin
@@ -4395,6 +4601,543 @@ module dingo_l1d_tb;
     version_round(make_addr(7, 15, 830, 0), 2'd1, OP_COMMIT, "allocation restored");
   endtask
 
+
+  // REQUEST STAGE
+  // Every core answer of these cases that meets no bank conflict must come in its slot.
+  function automatic void expect_slot(string what, result_t r);
+    if (r.first_edge != ANSWER_EDGE) begin
+      fail($sformatf("%s: first answer valid from edge %0d after its accept, expected edge %0d", what, r.first_edge, ANSWER_EDGE));
+    end
+  endfunction
+
+  function automatic int post_single(int port, logic [43:0] addr, logic [1:0] ctx, longint not_before);
+    req_t q;
+    q = blank_request(port);
+    q.addr = addr;
+    q.ctx = ctx;
+    q.auto_miss = 0;
+    q.not_before = not_before;
+    post(q);
+    return q.id;
+  endfunction
+
+  task automatic wait_cycle(input longint at);
+    while (cycle < at) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // STORE IN THE STAGE AS A COMMIT REACHES THE HEAD OF THE STORE PORT
+  // Context 1 reads line X, context 2 stores to X, and context 1's commit follows on the
+  // store port 0 to 4 cycles behind, so that the store can still be in its bank's request
+  // stage when the commit is at the head of the port. In the second and third rounds a
+  // speculative store of context 3 to another line of the bank starts a version creation
+  // one cycle, and then four or five cycles, ahead of the store, so that the store meets
+  // the starting sequence in the bank, or the falling ready in the stage. A store answered
+  // done first is before the commit, which must fail and alert context 1. A store answered
+  // retry first has changed nothing and is sent again behind the commit, which must then
+  // be done.
+  task automatic stage_store_gang();
+    logic [43:0] x;
+    logic [43:0] y;
+    logic [43:0] list [$];
+    int id_create;
+    int id_store;
+    int id_gang;
+    int mask;
+    longint t0;
+    result_t r;
+    result_t rs;
+    result_t rg;
+
+    for (int round = 0; round < 3; round++) begin
+      for (int gap = 0; gap <= 4; gap++) begin
+        x = make_addr(gap + round, 4 + gap, 1700 + round, 0);
+        y = make_addr(gap + round, 10 + gap, 1703 + round, 0);
+        list = '{x, y};
+        warm(list, MESI_E);
+        load(PORT_LD0, x, 2'd1, 1, 0, r);
+        expect_status("stage, store ahead of a commit: speculative load", r.status, ST_DONE);
+        wait_quiet();
+        t0 = cycle + 8;
+        if (round != 0) begin
+          id_create = post_store(y, 2'd3, 1, random_data(), 32'hFFFF_FFFF, (round == 1) ? t0 - 1 : t0 - 4 - gap % 2);
+        end
+        id_store = post_store(x, 2'd2, 0, random_data(), 32'hFFFF_FFFF, t0);
+        id_gang = post_gang(OP_COMMIT, 2'd1, t0 + 1 + gap);
+        wait_done(id_store, rs);
+        wait_done(id_gang, rg);
+        expect_slot($sformatf("stage, store %0d cycles ahead of a commit, round %0d", gap + 1, round), rs);
+        expect_status("stage, store ahead of a commit: store", rs.status, ST_DONE);
+        if (rs.first_status == ST_DONE) begin
+          expect_status($sformatf("stage, commit %0d cycles behind a store that was done at once, round %0d", gap + 1, round),
+            rg.status, ST_FAILED);
+          tick(40);
+          mask = alert_mask_since(t0);
+          expect_true($sformatf("stage, commit behind a store: alerts %b do not include ctx 1", mask[3:0]), mask[1]);
+        end else begin
+          expect_status("stage, store ahead of a commit: first answer", rs.first_status, ST_RETRY);
+          expect_status($sformatf("stage, commit %0d cycles behind a store that was retried, round %0d", gap + 1, round),
+            rg.status, ST_DONE);
+        end
+        if (round != 0) begin
+          wait_done(id_create, r);
+          expect_status("stage, store ahead of a commit: speculative store", r.status, ST_DONE);
+          gang(OP_RESTORE, 2'd3, r);
+        end
+        gang(OP_RESTORE, 2'd1, r);
+      end
+    end
+  endtask
+
+  // GANG OPERATION WITH ANOTHER CONTEXT'S LOADS IN THE STAGE
+  // Context 0 holds a pair on line X, and Z is a Normal line of the same set. Context 1
+  // loads X on ld0, and X and Z in turn on ld1, in every cycle while context 0 commits,
+  // and in the second round restores, so that loads of the set stand in the stage as the
+  // gang command passes it. Each answer must be the whole view from before the operation
+  // or the whole view from after it. Once a port has seen the view after, it must not see
+  // the one before again, and a load accepted after the gang's answer was taken must see
+  // the view after.
+  task automatic stage_gang_loads();
+    logic [43:0] x;
+    logic [43:0] z;
+    logic [43:0] list [$];
+    logic [255:0] before_data;
+    logic [255:0] after_data;
+    logic [255:0] z_data;
+    snap_t s;
+    int ids [2][$];
+    int id_gang;
+    bit seen_after;
+    bit is_before;
+    bit is_after;
+    longint t0;
+    result_t r;
+    result_t rg;
+    req_t q;
+
+    for (int round = 0; round < 2; round++) begin
+      x = make_addr(3 + 3 * round, 14 + round, 1710 + round, 0);
+      z = make_addr(3 + 3 * round, 14 + round, 1712 + round, 1);
+      list = '{x, z};
+      warm(list, MESI_E);
+      make_pair(x, 2'd0, "stage, gang with loads");
+      wait_quiet();
+      s = current_snap(line_of(x));
+      before_data = s.committed[255:0];
+      after_data = round ? s.committed[255:0] : s.spec[255:0];
+      s = current_snap(line_of(z));
+      z_data = s.committed[511:256];
+      t0 = cycle + 4;
+      for (int p = 0; p < 2; p++) begin
+        ids[p].delete();
+        for (int j = 0; j < 32; j++) begin
+          q = blank_request(p);
+          q.addr = (p == 1 && j % 2 == 1) ? z : x;
+          q.ctx = 2'd1;
+          q.not_before = t0 + j;
+          post(q);
+          ids[p].push_back(q.id);
+        end
+      end
+      id_gang = post_gang(round ? OP_RESTORE : OP_COMMIT, 2'd0, t0 + 12);
+      wait_done(id_gang, rg);
+      expect_status($sformatf("stage, gang with loads, round %0d: gang operation", round), rg.status, ST_DONE);
+      for (int p = 0; p < 2; p++) begin
+        seen_after = 0;
+        foreach (ids[p][j]) begin
+          wait_done(ids[p][j], r);
+          if (r.status !== ST_DONE || r.responses != 1) begin
+            fail($sformatf("stage, gang with loads: ld%0d load %0d answered %0d after %0d answers", p, j, r.status, r.responses));
+          end else if (p == 1 && j % 2 == 1) begin
+            expect_true($sformatf("stage, gang with loads: load %0d of the Normal line answered conflict %0d with other data", j, r.conflict),
+              r.data === z_data && r.conflict === 1'b0);
+          end else begin
+            is_before = r.data === before_data && r.conflict === 1'b1;
+            is_after = r.data === after_data && r.conflict === 1'b0;
+            if (!is_before && !is_after) begin
+              fail($sformatf("stage, gang with loads, round %0d: ld%0d load %0d (accepted %0d) has neither view: conflict %0d, data %s",
+                round, p, j, r.accept, r.conflict, r.data === before_data ? "before" : r.data === after_data ? "after" : "other"));
+            end else if (is_before && (seen_after || r.accept > rg.answered)) begin
+              fail($sformatf("stage, gang with loads, round %0d: ld%0d load %0d (accepted %0d) sees the state before the gang, answered at %0d",
+                round, p, j, r.accept, rg.answered));
+            end
+            seen_after |= is_after;
+          end
+        end
+        expect_true($sformatf("stage, gang with loads, round %0d: ld%0d never saw the state after the gang", round, p), seen_after);
+      end
+      all_views(x, -1, "stage, gang with loads, after the gang");
+    end
+  endtask
+
+  // VERSION CREATION WITH THE NEXT REQUEST IN THE STAGE
+  // A speculative store of context 0 to line Y starts a version creation, and a load of
+  // context 1 to line W of the same bank follows 0 to 6 cycles behind it, so that at one
+  // of the distances the load waits in the request stage as the bank's ready falls. This
+  // is the pipeline model's counterexample for the stage (READY_AT_STAGE), whose case
+  // wants the load 2, 3 and 4 cycles behind the store answered retry, in its slot. At the
+  // other distances each load is answered once, never before its slot, with retry or W's
+  // data. Every load hits when it is sent again.
+  task automatic stage_creation();
+    logic [43:0] y;
+    logic [43:0] w;
+    logic [43:0] list [$];
+    int id_store;
+    int id_load;
+    longint t0;
+    result_t r;
+    result_t rs;
+
+    for (int d = 0; d <= 6; d++) begin
+      y = make_addr(d + 1, 18, 1720 + d, 0);
+      w = make_addr(d + 1, 19, 1730 + d, 1);
+      list = '{y, w};
+      warm(list, MESI_E);
+      wait_quiet();
+      t0 = cycle + 4;
+      id_store = post_store(y, 2'd0, 1, random_data(), 32'hFFFF_FFFF, t0);
+      id_load = post_load(PORT_LD1, w, 2'd1, 0, 0, t0 + d);
+      wait_done(id_store, rs);
+      wait_done(id_load, r);
+      expect_status("stage, version creation: speculative store, first answer", rs.first_status, ST_RETRY);
+      expect_status("stage, version creation: speculative store", rs.status, ST_DONE);
+      expect_true($sformatf("stage, version creation: load meant %0d cycles behind the store was accepted %0d behind",
+        d, r.first_accept - rs.first_accept), r.first_accept - rs.first_accept == d);
+      // A load that finds its bank's ready already low waits at the port, so only the
+      // earliest slot holds for it.
+      if (r.first_edge < ANSWER_EDGE) begin
+        fail($sformatf("stage, load %0d cycles behind a version creation: first answer valid from edge %0d after its accept, before edge %0d",
+          d, r.first_edge, ANSWER_EDGE));
+      end
+      expect_true($sformatf("stage, load %0d cycles behind a version creation answered %0d first", d, r.first_status),
+        r.first_status == ST_RETRY || r.first_status == ST_DONE);
+      expect_status("stage, load behind a version creation", r.status, ST_DONE);
+      if (d >= 2 && d <= 4) begin
+        expect_status($sformatf("stage, load %0d cycles behind a version creation, first answer", d), r.first_status, ST_RETRY);
+        expect_slot($sformatf("stage, load %0d cycles behind a version creation", d), r);
+      end
+      gang(OP_RESTORE, 2'd0, r);
+    end
+  endtask
+
+  // FILLS AND PROBES IN THE STAGE AS THE BANK ANSWERS RETRY
+  // A speculative store starts a version creation in one bank, and a fill of line F and an
+  // invalidate probe of the dirty line P, both of the same bank, follow 0 to 7 cycles
+  // behind it, so that at some distance each meets the falling ready in the stage or the
+  // starting sequence in the bank and is retried inside the cache. The fill must still
+  // install F once, with the L2's data, and the probe must be answered once, with hit, M
+  // and P's data, and leave P invalid.
+  task automatic stage_l2_retry();
+    logic [43:0] y;
+    logic [43:0] f;
+    logic [43:0] pl;
+    logic [43:0] list [$];
+    int id_store;
+    int pid;
+    longint t0;
+    probe_answer_t ans;
+    result_t r;
+    result_t rs;
+
+    for (int d = 0; d <= 7; d++) begin
+      y = make_addr(d, 20, 1740 + d, 0);
+      f = make_addr(d, 21, 1750 + d, 0);
+      pl = make_addr(d, 22, 1760 + d, 1);
+      list = '{y, pl};
+      warm(list, MESI_E);
+      store(pl, 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
+      expect_status("stage, fill and probe: store making the probed line dirty", r.status, ST_DONE);
+      wait_quiet();
+      t0 = cycle + 4;
+      id_store = post_store(y, 2'd0, 1, random_data(), 32'hFFFF_FFFF, t0);
+      pid = post_probe(pl, 1'b0, 1, t0 + d);
+      wait_cycle(t0 + d - 1);
+      request_fill(line_of(f), MESI_E);
+      wait_done(id_store, rs);
+      wait_probe(pid, ans);
+      expect_true($sformatf("stage, probe %0d cycles behind a version creation answered hit %0d state %0d", d, ans.hit, ans.state),
+        ans.hit && ans.state == MESI_M);
+      wait_quiet();
+      expect_true($sformatf("stage, fill %0d cycles behind a version creation never completed", d),
+        fill_done_at.exists(line_of(f)) && fill_done_at[line_of(f)] >= t0);
+      wait_done(post_single(PORT_LD0, f, 2'd1, 0), r);
+      expect_status($sformatf("stage, load of the line filled %0d cycles behind a version creation", d), r.status, ST_DONE);
+      wait_done(post_single(PORT_LD1, pl, 2'd1, 0), r);
+      expect_status($sformatf("stage, load of the line probed %0d cycles behind a version creation", d), r.status, ST_MISS);
+      gang(OP_RESTORE, 2'd0, r);
+    end
+  endtask
+
+  // PROBES RIGHT BEHIND A RETRIED FILL
+  // As above, with two invalidate probes of the fill's own line accepted right after its
+  // second beat. The fill and the probes act in the order in which the ports took them, so
+  // the first probe answers hit with the L2's data, the second answers without hit, and
+  // the line is gone afterwards.
+  task automatic stage_probe_behind_fill();
+    logic [43:0] y;
+    logic [43:0] f;
+    logic [43:0] list [$];
+    int id_store;
+    int pids [2];
+    longint t0;
+    probe_answer_t ans [2];
+    result_t r;
+
+    for (int d = 0; d <= 5; d++) begin
+      y = make_addr(7 - d, 23, 1770 + d, 0);
+      f = make_addr(7 - d, 24, 1780 + d, 0);
+      list = '{y};
+      warm(list, MESI_E);
+      wait_quiet();
+      t0 = cycle + 4;
+      id_store = post_store(y, 2'd1, 1, random_data(), 32'hFFFF_FFFF, t0);
+      wait_cycle(t0 + d - 1);
+      fill_line(f, MESI_E);
+      pids[0] = post_probe(f, 1'b0, 1, 0);
+      pids[1] = post_probe(f, 1'b0, 1, 0);
+      for (int k = 0; k < 2; k++) begin
+        wait_probe(pids[k], ans[k]);
+      end
+      expect_true($sformatf("stage, first probe right behind a fill %0d cycles after a version creation answered hit %0d state %0d",
+        d, ans[0].hit, ans[0].state), ans[0].hit && ans[0].state == MESI_E);
+      expect_true($sformatf("stage, second probe right behind a fill %0d cycles after a version creation hit", d), !ans[1].hit);
+      wait_done(id_store, r);
+      expect_status("stage, probes behind a fill: speculative store", r.status, ST_DONE);
+      wait_done(post_single(PORT_LD0, f, 2'd2, 0), r);
+      expect_status($sformatf("stage, load of a line probed twice right behind its fill, distance %0d", d), r.status, ST_MISS);
+      gang(OP_RESTORE, 2'd1, r);
+    end
+  endtask
+
+  // PROBE BESIDE A FILL'S SECOND BEAT
+  // A share probe of line P is accepted in the cycle in which the L2 sends beat 1 of a fill
+  // of line F of the same bank, with 0 to 3 idle cycles between the beats. Both must act.
+  task automatic stage_probe_beside_beat();
+    logic [43:0] f;
+    logic [43:0] pl;
+    logic [43:0] list [$];
+    int pid;
+    probe_answer_t ans;
+    result_t r;
+
+    for (int g = 0; g <= 3; g++) begin
+      f = make_addr(2 * g, 25, 1790 + g, 0);
+      pl = make_addr(2 * g, 26, 1794 + g, 0);
+      list = '{pl};
+      warm(list, MESI_E);
+      wait_quiet();
+      fill_gap_force = g;
+      request_fill(line_of(f), MESI_E);
+      while (!(fill_active && fill_cur.line == line_of(f) && fill_next_beat)) begin
+        @(posedge clk);
+      end
+      pid = post_probe(pl, 1'b1, 1, fill_beat0_at + 1 + g);
+      wait_probe(pid, ans);
+      fill_gap_force = -1;
+      expect_true($sformatf("stage, share probe beside beat 1 after %0d idle cycles answered hit %0d state %0d", g, ans.hit, ans.state),
+        ans.hit && ans.state == MESI_E);
+      wait_quiet();
+      wait_done(post_single(PORT_LD0, f, 2'd3, 0), r);
+      expect_status($sformatf("stage, load of the line filled beside a probe, %0d idle cycles", g), r.status, ST_DONE);
+    end
+  endtask
+
+  // WAY-ALLOCATION WRITE WITH THE STAGES FULL
+  // Context 2 holds a pair on line X. The ways of contexts 0 and 1, which hold no S or C
+  // line, are swapped while the load ports read X and Normal lines in every cycle, as
+  // contexts 2 and 3, and the store port writes Normal lines as context 3. The ports keep
+  // to their own banks (ld0 banks 0 to 2, ld1 banks 3 to 5, st banks 6 and 7), because
+  // the stores are held while the configuration command waits and would otherwise meet
+  // the loads in a bank. The views of X are the same under both allocations, every load
+  // must be answered once and in its slot, and every store must be done.
+  task automatic stage_allocation();
+    logic [43:0] lines [8];
+    logic [43:0] x;
+    logic [43:0] list [$];
+    int loads [$];
+    int stores [$];
+    int off_slot;
+    longint t0;
+    req_t q;
+    result_t r;
+
+    x = make_addr(1, 28, 1800, 0);
+    for (int b = 0; b < 8; b++) begin
+      lines[b] = make_addr(b, 27, 1801 + b, 0);
+      list.push_back(lines[b]);
+    end
+    list.push_back(x);
+    warm(list, MESI_E);
+    make_pair(x, 2'd2, "stage, allocation write");
+    wait_quiet();
+    t0 = cycle + 4;
+    for (int k = 0; k < 240; k++) begin
+      q = blank_request(PORT_LD0);
+      q.addr = (k % 3 == 1 && (k / 3) % 2 == 1) ? x : lines[k % 3] | ((k / 6) % 2 << 5);
+      q.ctx = 2 + k % 2;
+      q.not_before = t0 + k;
+      post(q);
+      loads.push_back(q.id);
+      q = blank_request(PORT_LD1);
+      q.addr = lines[3 + k % 3] | ((k / 3) % 2 << 5);
+      q.ctx = 3 - k % 2;
+      q.not_before = t0 + k;
+      post(q);
+      loads.push_back(q.id);
+      q = blank_request(PORT_ST);
+      q.addr = lines[6 + k % 2] | ((k / 2) % 2 << 5);
+      q.ctx = 2'd3;
+      q.data = random_data();
+      q.be = 32'hFFFF_FFFF;
+      q.not_before = t0 + k;
+      post(q);
+      stores.push_back(q.id);
+    end
+    wait_cycle(t0 + 40);
+    apb_write(REG_SWAR, 32'h0000_A05F);
+    apb_write(REG_CWAR, 32'h0000_FA05);
+    wait_config();
+    off_slot = 0;
+    foreach (loads[i]) begin
+      wait_done(loads[i], r);
+      expect_status("stage, load during an allocation write", r.status, ST_DONE);
+      if (r.first_edge != ANSWER_EDGE) begin
+        if (off_slot == 0) begin
+          expect_slot($sformatf("stage, load %0d during an allocation write", i), r);
+        end
+        off_slot++;
+      end
+    end
+    expect_true($sformatf("stage: %0d of %0d loads during an allocation write answered out of their slot", off_slot, loads.size()),
+      off_slot == 0);
+    foreach (stores[i]) begin
+      wait_done(stores[i], r);
+      expect_status("stage, store during an allocation write", r.status, ST_DONE);
+    end
+    all_views(x, 2, "stage, pair after the allocation write");
+    apb_write(REG_SWAR, 32'h0000_A50F);
+    apb_write(REG_CWAR, 32'h0000_FA50);
+    wait_config();
+    gang(OP_RESTORE, 2'd2, r);
+  endtask
+
+  // CORE RESET WITH THE STAGES FULL
+  // The three ports issue to three banks in every cycle as the core reset is asserted, so
+  // every stage holds a request, and a fill waits at the fill port. The bench sends again
+  // whatever was not answered, so every port has a request waiting as the reset ends. Each
+  // must be accepted in the first cycle after the core domain leaves reset, which is two
+  // edges after rst_n rises. The first store may wait for the reload of the allocation,
+  // which ends within 50 cycles of the release, and must then be answered in its slot.
+  task automatic stage_reset();
+    logic [43:0] lines [8];
+    logic [43:0] list [$];
+    logic [43:0] f;
+    int ids [$];
+    longint t0;
+    longint released;
+    req_t q;
+    result_t r;
+
+    for (int b = 0; b < 8; b++) begin
+      lines[b] = make_addr(b, 29, 1810 + b, 0);
+      list.push_back(lines[b]);
+    end
+    f = make_addr(4, 30, 1820, 0);
+    warm(list, MESI_E);
+    wait_quiet();
+    t0 = cycle + 4;
+    for (int k = 0; k < 60; k++) begin
+      for (int p = 0; p < 3; p++) begin
+        q = blank_request(p);
+        q.addr = lines[(k + 3 * p) % 8] | ((k / 8) % 2 << 5);
+        q.ctx = (k + p) % 4;
+        q.not_before = t0 + k;
+        if (p == PORT_ST) begin
+          q.data = random_data();
+          q.be = 32'hFFFF_FFFF;
+        end
+        post(q);
+        ids.push_back(q.id);
+      end
+    end
+    wait_cycle(t0 + 30);
+    @(negedge clk);
+    rst_n = 1'b0;
+    tick(3);
+    request_fill(line_of(f), MESI_E);
+    tick(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+    for (int p = 0; p < 4; p++) begin
+      accept_since[p] = -1;
+    end
+    wait_core_ready();
+    tick(4);
+    for (int p = 0; p < 4; p++) begin
+      expect_true($sformatf("stage, reset: the request waiting at %s through the reset was accepted %0d cycles after rst_n rose",
+        p == 3 ? "the fill port" : p == PORT_ST ? "st" : p ? "ld1" : "ld0", accept_since[p] - released),
+        accept_since[p] - released == 2);
+    end
+    foreach (ids[i]) begin
+      wait_done(ids[i], r);
+      expect_status("stage, reset: request of the stream", r.status, ST_DONE);
+      if (i % 3 == PORT_ST && r.first_accept == accept_since[PORT_ST]) begin
+        expect_true($sformatf("stage, reset: first store after the reset answered from %0d cycles after rst_n rose",
+          r.first_accept + r.first_edge - released), r.first_accept + r.first_edge - released <= 50 + ANSWER_EDGE);
+      end
+    end
+    wait_quiet();
+    wait_config();
+  endtask
+
+  // WAY ALLOCATION AFTER A CORE RESET
+  // The allocation is rotated by two ways before a core reset. A fill of line Y is ready at
+  // the fill port as the reset ends, and context 1's speculative store to Y waits right
+  // behind it, so that the pair is made while the core copies of SWAR and CWAR are
+  // reloaded. The pair must follow the written allocation, so that every context sees
+  // exactly the view that the version protocol gives it.
+  task automatic stage_reset_allocation();
+    logic [43:0] y;
+    int id;
+    result_t r;
+
+    y = make_addr(6, 3, 1830, 0);
+    apb_write(REG_SWAR, 32'h0000_50FA);
+    apb_write(REG_CWAR, 32'h0000_A50F);
+    wait_config();
+    @(negedge clk);
+    rst_n = 1'b0;
+    tick(3);
+    request_fill(line_of(y), MESI_E);
+    id = post_store(y, 2'd1, 1, random_data(), 32'hFFFF_FFFF, 0);
+    tick(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_done(id, r);
+    expect_status("stage, speculative store right after a core reset", r.status, ST_DONE);
+    wait_config();
+    all_views(y, 1, "stage, pair made right after a core reset");
+    gang(OP_RESTORE, 2'd1, r);
+    apb_write(REG_SWAR, 32'h0000_A50F);
+    apb_write(REG_CWAR, 32'h0000_FA50);
+    wait_config();
+  endtask
+
+  task automatic test_stage();
+    stage_store_gang();
+    stage_gang_loads();
+    stage_creation();
+    stage_l2_retry();
+    stage_probe_behind_fill();
+    stage_probe_beside_beat();
+    stage_allocation();
+    stage_reset();
+    stage_reset_allocation();
+    expect_no_tag_errors("STATUS after the stage cases");
+  endtask
+
   // RANDOM RUN
   task automatic test_random();
     result_t r;
@@ -4512,6 +5255,7 @@ module dingo_l1d_tb;
     gang_latency_max = -1;
     ld_valid_since[0] = 0;
     ld_valid_since[1] = 0;
+    st_valid_since = 0;
     window_from = -1;
     window_to = -1;
     window_bytes = 0;
@@ -4530,6 +5274,10 @@ module dingo_l1d_tb;
 
     fill_active = 0;
     fill_next_beat = 0;
+    fill_beat0_at = -1;
+    for (int p = 0; p < 4; p++) begin
+      accept_since[p] = 0;
+    end
     fill_gap_left = 0;
     fill_line_data = '0;
     fill_cur.line = '0;
@@ -4614,6 +5362,7 @@ module dingo_l1d_tb;
       "reset_apb": test_reset_apb();
       "apb": test_apb();
       "random": test_random();
+      "stage": test_stage();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
 
@@ -4628,11 +5377,11 @@ module dingo_l1d_tb;
       end
     end
     // Fixed latencies, as edges counted from the accept at the port. The way select is
-    // registered two edges before the response leaves the top, and the tag read is two
-    // edges after the accept, so its cycle count follows from the hit latency.
+    // registered two edges before the response is valid, and the tag read is three edges
+    // after the accept, so its cycle count follows from the hit latency.
     if (hit_valid_edge_max >= 0) begin
       $display("FIGURE load_hit_latency_cycles %0d", hit_valid_edge_max);
-      $display("FIGURE way_select_cycles %0d", hit_valid_edge_max - 4);
+      $display("FIGURE way_select_cycles %0d", hit_valid_edge_max - 5);
     end
     if (gang_latency_max >= 0) begin
       $display("FIGURE gang_latency_cycles %0d", gang_latency_max);

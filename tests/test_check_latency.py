@@ -53,3 +53,11 @@ def test_unreadable_log_fails(tmp_path):
     code, output = run_check(tmp_path / "absent.log")
     assert code == 1, output
     assert "cannot be read" in output
+
+
+def test_stage_figures_pass():
+    code, output = run_check(CASES / "stage")
+    assert code == 0, output
+    assert "PASS load_hit_latency_cycles: 6 (limit 6, largest in test=workload.log)" in output
+    assert "PASS gang_latency_cycles: 3 (limit 4" in output
+    assert "latency check of 2 logs: PASS" in output
