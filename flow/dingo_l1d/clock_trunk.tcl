@@ -216,10 +216,21 @@ set bank_targets [offset_targets $::env(REPORTS_DIR)]
 set goals [lmap corner $::env(CORNERS) {
     tcl::mathfunc::max {*}[lmap entry $bank_pins {clock_arrival [lindex $entry 2] $corner}]
 }]
+
+# A row's pins can be aimed earlier than the latest pin by CLOCK_ROW_AIM (ps at SS and
+# FF, south row first), for a difference between the estimate and the routed wire that
+# a routed run has shown.
+set row_aims [dict create]
+foreach row [lsort -integer [dict keys $rows]] {slow fast} $::env(CLOCK_ROW_AIM) {
+    if {$row ne ""} {
+        dict set row_aims $row [list $slow $fast]
+    }
+}
 foreach entry $bank_pins {
     lassign $entry x y pin
-    set trims [trim $pin [list bank_lead $pin $goals] $bank_targets \
+    set pin_goals [lmap goal $goals aim [dict get $row_aims [expr {round($y)}]] {expr {$goal - $aim}}]
+    set trims [trim $pin [list bank_lead $pin $pin_goals] $bank_targets \
         [list $x [expr {$y - $::env(BANK_ROW_GAP) - 0.5}]]]
-    set early [lmap value [bank_lead $pin $goals] {format %.1f $value}]
+    set early [lmap value [bank_lead $pin $pin_goals] {format %.1f $value}]
     utl::info FLW 173 "clock trunk: [get_full_name $pin] [join $early] ps early after $trims trims"
 }

@@ -10,6 +10,10 @@ export BANK_CLOCK_REPORT ?= $(BANK_VIEWS)/../reports/asap7/l1d_bank/base/final/c
 # After the tree, the banks' registers are brought this much later than the top's, in
 # ps at SS and FF.
 export CLOCK_BANK_AIM = 0 0
+
+# Each row's bank pins are aimed this much earlier than the latest pin, in ps at SS and
+# FF, south row first.
+export CLOCK_ROW_AIM ?= 0 0 0 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
