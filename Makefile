@@ -63,12 +63,14 @@ ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-
 
 # SIGN-OFF OF EVERY LEVEL
 # Each level is rebuilt to GDS first, the top with its ECO; the top needs the bank's routed
-# views and GDS.
+# views and GDS. A whole run writes its record into runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+
 signoff-bank: bank-final bank-abstract
-	$(SIGNOFF) run signoff/l1d_bank.toml -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 signoff-top: bank-final bank-abstract top-eco
-	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(FLOW_THREADS)
+	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what the sign-off command does not measure. They read the
 # routed levels and both sign-off reports, so they follow the two runs.
