@@ -91,11 +91,11 @@ Layer  Width (um)  Pitch (um)  Use
 =====  ==========  ==========  ===================================================
 M9     1.6         20          VDD and VSS straps, north-south, the block's pins
 M8     1.2         5           east-west, across the whole die
-M7     0.544       12.117      VDD and VSS pairs, 0.16 um apart, north-south; one
-                               pair runs over the middle of every bank
+M7     0.544       12.117      VDD and VSS pairs, 0.16 um apart, north-south, with
+                               one pair over the middle of every bank
 M6     0.288       21.6        pairs in the strip, the end margins and the channel
-                               between the rows; over a bank, the bank's own M6
-                               straps (4.32 um pitch) take their place
+                               between the rows (over a bank, the bank's own M6
+                               straps at 4.32 um take their place)
 M5     0.12        4.32        on the rows, joined to the M1 and M2 rails
 =====  ==========  ==========  ===================================================
 
@@ -109,14 +109,16 @@ M7 spans over the south row enough open tracks. Cut pitches of 0.078 um on V6 an
 Supply bumps
 ~~~~~~~~~~~~
 
-The cache is a block of the core, and the core's package puts an area array of bumps
-over the whole die, so the supply enters from above every part of the cache and not
-from its edges. The *Design plan*, section Power, therefore counts the static drop from
-the supply bumps on M9, which are the top's real feed points, and not from all of its
-M9 straps, which would hide the drop along the mesh. No package drawing is given for
-the cache. We take 16 um pads on a 40 um pitch per rail, with the two rails in a
-checkerboard, as the micro-bump array that such a die carries. The model is part of
-the limit and is not changed to meet it.
+The bump model follows the *Design plan*, section Power, which counts the top's static
+drop from the real supply bumps on M9. The cache is a block of the core and has no
+package of its own, and no package drawing is given for it. We assume that the chip is
+a flip-chip die whose area array of bumps covers the cache as it covers the rest of the
+core, so the supply enters from above every part of the cache and not from its edges.
+For that array we take 16 um pads on a 40 um pitch per rail, with the two rails in a
+checkerboard. Feeding the check at every M9 strap instead would hide the drop along the
+mesh between bumps, and feeding it at the die's edge would stand for a wire-bonded
+package, which a block inside a core does not have. The model is part of the limit and
+is not changed to meet it.
 
 Each rail has its own square grid of pads on the M9 straps, and the VSS grid is offset
 from the VDD grid by half a pitch in both directions. Every pad is centred on an M9
@@ -147,8 +149,9 @@ Not yet closed
 --------------
 
 * The top's sign-off: setup at SS misses by about 300 ps on the request paths to the
-  far banks, and the IR drop at the banks' supply pins is 4.27% on VDD and 5.36% on
-  VSS against the top's 2.0% (record dingo_l1d-10).
+  far banks (record dingo_l1d-10). The IR drop was 4.27% on VDD and 5.36% on VSS
+  against the top's 2.0% there. The grid of record dingo_l1d-12 estimates 1.50% and
+  1.69%, and its sign-off ir and drc checks have not run yet.
 * The rebudget of the bank's ports from flat timing, which follows the top's closure.
 * The cache's clock insertion delay. After routing, the top's registers see the clock
   817 ps after ``clk`` on average at SS and 506 ps at FF (routed clock report of the
