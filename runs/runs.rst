@@ -286,3 +286,30 @@ failing test.
      - none
      - not placed
      - request register stage per bank: 39,487 cells, 12,632 flops at synthesis, equivalent; load hit valid from edge 6
+   * - l1d_bank-06
+     - GDS, checks with --only
+     - +28.0 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - not read
+     - output registers at the pins: rsp +325.2 ps and l2 +254.7 ps of setup slack at SS inside the bank; starting utilization 56.1% over the floorplan check's band
+   * - dingo_l1d-12
+     - GDS, own drop estimate
+     - -236.2
+     - not read
+     - +9.6
+     - none on M7
+     - 0 (router)
+     - not read
+     - crossing straps M6 to M9 over the banks: estimated drop VDD 1.50%, VSS 1.69%; sign-off ir and drc not run on this layout
+   * - bench-03
+     - bench and mutants, stage RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - test=stage and cases for the second-draw survivors; seed-2 mutants top 28 of 30, bank 26 of 30; load hit 6, gang 3
