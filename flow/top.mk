@@ -174,9 +174,9 @@ $(TOP_FINAL)/dingo_l1d.gds: $(TOP_RESULTS)/6_final.gds flow/dingo_l1d/routed_rep
 	LEVEL_SPEF=$(TOP_RESULTS)/6_final.spef \
 	$(PNR_RUN) flow/dingo_l1d/routed_report.tcl > $(TOP_LOGS)/6_3_routed_report.log 2>&1 \
 	  || { tail -5 $(TOP_LOGS)/6_3_routed_report.log; exit 1; }
+	rm -f $(TOP_REPORTS)/final/clock.rpt
 	$(TOP_LEVEL_VARS) LEVEL_DB=$(TOP_RESULTS)/6_final.odb LEVEL_REPORTS=$(TOP_REPORTS)/final \
 	LEVEL_SPEF=$(TOP_RESULTS)/6_final.spef \
-	rm -f $(TOP_REPORTS)/final/clock.rpt
 	$(PNR_RUN) flow/dingo_l1d/clock_report.tcl > $(TOP_LOGS)/6_4_clock_report.log 2>&1 \
 	  || { grep -q '^tree buffers' $(TOP_REPORTS)/final/clock.rpt && grep '^FAIL' $(TOP_LOGS)/6_4_clock_report.log; } \
 	  || { tail -5 $(TOP_LOGS)/6_4_clock_report.log; exit 1; }
@@ -247,9 +247,9 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 	LEVEL_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	$(PNR_RUN) flow/dingo_l1d/routed_report.tcl > $(TOP_ECO_LOGS)/6_3_routed_report.log 2>&1 \
 	  || { tail -5 $(TOP_ECO_LOGS)/6_3_routed_report.log; exit 1; }
+	rm -f $(TOP_ECO_REPORTS)/final/clock.rpt
 	$(TOP_LEVEL_VARS) LEVEL_DB=$(TOP_ECO_RESULTS)/6_final.odb LEVEL_REPORTS=$(TOP_ECO_REPORTS)/final \
 	LEVEL_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-	rm -f $(TOP_ECO_REPORTS)/final/clock.rpt
 	$(PNR_RUN) flow/dingo_l1d/clock_report.tcl > $(TOP_ECO_LOGS)/6_4_clock_report.log 2>&1 \
 	  || { grep -q '^tree buffers' $(TOP_ECO_REPORTS)/final/clock.rpt && grep '^FAIL' $(TOP_ECO_LOGS)/6_4_clock_report.log; } \
 	  || { tail -5 $(TOP_ECO_LOGS)/6_4_clock_report.log; exit 1; }
