@@ -12,8 +12,10 @@ export BANK_CLOCK_REPORT ?= $(BANK_VIEWS)/../reports/asap7/l1d_bank/base/final/c
 export CLOCK_BANK_AIM = 0 0
 
 # Each row's bank pins are aimed this much earlier than the latest pin, in ps at SS and
-# FF, south row first.
-export CLOCK_ROW_AIM ?= 0 0 0 0
+# FF, south row first. The south row's branches run along the lane under the south row,
+# and routed they came 40 to 52 ps later at SS and 8 to 14 ps at FF than the tree's
+# estimate put them (record dingo_l1d-16, run A).
+export CLOCK_ROW_AIM ?= 45 10 0 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
