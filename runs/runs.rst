@@ -313,3 +313,21 @@ failing test.
      - none
      - none
      - test=stage and cases for the second-draw survivors; seed-2 mutants top 28 of 30, bank 26 of 30; load hit 6, gang 3
+   * - dingo_l1d-16, A
+     - GDS
+     - -35.1 (clk), -435.5 (scan_en)
+     - -3,209,000
+     - +6.7
+     - 12,006
+     - 0 (after the routed repair)
+     - 246,793
+     - request stage, clock trunk and crossing-strap grid together; scan_en's bound made it the worst path; south banks 40 to 52 ps late at SS
+   * - dingo_l1d-16, B
+     - GDS
+     - +2.1
+     - 0
+     - +4.6
+     - 13,992
+     - 0
+     - 246,747
+     - scan_en out of the flow's timing and the south row aimed earlier: timing met in the flow, every bank's clock offset within target
