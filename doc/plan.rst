@@ -158,7 +158,9 @@ Unit                     Function
 ``l1d_replace``          Tree-PLRU per set. Version creation allocates only in the context's
                          two c-ways or two s-ways.
 ``l1d_bank_ctl``         The sequencer, and the retry of requests that meet it.
-``l1d_bank_out``         Response register at the pins.
+``l1d_bank_out``         Response register at the pins, and a register of its own for the
+                         line that the sequencer copies between ways, so that the response
+                         register stays at the pins (record l1d_bank-06).
 =======================  ===================================================================
 
 Clock gates are instances of ``l1d_clock_gate``, an ICG whose test enable is
