@@ -58,7 +58,19 @@ def read_settings(path):
         match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    return settings
+
+    # A value may name another setting of the same file, as $(NAME).
+    def expand(value, depth=0):
+        if depth > 8:
+            raise ValueError(f"settings refer to each other in a loop: {value}")
+        def replace(ref):
+            if ref.group(1) not in settings:
+                return ref.group(0)
+            return expand(settings[ref.group(1)], depth + 1)
+
+        return re.sub(r"\$\((\w+)\)", replace, value)
+
+    return {name: expand(value) for name, value in settings.items()}
 
 
 def read_lefs(paths):

@@ -56,3 +56,21 @@ def test_pin_order_matches_specification():
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "pin_order.py"), "--check"],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
+
+
+def test_settings_that_name_each_other_in_a_loop_fail(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+
+    config = tmp_path / "config.mk"
+    config.write_text("export BANK_ROW_GAP = 1\nexport MACRO_ROWS_HALO_Y = $(BANK_ROW_GAP)\n"
+                      "export FIRST = $(SECOND)\nexport SECOND = $(FIRST)\n")
+    try:
+        check_floorplan.read_settings(config)
+    except ValueError as error:
+        assert "loop" in str(error)
+    else:
+        raise AssertionError("a loop of settings was read without an error")
+
+    config.write_text("export BANK_ROW_GAP = 1\nexport MACRO_ROWS_HALO_Y = $(BANK_ROW_GAP)\n")
+    assert check_floorplan.read_settings(config)["MACRO_ROWS_HALO_Y"] == "1"
