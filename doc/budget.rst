@@ -168,8 +168,8 @@ a trial reads a netlist and global-route parasitics written from the top's
 global-route database. A SPEF path may hold ``%`` for the corner (``SS``, ``FF``), so
 the sign-off command's extracted parasitics of each corner can be read.
 
-Flat timing of the routed top
------------------------------
+Flat timing of the first routed top
+-----------------------------------
 
 The figures below come from ``make flat-report`` (``scripts/flat_report.py``) on the run
 named ``routed``: the top after its ECO (record dingo_l1d-10) with its own extracted
@@ -263,3 +263,73 @@ What the figures say
   ``evict_ready`` into the evict queue, which the top's sign-off alone passes.
 
 The rebudget is not yet made. It follows the timing closure of the top.
+
+Flat timing with the request stage
+----------------------------------
+
+The second flat run reads the top of record dingo_l1d-16, run B, after its ECO, and the
+bank of record l1d_bank-07, both with the sign-off command's SS and FF parasitics of
+their whole sign-off runs. Both levels' constraints now take the top's own port
+reference register (record dingo_l1d-14). The tables below are excerpts of the output
+of ``make flat-report``.
+
+Worst slack in functional mode (ps):
+
+================  ========  =======  ========  =======
+Paths             SS setup  SS hold  FF setup  FF hold
+================  ========  =======  ========  =======
+design            -7.4      14.4     244.8     -0.2
+top               -1.6      14.4     244.8     -0.2
+g_bank[0].u_bank  55.5      23.3     285.4     8.2
+g_bank[1].u_bank  74.9      23.3     285.4     8.2
+g_bank[2].u_bank  52.8      23.3     285.4     8.2
+g_bank[3].u_bank  39.1      23.3     285.4     8.2
+g_bank[4].u_bank  1.5       23.3     285.4     8.2
+g_bank[5].u_bank  57.4      23.3     285.4     8.2
+g_bank[6].u_bank  15.6      23.3     285.4     8.2
+g_bank[7].u_bank  -7.4      23.3     285.4     8.2
+================  ========  =======  ========  =======
+
+In shift mode every instance has at least 4,108 ps of setup slack and 5.6 ps of hold
+slack at FF. The mean clock arrival at each bank's registers lies 22.6 ps ahead of the
+top's to 0.9 ps ahead at SS (target 33 ps), and 7.4 ps ahead to 7.7 ps behind at FF
+(target 8 ps).
+
+The budget per port group, by the method above, from both corners and all eight
+placements (ps):
+
+=========  ======  =====  =====  =======  ======  =========  ========  ============  ========
+Group      Dir     Mode   First  At pins  Needed  Bank room  Rebudget  Rebudget min  Holds
+=========  ======  =====  =====  =======  ======  =========  ========  ============  ========
+rst_n      input   func   850    753.0    761.5   899.3      790       187           yes
+req        input   func   850    799.1    819.8   879.2      840       39            yes
+gang       input   func   850    523.8    530.4   886.2      560       39            yes
+cfg        input   func   850    755.8    762.6   884.3      790       37            yes
+l2_grant   input   func   850    657.1    685.3   896.6      710       99            yes
+req_ready  output  func   550    796.6    782.6   885.9      810       -19           yes
+rsp        output  func   550    881.3    851.5   844.1      880       7             no
+alert      output  func   550    571.5    557.5   885.4      580       -14           yes
+sig        output  func   550    820.4    790.8   869.9      820       -6            yes
+ecc        output  func   550    678.7    662.4   866.4      690       -28           yes
+busy       output  func   550    701.1    689.7   877.8      710       -3            yes
+l2         output  func   550    839.3    735.2   782.0      760       -2            yes
+scan_in    input   shift  850    840.5    5201.9  9774.4     5230      199           yes
+scan_out   output  shift  550    727.7    710.6   9654.8     740       -24           yes
+=========  ======  =====  =====  =======  ======  =========  ========  ============  ========
+
+What the second run says
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The request stage took the request group from 1.19 ns outside the bank to 0.82 ns,
+  inside the first budget, and the gang command and ``l2_grant`` well inside it.
+* Every group but ``rsp`` holds a rebudget by the method above. ``rsp`` needs 851.5 ps
+  outside the bank at bank 7, where the bank alone leaves 844.1 ps, so its flat slack is
+  -7.4 ps at SS (bank 7's ``rsp_data[37]`` into the ld0 response queue). The response
+  path keeps no spare cycle (a load hit is valid at edge 6, the limit).
+* Hold at FF misses by 0.2 ps on the top's own path from ``st_req_addr[26]`` into the
+  store port's head register.
+* Both clock targets hold in every placement.
+
+The rebudget is not made yet: a budget that ``rsp`` cannot hold in the bank would only
+move the miss, so the response path and the FF hold come first, as a routed ECO of the
+top.
