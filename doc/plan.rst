@@ -780,3 +780,11 @@ data inputs (``st_req_data``, ``fill_data``), whose capture registers are clocke
 the mean arrival that the input budgets count from, and 655 behind ``scan_en``, which the
 flow constraints timed although neither sign-off mode does. The request stage adds about
 6,500 cells to the top at synthesis (39,487 cells, 12,632 flops, record dingo_l1d-15).
+
+With the request stage and the bank's copy register (records dingo_l1d-16, run B, and
+l1d_bank-07), logic, flops and clock gates count 21,792 cells a bank and 39,397 at the
+top, 213,733 for the cache. That is 8% over the corrected 197,000 and 21% over the first
+177,000, all of it in the registers that the two timing fixes added. Placed, a bank
+holds 27,028 cells and the top 74,333, 290,557 in all. The top's hold buffers fell from
+8,334 to 3,567 once ``scan_en`` left the flow's timing and the banks' clocks matched
+the top's.
