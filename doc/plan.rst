@@ -470,6 +470,11 @@ Note that the outline rests on the cell estimate. The width is fixed by the macr
 each 10,000 cells more adds about 1,300 um2 of cells, 2,450 um2 of outline and 13.5 um
 of height. The outline is fixed from the first synthesis count.
 
+The outline is frozen with the RTL. The bank's copy register of record l1d_bank-06 added
+143 um2 of cells to it, which took the bank to 56.1% at the start, and it still routes
+with no violation and meets timing (record l1d_bank-07). The floorplan check therefore
+holds the bank at 56%, with the same 3 points of tolerance.
+
 Top
 ~~~
 

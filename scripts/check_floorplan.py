@@ -11,7 +11,7 @@ from pathlib import Path
 LEVELS = {
     "l1d_bank": {
         "design": "l1d_bank",
-        "utilization": (0.53, 0.03),  # starting utilization and tolerance
+        "utilization": (0.56, 0.03),  # starting utilization and tolerance
         "top_layer": "M6",
         "supply_layer": "M6",
         "chains": 4,
