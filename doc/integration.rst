@@ -148,14 +148,15 @@ dingo_l1d-12.
 Not yet closed
 --------------
 
-* The top's sign-off: setup at SS misses by about 300 ps on the request paths to the
-  far banks (record dingo_l1d-10). The IR drop was 4.27% on VDD and 5.36% on VSS
-  against the top's 2.0% there. The grid of record dingo_l1d-12 estimates 1.50% and
-  1.69%, and its sign-off ir and drc checks have not run yet.
-* The rebudget of the bank's ports from flat timing, which follows the top's closure.
+* The top's sign-off: the whole run on the ECO database of record dingo_l1d-16, run B,
+  is record dingo_l1d-17. Before the ECO the sign-off command timed setup at -7.8 ps at
+  SS on bank 7's responses into the ld0 response queue, and hold at +0.3 ps at FF.
+* Flat timing: -7.4 ps of setup at SS on the same responses and -0.2 ps of hold at FF on
+  ``st_req_addr`` (*Partition budget*, second flat run). The rebudget of the bank's ports
+  waits for these.
 * The cache's clock insertion delay. After routing, the top's registers see the clock
-  817 ps after ``clk`` on average at SS and 506 ps at FF (routed clock report of the
-  ECO's database), and that figure moves with the closure.
-* Scan chains: chains 0 to 5 hold one bank (3,880 flops) and 1,296 or 1,293 of the top's
-  flops each, chain 6 banks 6 and 7 and 1,296 top flops (9,056 in all), and chain 7 the
-  198 APB-domain flops. Each chain starts at its bank's scan input.
+  497 ps after ``clk`` on average at SS and 298 ps at FF (routed clock report of run B),
+  and the banks' registers within 23 ps of that at SS and 8 ps at FF.
+* Scan chains: chains 0 to 5 run from their scan input into one bank (4,138 flops) and
+  on through 1,777 of the top's flops (1,772 in chain 3), chain 6 through banks 6 and 7
+  and 1,777 top flops (10,053 in all), and chain 7 through the 198 APB-domain flops.
