@@ -29,6 +29,64 @@ then sized 201 drivers for slew on these parasitics, most of them span drivers.
 Result
 ------
 
-The whole run had not finished when this record was written. Its checks that had ended
-passed: lock, size, structure, design, crossings, equiv, placement, bench (15 of 15),
-rtl and coverage.
+The run had not ended when this record was last written: its drc check had finished
+163 of its 740 windows after 46 minutes, and the whole run could not end inside the
+session. So it has no verdict, no ``report.json`` and no row in ``runs/signoff.csv``.
+The checks that had ended::
+
+    PASS  lock, size, structure, design, crossings, equiv, placement, rtl, coverage
+    PASS  bench        15 of 15 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   6 of 13 items passed
+          fail slew/func/SS: 16 pins over; worst north_span54470/A 0.4002 ns (at most 0.32)
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: probe_rsp_ready
+    OPEN  slack        31 of 33 items passed
+          fail setup/func/SS: -0.012812 ns, g_bank[7].u_bank/rsp_data[37] to
+               u_rsp_mux.u_ld0_queue.out_data[37]; 1 of 28444 endpoints miss
+          fail hold/func/FF: -0.000203 ns, st_req_addr[26] to u_st_port.head_payload[309];
+               2 of 28433 endpoints miss
+    PASS  corners, power, exceptions, clocks, sdc, constrained
+    PASS  mutants      2 of 2 items passed   (all 27 of 30, control 17 of 20)
+    PASS  ir           2 of 2 items passed   (solver logs: VDD 1.50 %, VSS 1.69 %)
+
+==========================  =====================  =====================
+Figure                      Record 10 (run E)      This run (run B, ECO)
+==========================  =====================  =====================
+Setup slack, SS, func       -300.0 ps              -12.8 ps, 1 endpoint
+Hold slack, FF, func        +8.8 ps                -0.2 ps, 2 endpoints
+Static IR drop VDD / VSS    4.27% / 5.36%          1.50% / 1.69% (passes)
+Slew over the limit         10 pins                16 pins and one port
+DRC                         10,407 markers         not finished
+==========================  =====================  =====================
+
+The drc check had not judged anything when the record was written. Its marker files of
+the 163 finished windows hold none of the four rules that the via stacks broke in record
+10 (V6.S.1-2-3, M6.W.2, M7.W.2, V7.M7.EN.1). That is a reading of unfinished output,
+not a result of the check.
+
+Causes of the misses
+--------------------
+
+* Slew. Every pin over the limit is the far end of a north bank's span. Of the 3,152
+  spans of the routed top, 211 run 50 um or more longer than a straight line and 405 by
+  20 to 50 um, and these use every layer from M2 to M7 although the flow asks for M7
+  alone (``tools/hooks/span_layers.tcl``). They lie across all four columns. The ECO
+  sizes drivers up to ``BUFx24``, which cannot carry 300 um of detour within 320 ps.
+  Why the router leaves M7 on these spans was not found.
+* Setup. The worst path crosses bank 7's span into a receiver that the placement repair
+  sized down from ``BUFx4`` to ``BUFx2`` (169 ps there), and then five small buffers
+  along the strip. The span buffers are not held at their placed sizes.
+* Hold. ``st_req_addr[26]`` reaches the store port's head register 0.2 ps early at FF;
+  the flow's hold margin of 5 ps did not carry over to sign-off's parasitics.
+* Port buffer. The repair's logic remapping replaced the input buffer of
+  ``probe_rsp_ready`` at placement, so the port meets an OR and a NOR gate directly.
+
+Next
+----
+
+Keep the span buffers at their placed sizes through repair, put back port buffers that
+the repair removed, repair hold in the ECO with a margin on the sign-off parasitics, and
+find why a fifth of the spans leave M7, before the next whole run.

@@ -331,3 +331,12 @@ failing test.
      - 0
      - 246,747
      - scan_en out of the flow's timing and the south row aimed earlier: timing met in the flow, every bank's clock offset within target
+   * - dingo_l1d-17
+     - GDS, whole sign-off (not finished)
+     - -12.8 (sign-off)
+     - -12.8
+     - -0.2 (sign-off)
+     - none
+     - not finished
+     - 246,747
+     - IR passes (VDD 1.50%, VSS 1.69%); 16 span ends over the slew limit and one port without buffer; drc ran past the session
