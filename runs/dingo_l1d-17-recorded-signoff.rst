@@ -29,9 +29,9 @@ then sized 201 drivers for slew on these parasitics, most of them span drivers.
 Result
 ------
 
-The run had not ended when this record was last written: its drc check had finished
-163 of its 740 windows after 46 minutes, and the whole run could not end inside the
-session. So it has no verdict, no ``report.json`` and no row in ``runs/signoff.csv``.
+The run was stopped before its drc check ended: that check had finished 163 of its 740
+windows in 46 minutes, about three hours short of the end. So the run has no verdict,
+no ``report.json`` and no row in ``runs/signoff.csv``.
 The checks that had ended::
 
     PASS  lock, size, structure, design, crossings, equiv, placement, rtl, coverage

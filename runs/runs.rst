@@ -339,4 +339,4 @@ failing test.
      - none
      - not finished
      - 246,747
-     - IR passes (VDD 1.50%, VSS 1.69%); 16 span ends over the slew limit and one port without buffer; drc ran past the session
+     - IR passes (VDD 1.50%, VSS 1.69%); 16 span ends over the slew limit and one port without buffer; the run was stopped before its drc check ended
