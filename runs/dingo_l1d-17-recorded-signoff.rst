@@ -29,8 +29,8 @@ then sized 201 drivers for slew on these parasitics, most of them span drivers.
 Result
 ------
 
-The run was stopped before its drc check ended: that check had finished 163 of its 740
-windows in 46 minutes, about three hours short of the end. So the run has no verdict,
+The run was stopped before its drc check ended: that check had finished 168 of its 740
+windows in 47 minutes, about three hours short of the end. So the run has no verdict,
 no ``report.json`` and no row in ``runs/signoff.csv``.
 The checks that had ended::
 
@@ -62,8 +62,8 @@ Slew over the limit         10 pins                16 pins and one port
 DRC                         10,407 markers         not finished
 ==========================  =====================  =====================
 
-The drc check had not judged anything when the record was written. Its marker files of
-the 163 finished windows hold none of the four rules that the via stacks broke in record
+The drc check had not judged anything when the record was written. The marker files of
+163 finished windows, read while it ran, hold none of the four rules that the via stacks broke in record
 10 (V6.S.1-2-3, M6.W.2, M7.W.2, V7.M7.EN.1). That is a reading of unfinished output,
 not a result of the check.
 
