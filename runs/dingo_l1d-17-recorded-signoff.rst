@@ -52,6 +52,8 @@ The checks that had ended::
     PASS  mutants      2 of 2 items passed   (all 27 of 30, control 17 of 20)
     PASS  ir           2 of 2 items passed   (solver logs: VDD 1.50 %, VSS 1.69 %)
 
+The checks drc, lvs, routing, levels, goals and record had not ended.
+
 ==========================  =====================  =====================
 Figure                      Record 10 (run E)      This run (run B, ECO)
 ==========================  =====================  =====================
