@@ -340,3 +340,12 @@ failing test.
      - not finished
      - 246,747
      - IR passes (VDD 1.50%, VSS 1.69%); 16 span ends over the slew limit and one port without buffer; the run was stopped before its drc check ended
+   * - ci-01
+     - continuous integration, clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - all 12 steps pass in 1,936 s, over the aim of about 20 minutes
