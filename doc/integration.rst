@@ -2,86 +2,152 @@ Integration notes
 =================
 
 dingo-l1d is handed over as one hardened block, ``dingo_l1d``, of 860 x 430 um in
-ASAP7. It contains eight placed copies of the hardened bank ``l1d_bank`` and 128 SRAM
-macros. The load-store unit and the L2 connect on the south edge and APB on the west
-edge. The ports, registers and ordering rules are in the *Interface specification*, and
-the structure and budgets in the *Design plan*.
+ASAP7. It contains eight placed copies of the hardened bank ``l1d_bank`` (182 x 162 um)
+and 128 SRAM macros. The load-store unit and the L2 connect on the south edge and APB on
+the west edge. The ports, registers and ordering rules are in the *Interface
+specification*, and the structure and budgets in the *Design plan*.
 
-Views
------
-
-=============  ==================================================================
-View           Contents
-=============  ==================================================================
-GDS            ``dingo_l1d`` with the eight banks merged in
-LEF            abstract of ``dingo_l1d`` (outline, pins, obstructions, supply)
-Liberty        one timing view per corner, slow (SS, 0.63 V, 100 C) and fast
-               (FF, 0.77 V)
-Netlist        routed Verilog netlist of the top and of the bank
-SPEF           extracted parasitics of both levels, one file per level and corner
-SDC            constraints of the modes ``func`` and ``shift``
-=============  ==================================================================
-
-The bank's abstract and its one budget, the run records and the flat timing reports
-are handed over with them. The kit has no GDS for the SRAM macros
-(``fakeram7_64x256``, ``fakeram_32x46``). The GDS holds them as cells without layout,
-and their power and timing figures are estimates from typical-only views.
+The figures below come from the top of record dingo_l1d-16, run B, after its ECO, and
+from the bank of record l1d_bank-07. Each names the run that made it, and those of the
+top will be taken again from the final top. The block is not signed off yet (section
+Known limits and open items).
 
 Pins
 ----
 
 Every load, store, speculation-alert, fill, eviction and probe pin sits on the south
-long edge, in the load-store unit's order: ld0, ld1, st and spec, then fill, evict and
-probe. The clock, reset and scan pins (``rst_n``, ``scan_en``, ``scan_in``, ``clk``,
-``scan_out``) sit between the spec and fill pins, with ``clk`` at the middle of the
-edge. The order is generated from the port tables of the *Interface specification*
-into ``flow/dingo_l1d/pin_order.txt``, and the core's floorplan takes it from there.
-The APB pins (``apb_pclk``, ``apb_presetn`` and the APB3 signals) are on the west edge,
-within the logic strip and beside the register block.
+long edge, in the load-store unit's order from west to east: ld0, ld1, st and spec, then
+fill, evict and probe. The reset and scan pins sit between the spec and fill pins, with
+``clk`` at the middle of the edge. The APB pins are on the west edge, within the logic
+strip and beside the register block.
+
+==================================  =====  =====  ==================  =====
+Pins                                Edge   Layer  Position (um)       Count
+==================================  =====  =====  ==================  =====
+``ld0_``, ``ld1_``, ``st_``,        south  M5     x = 10.0 to 424.7   972
+``spec_``
+``rst_n``, ``scan_en``,             south  M5     x = 425.1 to 429.0  10
+``scan_in``
+``clk``                             south  M5     x = 430.0           1
+``scan_out``                        south  M5     x = 431.0 to 434.0  8
+``fill_``, ``evict_``, ``probe_``   south  M5     x = 434.5 to 850.0  963
+``apb_pclk``, ``apb_presetn`` and   west   M4     y = 5.0 to 85.0     83
+the APB3 signals
+==================================  =====  =====  ==================  =====
+
+The pins stand about 0.43 um apart on the M5 tracks. Positions are those of the routed
+top of record dingo_l1d-16, run B, where ``flow/dingo_l1d/pins.tcl`` placed them from
+the pin order.
+
+The core's floorplan abuts the load-store unit against this edge. Its pins face ours in
+the same order, so every core port is a straight connection across the abutment, and
+the L2 buses reach the fill, evict and probe pins on the east half through the
+load-store unit's channel. The order is generated from the port tables of the
+*Interface specification* into ``flow/dingo_l1d/pin_order.txt`` (``make
+top-pin-order``), which the floorplan reads. A change to the port tables therefore
+moves pins, and the load-store unit must take the new order with it.
 
 The budgets in the *Design plan*, section Interfaces, count from the mean clock arrival
-at the cache's registers. They assume a ``BUFx4_ASAP7_75t_R`` driver on every input,
-and a load of 10 fF on the core-side and APB outputs and 20 fF on the L2 outputs.
+at the cache's registers (section Clocking). They assume a ``BUFx4_ASAP7_75t_R`` driver
+on every input, and every budget has an early delay of 0.
+
+========================================  ============  ===========================  ===========
+Ports                                     Clock         Delay outside the cache      Output load
+========================================  ============  ===========================  ===========
+``ld0_``, ``ld1_``, ``st_``, ``spec_``    ``clk``       445 ps                       10 fF
+``fill_``, ``evict_``, ``probe_``         ``clk``       555 ps                       20 fF
+``apb_``                                  ``apb_pclk``  4.0 ns                       10 fF
+``rst_n``                                 none          at most one core period to   none
+                                                        every register
+``scan_in``, ``scan_out``                 none          5 ns bound (section Scan)    10 fF
+========================================  ============  ===========================  ===========
 
 Clocking
 --------
 
-The clock tree of the cache starts at its ``clk`` pin and balances the top's flops
-against the banks' internal insertion delay. The core's tree must reach the ``clk`` pin
-early by the cache's insertion delay, which will be given here once it is measured. It
-has not been measured yet.
+The clock tree of the cache starts at its ``clk`` pin and delays the top's flops by the
+banks' internal insertion delay, so that the registers of both levels see the same edge.
+The core's tree must bring the edge to the ``clk`` pin early by the cache's insertion
+delay, which is the mean arrival at the top's registers below.
 
-``apb_pclk`` is a separate 100 MHz clock, asynchronous to ``clk``. Every crossing
-between the two is inside the cache.
+====================================  ======  ========================  ========================
+Sinks                                 Count   SS, mean (range), ps      FF, mean (range), ps
+====================================  ======  ========================  ========================
+top's ``clk`` registers               12,434  496.7 (473.7 to 513.5)    297.6 (280.8 to 312.6)
+banks' registers, mean of each bank   8       494.7 (488.4 to 506.4)    295.5 (291.1 to 298.7)
+APB registers (``apb_pclk``)          198     218.6 (216.6 to 220.8)    140.8 (139.6 to 142.1)
+====================================  ======  ========================  ========================
 
-Resets
-------
+The table is the routed clock report of the ECO database of run B, record dingo_l1d-16
+(``flow/dingo_l1d/clock_report.tcl``, run by ``make top-eco``). A bank's figure is the
+arrival at its clock pin plus the bank's own insertion of 226.3 ps at SS and 118.7 ps at
+FF, from the bank's routed clock report. The record gives 497 ps and 298 ps for the same
+top before its ECO. Flat timing with the sign-off command's parasitics reads 499.9 ps and
+301.5 ps at the top's registers (``make flat-report`` of the second flat run, table
+``build/flat/routed/tables.rst``).
 
-``rst_n`` resets the core-clock domain and ``apb_presetn`` the APB domain. Both are
-active low and synchronized inside the cache, and either can be asserted alone at any
-time. What each does to the other domain is given in the *Interface specification*,
-section Resets, with the shortest reset and the rule that the domain's clock runs
-while its reset is asserted.
+Note that the core's tree should meet these means at each corner, not at SS alone.
+Whatever difference is left between the load-store unit's registers and the cache's
+acts on every port path, on setup in one direction and hold in the other, and no check
+of the cache can see it.
 
-Scan
-----
+``apb_pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, with its pin on the
+west edge. Every crossing between the two is inside the cache, and the 4.0 ns APB budget
+counts from the mean arrival at the APB registers.
 
-The cache has eight scan chains at its ports (``scan_in[7:0]``, ``scan_out[7:0]``),
-which pass through the banks' chains and the top's flops. ``scan_en`` = 1 selects
-shift, in which every clock runs at 100 MHz. Each chain holds flops of one clock domain,
-and chain 7 holds the APB-domain flops alone. The *Interface specification*, section
-Clock, reset and scan, gives which banks each chain passes through.
-The kit's scan flop has only an inverted output, so data may invert along a chain. The
-chain lengths will be given here once the chains are stitched.
+Bank budget
+-----------
+
+The bank is closed once, against one set of port delays, and placed eight times. The
+same budget holds in every placement, nearest and farthest from the south edge, mirrored
+or not. The bank's views are therefore valid wherever it stands, and no placement gets
+constraints of its own. Both levels count a port delay from the mean clock arrival at
+their own registers.
+
+==========================================================  ====  =============  =====
+Bank port groups                                            Dir   Late           Early
+==========================================================  ====  =============  =====
+``rst_n``, ``req_``, ``gang_``, ``cfg_``, ``l2_grant``      in    0.85 ns        0
+``req_ready``, ``rsp_``, ``alert_``, ``sig_``, ``ecc_``,    out   0.55 ns        0
+``busy`` and the other ``l2_`` ports
+``scan_in``, ``scan_out``, in shift mode only               both  0.85, 0.55 ns  0
+==========================================================  ====  =============  =====
+
+``scan_en`` is held by case analysis in both modes and has no timed path in either. This
+is the first budget of the *Design plan*, section Partition budget. The bank's
+constraints carry it (``constraints/l1d_bank.func.sdc`` and ``l1d_bank.shift.sdc``), and
+the bank passed its whole sign-off against it (record l1d_bank-07).
+
+The budget is rebudgeted once from flat timing of all eight placements. With the top of
+record dingo_l1d-16, run B, after its ECO and the bank of record l1d_bank-07, every group
+but ``rsp`` could hold a rebudget. ``rsp`` needs 851.5 ps outside the bank at bank 7,
+where the bank alone leaves 844.1 ps, so its flat setup slack is -7.4 ps at SS. The
+rebudget is not made, and the first budget stands (*Partition budget*, section Flat
+timing with the request stage). The mean arrival at each bank's registers lies within
+22.6 ps of the top's at SS and 7.7 ps at FF, inside the targets of 33 ps and 8 ps.
 
 Power
 -----
 
 VDD and VSS enter at the supply bumps on M9 and are spread by the top's mesh on M8 and
-M9. Signals route on M1 to M7. The cache's own grids take the whole static IR-drop
-limit of 3%, counted from the bumps, as the *Design plan*, section Power, shares it out
-(2.0% in the top, 1.0% in the bank). The workload run on the routed top gives
-606 mW, of which 74 mW in each bank, so each rail carries about 0.87 A.
+M9. Signals route on M1 to M7. The static IR-drop limit of 3% per rail, counted from the
+bumps, is divided between the levels because their drops add (*Design plan*, section
+Power):
+
+============================  =====  =====  =====  ===============================
+Level                         Share  VDD    VSS    Run
+============================  =====  =====  =====  ===============================
+top, from the bumps           2.0%   1.50%  1.69%  ir check, record dingo_l1d-17
+bank, from its M6 pins        1.0%   0.32%  0.41%  ir check, record l1d_bank-07
+sum                           3.0%   1.82%  2.10%
+============================  =====  =====  =====  ===============================
+
+The top's check takes each bank's current from the bank's own workload run, 74.2 mW a
+bank (record l1d_bank-07). ``make ir-split-check`` compares the two levels from their
+sign-off reports. It has not run on these figures, because the top's run of record
+dingo_l1d-17 was stopped before it wrote its report. The whole cache last drew 606 mW on
+the workload, on run E of record dingo_l1d-10, so each rail carries about 0.87 A. The run
+of record dingo_l1d-17 gives no total.
 
 Below the mesh every step down is a strap crossing the strap beneath it, so each via
 array lies between two straps and no stacked via leaves a pad on M6 or M7:
@@ -143,20 +209,133 @@ Feed points                 3 per pad on each strap under it (pad's south edge,
 writes their feed points into ``signoff/dingo_l1d.bumps.toml`` (``make bump-sources``),
 which the top's sign-off configuration includes. It must be run again whenever the
 top's grid changes. The file now in place was written from the routed top of record
-dingo_l1d-12.
+dingo_l1d-12. The grid has not changed since, and the ir check of record dingo_l1d-17
+fed the rails at 726 VDD and 630 VSS points, three for each pad.
 
-Not yet closed
---------------
+Resets
+------
 
-* The top's sign-off: the whole run on the ECO database of record dingo_l1d-16, run B,
-  is record dingo_l1d-17. Before the ECO the sign-off command timed setup at -7.8 ps at
-  SS on bank 7's responses into the ld0 response queue, and hold at +0.3 ps at FF.
-* Flat timing: -7.4 ps of setup at SS on the same responses and -0.2 ps of hold at FF on
-  ``st_req_addr`` (*Partition budget*, second flat run). The rebudget of the bank's ports
-  waits for these.
-* The cache's clock insertion delay. After routing, the top's registers see the clock
-  497 ps after ``clk`` on average at SS and 298 ps at FF (routed clock report of run B),
-  and the banks' registers within 23 ps of that at SS and 8 ps at FF.
-* Scan chains: chains 0 to 5 run from their scan input into one bank (4,138 flops) and
-  on through 1,777 of the top's flops (1,772 in chain 3), chain 6 through banks 6 and 7
-  and 1,777 top flops (10,053 in all), and chain 7 through the 198 APB-domain flops.
+``rst_n`` resets the core-clock domain and ``apb_presetn`` the APB domain. Both are
+active low and pass a two-flop synchronizer on their own clock inside the cache, and
+either can be asserted alone at any time. What each does to the other domain is given in
+the *Interface specification*, section Resets. For integration:
+
+* Each reset is held low for at least 4 cycles of its own clock, with that clock
+  running, because the flops have synchronous resets.
+* ``rst_n`` has no input delay, since it may assert at any time and is synchronized
+  inside. Its paths are bounded to one core period, so an assertion reaches every
+  register and bank within one cycle.
+* ``apb_presetn`` is timed with the APB budget.
+* While the core domain is in reset every core-clock ready and valid output is low, and
+  while the APB domain is in reset ``apb_pready`` is low. A transfer in the first cycle
+  after a domain leaves reset is accepted.
+* After a core reset alone, the cache holds back stores, fills and probes until the APB
+  values are reloaded into the banks. With ``apb_pclk`` running and the APB domain out of
+  reset this ends within 50 core cycles of the release. Loads go at once and miss.
+* An APB reset alone resets the APB registers, and the cache goes on working with its
+  copies.
+
+Each reset is tested alone in mid-traffic, with an access in the first cycle after it
+(``test=reset_core`` and ``test=reset_apb``). Both pass in the sign-off bench check on
+the RTL and on the synthesized and routed netlists of both levels (records l1d_bank-07
+and dingo_l1d-17). The four-state reset simulation passes with either domain released
+first on the RTL, and on the routed netlists of the top of run B after its ECO and of the
+bank (``make reset-x``, ``make reset-x-top-netlist`` and ``make reset-x-bank``).
+
+Scan
+----
+
+Every flop of both levels is a scan flop, and the cache has eight chains at its ports
+(``scan_in[7:0]``, ``scan_out[7:0]``). ``scan_en`` = 1 selects shift, and clock gates
+pass the clock while it is high. In shift mode both clocks run at 10 ns (100 MHz). Each
+chain holds flops of one clock domain, so chains 0 to 6 shift on ``clk`` and chain 7 on
+``apb_pclk``.
+
+=====  ===========================================  ======  ====================
+Chain  Contents, from ``scan_in``                   Flops   At ``scan_out``
+=====  ===========================================  ======  ====================
+0      bank 0 (4,138 flops), then 1,777 top flops   5,915   inverted
+1      bank 1, then 1,777 top flops                 5,915   inverted
+2      bank 2, then 1,777 top flops                 5,915   inverted
+3      bank 3, then 1,772 top flops                 5,910   as shifted in
+4      bank 4, then 1,777 top flops                 5,915   inverted
+5      bank 5, then 1,777 top flops                 5,915   inverted
+6      banks 6 and 7, then 1,777 top flops          10,053  inverted
+7      the APB domain's flops                       198     as shifted in
+=====  ===========================================  ======  ====================
+
+Within a bank its four chains follow one another in order, with 1,035, 1,035, 1,035 and
+1,033 flops. The kit's scan flop has only an inverted output, so a pattern can leave a
+chain inverted, as the last column shows. The figures come from the scan shift
+simulation of the routed netlists (``make scan-shift-top`` on the top of record
+dingo_l1d-16, run B, after its ECO, with the bank of record l1d_bank-07, report
+``build/simchecks/scan_top/report.txt``). It shifted through every chain in 20,170 cycles
+at 10 ns and passed.
+
+``scan_en`` is held by case analysis in each mode's constraints, so no path from it is
+timed, and the tester must change it with the clocks stopped. In shift mode every data
+and scan port is bounded by half the shift period, 5 ns, from the input pin to its first
+register and from the last register to the output pin. Hold at the scan ports is left to
+the tester's timing. Flat timing in shift mode leaves at least 4,108 ps of setup slack
+and 5.6 ps of hold slack at FF (*Partition budget*, section Flat timing with the request
+stage).
+
+Views
+-----
+
+Every view of the top comes from the routed top after its ECO, the database that the
+checks read. ``make handoff`` builds the whole set.
+
+===================  ==============================================  ========================
+View                 Contents                                        Target
+===================  ==============================================  ========================
+Bank LEF             abstract of ``l1d_bank`` (outline, pins,        ``make bank-abstract``
+                     obstructions, supply pins on M6)
+Bank Liberty         one timing view per corner, SS, FF and TT       ``make bank-abstract``
+Bank budget SDC      the bank's port budget, modes ``func`` and      ``make handoff``
+                     ``shift``
+Top GDS              ``dingo_l1d`` with the eight banks merged in    ``make top-eco``
+Top LEF              abstract of ``dingo_l1d`` (outline, pins,       ``make handoff``
+                     obstructions, supply)
+Top Liberty          SS (0.63 V, 100 C) and FF (0.77 V)              ``make handoff``
+Top netlist          routed Verilog netlist                          ``make handoff``
+Top SPEF             extracted parasitics, one file per corner       ``make handoff``
+Top SDC              one file per mode, ``func`` and ``shift``       ``make handoff``
+Pin order            both edges, west to east and south to north     ``make top-pin-order``
+Flat timing reports  both levels in all eight placements, both       ``make flat-timing``,
+                     modes, SS and FF                                ``make flat-report``
+===================  ==============================================  ========================
+
+The run records go with them. The kit has no GDS for the SRAM macros
+(``fakeram7_64x256``, ``fakeram_32x46``). The GDS holds them as cells without layout,
+and their power and timing figures are estimates from typical-only views, so every path
+through a macro in the Liberty views of either level is an estimate too.
+
+Known limits and open items
+---------------------------
+
+The top is not signed off. Each miss below stands in ``signoff/pending`` with its figure,
+and the figures are those of the ECO database of run B.
+
+* The top's whole sign-off (record dingo_l1d-17) was stopped before its drc check ended.
+  Its drc, lvs, routing, levels, goals and record checks had not ended, so the top's DRC
+  and LVS are not judged.
+* Setup misses by 12.8 ps at SS on 1 of 28,444 endpoints, from bank 7's
+  ``rsp_data[37]`` into the ld0 response queue, through a span receiver that the repair
+  sized down. Hold misses by 0.2 ps at FF on 2 endpoints, from the port
+  ``st_req_addr[26]`` into the store port's head register (record dingo_l1d-17).
+* Slew is over 320 ps at 16 span receiver inputs at SS, worst 400 ps, on spans that left
+  M7 and detour. ``probe_rsp_ready`` meets an OR and a NOR gate with no port buffer
+  after the repair's remapping (record dingo_l1d-17).
+* Flat timing misses by 7.4 ps of setup at SS on bank 7's responses and 0.2 ps of hold at
+  FF on ``st_req_addr[26]``. The rebudget of the bank's ports waits for both.
+* ``make ir-split-check`` has not run, for want of the top's sign-off report.
+* The top's floorplan check stopped on run B's placement, on a setting that names
+  another, before it reached the outline, pins and channels. The check was mended
+  afterwards and has not been run on run B since.
+* Review finding R3-1 (a scrub that a load starts while a gang operation lands) is open,
+  with no testbench case (*Design review*).
+* ``make signoff`` has not been run from a clean checkout.
+* The SRAM views are typical only, and the macro power is the specification's estimate
+  of 3.0 mW and 0.6 mW a macro, so timing through the macros, power and IR drop are
+  estimates.
