@@ -11,8 +11,14 @@ front of each bank, made from the requirements and both documents alone.
 
 Severity is high for wrong data, a lost transfer, a hang or a failed budget, medium for
 a fault that costs area, margin or a check, and low for an error in the plan's text.
-Bench runs are named by their ``test=`` plusarg. Flow runs are named by level and stage.
-The result column gives the state of the latest runs named in it.
+Bench runs are named by their ``test=`` plusarg and flow runs by level and stage. The
+result column gives the outcome of the latest run of each and the record that holds it.
+A case that *passes at both levels* passed in the bench check on the RTL and in the
+gate-level check on the synthesized and routed netlists, both in the bank's whole
+sign-off (record l1d_bank-07, SIGNOFF PASS) and in the top's (record dingo_l1d-17, whose
+bench and gate-level checks ended and passed before the run was stopped). The bench
+passed again on the RTL of both levels from a clean checkout (record ci-01). The models'
+figures are those of ``make model`` in the *Protocol models*, section Results.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +38,7 @@ The result column gives the state of the latest runs named in it.
      - The bank pipeline has a fixed length. Every request leaves four edges after it
        enters, with data, an answer or retry, and each port issues in order.
      - test=basic, test=random
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - DR-02
      - Two banks evicting in one cycle OR their beats on the eviction bus, and beats or
        store responses are lost while ``evict_ready`` or ``st_rsp_ready`` is low.
@@ -40,7 +46,7 @@ The result column gives the state of the latest runs named in it.
      - Eviction and probe-answer queues of whole lines, a request and grant per bank
        before it reads out a line, and a store response queue under credit.
      - test=l2, test=random
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - DR-03
      - A store that makes an E line M finds the tag macro busy with the next request, so
        the line can later leave as clean and the store is lost.
@@ -48,7 +54,7 @@ The result column gives the state of the latest runs named in it.
      - A dirty flop per line beside the version state (E with dirty reads as M). Stores
        do not write the tag macro.
      - test=l2
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - DR-04
      - A speculative load of context 0 followed one cycle later by a store of context 1 to
        the same line raises no conflict, because the store's read bits are registered
@@ -57,7 +63,10 @@ The result column gives the state of the latest runs named in it.
      - Version state, read bits and dirty bits are bypassed from the two requests ahead
        in the same set.
      - test=version (gap of 0 to 4 cycles), bank pipeline model
-     - passes in the sign-off bench check at both levels; the pipeline model passes under make model
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17). The pipeline model
+       with the request stage finds no error in 1,697,201 states, and with either bypass
+       decision turned off it gives its counterexample again (make model, make
+       model-counterexamples)
    * - DR-05
      - A Normal line in a way outside the context's c-ways and s-ways, copied once, leaves
        a C or S line that the context's gang operations do not reach.
@@ -65,7 +74,7 @@ The result column gives the state of the latest runs named in it.
      - Such a line is copied to one of the context's c-ways and one of its s-ways and then
        invalidated. The sequencer handles two copies and two victims.
      - test=version
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - DR-06
      - A gang operation that waits for empty pipelines starves under a steady load stream,
        and a two-cycle bubble after its command register makes a load accepted with it
@@ -74,8 +83,11 @@ The result column gives the state of the latest runs named in it.
      - A pending gang operation stops fills and probes and waits only for running
        sequences. Loads keep flowing, and requests in the bank pipelines get the gang's
        next-state function.
-     - test=version (commits under the full load stream), bank pipeline model
-     - passes in the sign-off bench check at both levels; the pipeline model passes under make model
+     - test=version (commits under the full load stream), test=stage (gang with loads in
+       the stage), bank pipeline model
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17). The pipeline model
+       finds no error, and with the gang decision GANG_ON_PIPELINE turned off it gives
+       its counterexample again (make model, make model-counterexamples)
    * - DR-07
      - A flipped MESI bit lets a store write a Shared line before the syndrome is known, a
        stuck tag bit makes scrub and retry repeat without end, and a probe cannot report
@@ -85,7 +97,7 @@ The result column gives the state of the latest runs named in it.
        request meeting that write on the same data macro is retried. A word that fails
        twice invalidates its line. The probe answer carries an error bit.
      - test=ecc
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - DR-08
      - A fill evicts context 0's S line (a resource conflict), and context 0's commit,
        waiting only for the sequence, commits before the alert reaches the core.
@@ -94,7 +106,9 @@ The result column gives the state of the latest runs named in it.
        flight included. A commit with the flag set runs as a restore and is answered as
        a failed commit.
      - test=version, protocol model
-     - passes in the sign-off bench check at both levels; the protocol model passes under make model
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17). The protocol model
+       finds no error in 299,260 states, and each of its five decisions turned off gives
+       its counterexample again (make model, make model-counterexamples)
    * - DR-09
      - A new CWAR applied at an arbitrary edge leaves a C line outside its context's
        c-ways, where a commit misses it, and an APB reset alone loads reset values into the
@@ -103,8 +117,9 @@ The result column gives the state of the latest runs named in it.
      - SWAR and CWAR change only for contexts with no S or C line and are applied in all
        banks at one edge through the gang path. Either reset clears the handshake, and
        the end of a core reset reloads the core copies.
-     - test=apb, test=reset_core, test=reset_apb
-     - passes in the sign-off bench check at both levels
+     - test=apb, test=reset_core, test=reset_apb, test=stage (way-allocation write,
+       allocation after a core reset)
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - DR-10
      - With a bank input budget of 0.55 ns, the top's request path to a far north bank,
        about 0.77 ns at SS with OCV, cannot be met.
@@ -113,7 +128,12 @@ The result column gives the state of the latest runs named in it.
        its inputs at its pins.
      - bank and top placement (placed timing), flat timing of all eight placements after
        routing, rebudget
-     - bank routed with setup +17.2 ps at sign-off (run l1d_bank-03); flat timing of the routed top (run dingo_l1d-10 with its ECO): the request group needs 1.19 ns outside the bank, so the far banks miss by up to 294 ps at SS; open, the rebudget follows the top's timing closure
+     - bank at sign-off: setup +28.0 ps (record l1d_bank-07). Second flat run, with the
+       top of record dingo_l1d-16, run B, after its ECO: the request group needs 819.8
+       ps outside the bank, within the 0.85 ns input budget, and every input group holds
+       in all eight placements. The ``rsp`` outputs miss by 7.4 ps at SS at bank 7
+       (*Partition budget*, section Flat timing with the request stage). The rebudget is
+       not made. Open
    * - DR-11
      - About 1,950 wires cross a 40 um strip that has about 1,450 tracks on M4 and M6, and
        a 772 x 380 um top is neither 2:1 nor as wide as four banks and three channels
@@ -123,7 +143,12 @@ The result column gives the state of the latest runs named in it.
        arbiters at each column's foot, and a top of about 830 x 415 um.
      - top floorplan check (outline ratio, channel widths), top global route (congestion
        map)
-     - strip deepened to 90 um and outline to 860 x 430 um (run dingo_l1d-02); the floorplan check passes, channels 11.92 um; with the north buses in straight spans the global route has 8,392 tracks of overflow and detailed routing ends with no violation (run dingo_l1d-09, E)
+     - run B's global route overflows by 13,992 tracks, with 3.1% of the die over 100%,
+       and detailed routing ends with no violation (record dingo_l1d-16). The floorplan
+       check last passed on the placement of record dingo_l1d-06. On run B's placement
+       it stopped on a setting that names another before it reached the outline and
+       channels (``build/logs/own_checks.log``), and it has not been run on run B since
+       it was mended, so run B's outline and channels are not checked
    * - DR-12
      - The listed top units count to about 29,000 cells with wire buffers, against the
        estimate of 17,000.
@@ -131,7 +156,11 @@ The result column gives the state of the latest runs named in it.
      - Open until the first synthesis. Its count decides, and the planned size is
        corrected from it without padding or cutting function.
      - top synthesis (count per unit)
-     - 31,693 cells at the top (run dingo_l1d-06); the plan's size is corrected to 32,000
+     - 39,487 cells and 12,632 flops at synthesis with the request stage (record
+       dingo_l1d-15). With the stage and the bank's copy register the top counts 39,397
+       cells of logic, flops and clock gates and the cache 213,733, and the plan's size
+       follows the count (*Design plan*, section Cells after layout, record
+       dingo_l1d-16, run B). Closed
    * - DR-13
      - The top's flops, delayed by the bank's insertion delay, were taken to launch
        0.55 ns late against the 0.555 ns output budget.
@@ -139,14 +168,20 @@ The result column gives the state of the latest runs named in it.
      - Rejected. Port budgets count from the mean clock arrival at each level's
        registers, so a uniform insertion delay costs no budget.
      - top sign-off (port budget and port skew), flat timing
-     - top sign-off of run dingo_l1d-09 E (record dingo_l1d-10): port budgets met except two L2 outputs by 12.6 ps; flat timing shows the north banks' registers clocked 79 to 94 ps ahead of the top's at SS, against 33 ps; open
+     - top's whole sign-off (record dingo_l1d-17): the clocks check passes, and of the
+       slack check's 33 items only setup on bank 7's responses (-12.8 ps at SS) and hold
+       from ``st_req_addr[26]`` (-0.2 ps at FF) fail. Second flat run: the banks'
+       registers are clocked from 22.6 ps to 0.9 ps ahead of the top's at SS (target 33
+       ps) and from 7.4 ps ahead to 7.7 ps behind at FF (target 8 ps). The clock targets
+       hold, and the two misses stay open
    * - DR-14
      - The plan put the tag macro's pins on a short side. They are on its 11.2 um long
        side.
      - low
      - Corrected in the plan's memory table.
      - bank floorplan check (macro orientation)
-     - the floorplan check passes on the placed bank (macro orientation)
+     - the bank's floorplan check passes with 8 data macros in 4 pairs facing their
+       spines, and passes as a whole, on a clean checkout (record ci-01)
    * - R2-1
      - A retried store can be overtaken by its own context's commit, or by a younger
        store to the same bytes. The commit or the final data is then wrong.
@@ -155,7 +190,7 @@ The result column gives the state of the latest runs named in it.
        are answered, and a store until older overlapping stores are done (*Interface
        specification*, section Gang operations).
      - test=random, test=version
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - R2-2
      - A dirty line waiting in the eviction queue is invisible to probes and refetches,
        and a probe reports a miss while a refetch reads stale data from the L2.
@@ -164,7 +199,7 @@ The result column gives the state of the latest runs named in it.
        line is answered after the eviction has left, with hit = 0, and a load or store of
        it is retried.
      - test=l2
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - R2-3
      - Probe answers can return out of order, and nothing in an answer says which probe
        it belongs to.
@@ -172,7 +207,7 @@ The result column gives the state of the latest runs named in it.
      - Answers carry ``probe_rsp_addr``. Answers for different lines may come in any
        order, and for one line in request order.
      - test=l2
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - R2-4
      - A fill beat or probe that arrives behind a starting sequence is answered with
        retry, and nothing sends it again.
@@ -180,7 +215,7 @@ The result column gives the state of the latest runs named in it.
      - The L2 interface keeps each fill line and probe until the bank has taken it, and
        sends a retried one again ahead of later L2 traffic.
      - test=l2
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - R2-5
      - A gang operation that arrives between the two beats of a fill stops the second
        beat, while the bank's fill sequence waits for it, and the cache hangs.
@@ -188,7 +223,7 @@ The result column gives the state of the latest runs named in it.
      - Both beats are collected at the top before the bank sees the fill, so the gang
        operation only waits for a complete fill.
      - test=l2
-     - passes in the sign-off bench check at both levels
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
    * - R2-6
      - The top's IR-drop check has no figure for the banks' current, and the top's grid
        could pass without their load.
@@ -197,7 +232,9 @@ The result column gives the state of the latest runs named in it.
        run by default, and the top's grid is sized for 230 mW of macros plus the banks'
        cells.
      - top ir check in a whole sign-off run
-     - top ir check in the whole sign-off of run E (record dingo_l1d-10), with each bank at its own 74.08 mW: VDD 4.27% and VSS 5.36% against 2.0%, largest at the banks' supply pins; open
+     - the top's ir check passes in its whole sign-off, VDD 1.50% and VSS 1.69% against
+       2.0%, with each bank at the 74.2 mW of its own run (record dingo_l1d-17), against
+       4.27% and 5.36% in record dingo_l1d-10. Closed
    * - R3-1
      - A load that meets a correctable tag error at the bank's pins from G-2 to G starts
        its scrub at G+1 to G+3, while the gang command lands. If the word is stuck and the
@@ -216,9 +253,16 @@ The result column gives the state of the latest runs named in it.
        for that decision. The sequencer writes no state flop of a load's scrub before a
        gang command loaded while busy was low has landed, so whether data is lost rests
        on the state the stuck-bit invalidation reads.
-     - test=ecc with test=version (stuck tag bit under A's S/C pair, B's loads swept from
-       G-4 to G+2 around A's commit)
-     - open
+     - no case. The one planned, a stuck tag bit under A's S/C pair with B's loads swept
+       from G-4 to G+2 around A's commit (test=ecc with test=version), was not written
+     - not run. No port-level way was found to put a failing word into the tag of an S
+       line whose data is newer than its C line. Every fill, probe, version creation or
+       scrub that writes such a word either ends the pair or is met and scrubbed by the
+       store that makes the data new (record bench-03). The top's mutant that drops the
+       busy term from the gang control's wait survives too, since no case loads a gang
+       command beside a load that meets a tag error (record bench-02). It survives again
+       in the top's mutants check of record dingo_l1d-17
+       (``build/logs/signoff_top_rec.log``). Open
    * - R3-2
      - The plan said that every bank output is registered near the bank, while the
        pipeline has none on the response. A register there puts a load hit past edge 6,
@@ -229,8 +273,15 @@ The result column gives the state of the latest runs named in it.
        ``rsp_`` and ``l2_`` outputs leave from registers at its pins, and the rebudget
        gives the top most of the period for these groups. Flat timing from bank 7's
        response pins to the response register decides.
-     - test=workload and test=basic (load hit valid no later than edge 6), flat timing
-     - bench case written, not yet run; flat timing not yet run with the stage
+     - test=workload and test=basic (load hit valid no later than edge 6), test=stage
+       (every answer in its slot), flat timing
+     - the bench passes at both levels (records l1d_bank-07, dingo_l1d-17), with the
+       load hit valid at edge 6, the limit, and make latency-check passes on the eleven
+       runs of the four-state simulator (own checks of run B,
+       ``build/logs/own_checks.log``). Flat timing of the response path misses: bank 7's
+       ``rsp_data[37]`` into the ld0 response queue at -7.4 ps at SS (second flat run),
+       and the top's sign-off times the same path at -12.8 ps (record dingo_l1d-17).
+       Open
    * - R3-3
      - A fill dropped in its stage is sent again about four cycles later, and an
        invalidate probe of the same line sent in between can act first. The cache then
@@ -241,9 +292,12 @@ The result column gives the state of the latest runs named in it.
        come back, from the bank or from the stage, so consecutive L2 requests enter the
        stages at least eight edges apart. Fills and probes of one line act in the order
        the cache accepted them.
-     - test=stage (one- or two-cycle ready dip as fill X's beat 0 enters its stage, with
-       an invalidate probe of X behind it; then two probes of X)
-     - bench case written, not yet run
+     - test=stage (probes behind a retried fill: a fill sent 0 to 7 cycles behind a
+       version creation that starts in its bank, so that it is dropped or retried, then
+       two invalidate probes of its line right after beat 1)
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17). A diagnostic run
+       showed the case dropping both beats of the fill in its stage at distances 4 and 5
+       (record bench-03)
    * - R3-4
      - ``req_ready`` is in the 0.55 ns output group, and ``req_valid`` is due at 0.85 ns.
        That leaves the top 0.32 ns for the loop from the ready through the stage's gate
@@ -254,7 +308,12 @@ The result column gives the state of the latest runs named in it.
        loop (*Design plan*, section Partition budget).
      - flat timing of ``req_ready`` to ``req_valid`` for all eight placements at both
        corners
-     - not yet run; waits for the rebudget
+     - second flat run: the paths through ``req_ready`` meet in all eight placements,
+       worst setup +103.3 ps at SS (bank 7) and worst hold +29.6 ps at FF (bank 1). They
+       need 782.6 ps outside the bank, within the 0.85 ns planned for the group, which
+       would hold a rebudget of 810 ps (make flat-report,
+       ``build/flat/routed/tables.rst``). The rebudget itself is not made, so the bank
+       is still held to 0.55 ns on ``req_ready``
    * - R3-5
      - A request right after a core reset is accepted, but the banks hold the reset values
        of SWAR and CWAR until the reload's configuration command lands. A fill and a
@@ -265,9 +324,13 @@ The result column gives the state of the latest runs named in it.
        reload's configuration command has been applied in every bank. Loads go at once
        and miss, since nothing can be filled before then. The ports keep accepting as
        their queues allow.
-     - test=reset_core (SWAR and CWAR away from their reset values, core reset, a fill
-       and a speculative store in the first cycles, then loads from every context)
-     - bench case written, not yet run
+     - test=stage (allocation after a core reset: SWAR and CWAR rotated, core reset, a
+       fill and a speculative store waiting as it ends, then every context's view of the
+       pair)
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17). On the RTL before the
+       stage the case fails as the review predicted: the pair is made under the reset
+       values of SWAR and CWAR, and context 0 reads context 1's speculative data (record
+       bench-03)
    * - R3-6
      - "Those issued in the cycle before the fall and in the cycle of it" does not say
        which two requests are dropped.
@@ -275,13 +338,18 @@ The result column gives the state of the latest runs named in it.
      - Stated by edges. With the registered ready first low in the cycle after edge f,
        the requests issued into the stage at f and at f+1 are dropped, the second only
        while the ready stays low.
-     - test=stage (exactly two drops)
-     - bench case written, not yet run
+     - no case
+     - not run. The bench cannot tell at the ports a request dropped in the stage from
+       one that the bank retries at a sequence start, so the number of drops is not seen
+       there (record bench-03). The pipeline model holds the stage and its drops and
+       checks that no request reaches the bank's pins while its ready is low, but it has
+       no check on their number
    * - R3-7
      - The priority between fill beat 1 and a probe at one arbiter in one cycle is not
        stated.
      - low
      - Beat 1 always wins. The L2 interface drives beat 1 in the cycle after beat 0 and
        nothing else, so a probe cannot meet it.
-     - test=l2 (a probe and beat 1 for one bank together)
-     - bench case written, not yet run
+     - test=stage (probe beside beat 1: a share probe of another line of the bank
+       accepted with a fill's beat 1, 0 to 3 idle cycles between the beats)
+     - passes at both levels (records l1d_bank-07, dingo_l1d-17)
