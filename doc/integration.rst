@@ -57,9 +57,8 @@ Ports                                     Clock         Delay outside the cache 
 ``ld0_``, ``ld1_``, ``st_``, ``spec_``    ``clk``       445 ps                       10 fF
 ``fill_``, ``evict_``, ``probe_``         ``clk``       555 ps                       20 fF
 ``apb_``                                  ``apb_pclk``  4.0 ns                       10 fF
-``rst_n``                                 none          at most one core period to   none
-                                                        every register
-``scan_in``, ``scan_out``                 none          5 ns bound (section Scan)    10 fF
+``rst_n``                                 none          none (section Resets)        none
+``scan_in``, ``scan_out``                 none          none (section Scan)          10 fF
 ========================================  ============  ===========================  ===========
 
 Clocking
@@ -146,8 +145,8 @@ The top's check takes each bank's current from the bank's own workload run, 74.2
 bank (record l1d_bank-07). ``make ir-split-check`` compares the two levels from their
 sign-off reports. It has not run on these figures, because the top's run of record
 dingo_l1d-17 was stopped before it wrote its report. The whole cache last drew 606 mW on
-the workload, on run E of record dingo_l1d-10, so each rail carries about 0.87 A. The run
-of record dingo_l1d-17 gives no total.
+the workload, on run E of record dingo_l1d-10, so each rail carries about 0.87 A at
+0.70 V. The run of record dingo_l1d-17 gives no total.
 
 Below the mesh every step down is a strap crossing the strap beneath it, so each via
 array lies between two straps and no stacked via leaves a pad on M6 or M7:
