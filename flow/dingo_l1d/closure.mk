@@ -22,8 +22,9 @@ export TOP_SDC = $(SDC_FILE)
 
 # TIMING REPAIR
 # Hold moves by a few ps between the global-route estimate and extraction, so repair
-# leaves that much over, after detailed routing too.
-export HOLD_SLACK_MARGIN = 5
+# leaves that much over, after detailed routing too. At 5 ps, two store address paths
+# that the flow left 4.6 ps over missed by 0.2 ps in sign-off (record dingo_l1d-17).
+export HOLD_SLACK_MARGIN = 10
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export TNS_END_PERCENT = 100
 

@@ -14,21 +14,46 @@ foreach group [$block getGroups] {
     }
 }
 
-# REPEATER LANES
-# The lanes at the bank pins open to the repair's buffers.
-foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
-
 # LEGAL POSITIONS FIRST
 # Global placement leaves cells that are pulled toward the north banks inside the bank
 # channels and over the south banks, and legalization moves them by up to 300 um. The
 # cells are legalized before any repair, so that buffers are sized for the wires that
 # will be there. The flow's own detailed placement then only has the new buffers to fit.
+# The lanes stay closed while the logic is legalized. Legalized with them open, 1,750
+# cells that read the north banks' spans went into the channel between the rows, and
+# 989 of their nets crossed the south row on M7 beside the spans, which the global
+# router then took round through the bottom of the die (record dingo_l1d-18).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# REPEATER LANES
+# The lanes at the bank pins open to the repair's buffers.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port meets logic through its own buffer. The repair's remapping took the buffer
+# of probe_rsp_ready into a gate of the answer queue, so the buffers are held.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr port_buffers
+    }
+}
+utl::info FLW 165 "$port_buffers port buffers held"
 
 # NORTH BANK SPANS
 # Every signal of a north bank crosses the south row on M7 straight under its own pin,
@@ -36,7 +61,9 @@ estimate_parasitics -placement
 # Left to the repair, the north banks' response buses ran along that channel to the
 # middle of the die and came down together there, where 1,900 nets met in the junction
 # of the channels and detailed routing could not finish. The span between the two
-# buffers is kept as it is, and the repair sizes both.
+# buffers is kept as it is. The repair sizes the driver, and the receiver keeps its size,
+# since the repair took one on the worst setup path down to BUFx2, which sign-off then
+# read 13 ps slow (record dingo_l1d-17).
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set strip $::env(STRIP_HEIGHT)
@@ -135,6 +162,7 @@ foreach inst [$block getInsts] {
                 -net [get_nets -of_objects [get_pins -of_objects $near -filter "direction == output"]] \
                 -location $lane_location -buffer_name north_span -net_name north_span
             set span [get_nets -of_objects [get_pins -of_objects $near -filter "direction == output"]]
+            set receiver [get_cells -of_objects [get_pins -of_objects $span -filter "direction == input"]]
         } else {
             set near [insert_buffer -buffer_cell $span_receiver -load_pins $pin \
                 -location $channel_location -buffer_name north_span -net_name north_span]
@@ -142,8 +170,10 @@ foreach inst [$block getInsts] {
                 -load_pins [get_pins -of_objects $near -filter "direction == input"] \
                 -location $lane_location -buffer_name north_span -net_name north_span]
             set span [get_nets -of_objects [get_pins -of_objects $far -filter "direction == output"]]
+            set receiver $near
         }
         set_dont_touch $span
+        set_dont_touch $receiver
         lappend span_nets $span
         incr rank
         incr span_count
