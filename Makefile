@@ -66,11 +66,15 @@ ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-
 # views and GDS. A whole run writes its record into runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 
+# The top's drc check runs in windows, one a thread, and takes most of its whole run:
+# about 3.5 hours at 12 threads. The layout's own thread count stays pinned apart.
+SIGNOFF_THREADS ?= 12
+
 signoff-bank: bank-final bank-abstract
-	$(SIGNOFF) run signoff/l1d_bank.toml -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 signoff-top: bank-final bank-abstract top-eco
-	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(FLOW_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what the sign-off command does not measure. They read the
 # routed levels and both sign-off reports, so they follow the two runs.
