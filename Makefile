@@ -7,12 +7,13 @@ include flow/bank.mk
 include flow/top.mk
 -include model/model.mk
 include $(wildcard scripts/*.mk)
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: ci lock bench bench-sim bench-bank bench-top mutants mutants-bank mutants-top early early-bank early-top early-top-synth \
-  floorplan-check pytest signoff signoff-bank signoff-top own-checks
+  floorplan-check pytest signoff signoff-bank signoff-top own-checks handoff
 
 # SPECIFICATION TESTS
 # Coverage is judged with the bench from RTL freeze on.

@@ -1,0 +1,126 @@
+# Included by the root Makefile after flow/top.mk and scripts/flat.mk.
+
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_BANK := $(HANDOFF_BUILD)/l1d_bank
+HANDOFF_TOP := $(HANDOFF_BUILD)/dingo_l1d
+HANDOFF_FLAT := $(HANDOFF_BUILD)/flat
+HANDOFF_WORK := $(HANDOFF_BUILD)/work
+HANDOFF_THREADS ?= 1
+
+# The pin order and the bank budget are committed beside their generators, and sign-off
+# compares them with the files built here ([[rebuilt]]).
+HANDOFF_COMMITTED := handoff
+
+.PHONY: handoff handoff-bank handoff-top handoff-flat handoff-update
+
+$(HANDOFF_BUILD)/%: private FLOW_THREADS = $(HANDOFF_THREADS)
+
+# BANK VIEWS
+# The bank's own ABSTRACT rule writes its LEF and each corner's Liberty in a session of
+# its own. The hand-off takes them only from the routed bank.
+HANDOFF_BANK_VIEWS := $(addprefix $(HANDOFF_BANK)/,l1d_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),l1d_bank_$(corner).lib))
+
+$(HANDOFF_BANK_VIEWS): $(HANDOFF_BANK)/%: $(BANK_VIEWS)/l1d_bank.lef $(BANK_FINAL)/l1d_bank.gds
+	@mkdir -p $(dir $@)
+	@grep -qx 6_final.odb $(BANK_VIEWS)/source.txt \
+	  || { echo "the bank's views come from $$(cat $(BANK_VIEWS)/source.txt), not from its routed database"; exit 1; }
+	cp $(BANK_VIEWS)/$* $@
+
+# BANK BUDGET
+# The delays live in constraints/l1d_bank.common.tcl. The timer reads the functional
+# constraints on the bank's routed netlist and writes them out, and the budget keeps
+# the clock, port delays, drivers and loads of that file.
+HANDOFF_BUDGET_SOURCE := constraints/l1d_bank.common.tcl
+
+$(HANDOFF_BANK)/l1d_bank.budget.sdc: $(BANK_VIEWS)/l1d_bank.lef $(BANK_FINAL)/l1d_bank.gds constraints/l1d_bank.func.sdc \
+  $(HANDOFF_BUDGET_SOURCE) flow/scripts/write_bank_budget.tcl scripts/bank_budget.py
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUDGET_SRAM_LIBS="$(FLAT_SRAM_LIBS)" BUDGET_NETLIST=$(BANK_RESULTS)/6_final.v \
+	BUDGET_SDC=constraints/l1d_bank.func.sdc BUDGET_OUT=$(HANDOFF_WORK)/l1d_bank.func.sdc \
+	$(PNR_RUN) flow/scripts/write_bank_budget.tcl > $(HANDOFF_WORK)/bank_budget.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/bank_budget.log; exit 1; }
+	$(PYTHON) scripts/bank_budget.py --sdc $(HANDOFF_WORK)/l1d_bank.func.sdc --lef $(BANK_VIEWS)/l1d_bank.lef \
+	  --source $(HANDOFF_BUDGET_SOURCE) --out $@
+
+handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK)/l1d_bank.budget.sdc
+
+# TOP SOURCES
+# The routed top after its ECO, and the sign-off command's extraction of it at each
+# corner, which is what its sign-off and the flat timing read.
+HANDOFF_TOP_DONE := $(TOP_HANDOFF)/6_final.gds
+HANDOFF_TOP_SPEF ?= $(FLAT_SIGNOFF)/dingo_l1d/parasitics/%.spef
+HANDOFF_SPEF_SS = $(subst %,SS,$(HANDOFF_TOP_SPEF))
+HANDOFF_SPEF_FF = $(subst %,FF,$(HANDOFF_TOP_SPEF))
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DONE) $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) $(HANDOFF_SPEF_SS) \
+  $(HANDOFF_SPEF_FF) flow/scripts/write_top_views.tcl
+
+HANDOFF_TOP_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) \
+  BANK_FAST=$(TOP_BANK_FAST) VIEW_DB=$(TOP_HANDOFF)/6_final.odb VIEW_SPEF_SS=$(HANDOFF_SPEF_SS) \
+  VIEW_SPEF_FF=$(HANDOFF_SPEF_FF)
+
+# CONSTRAINTS BY MODE
+# Each mode's constraints are read at both corners and written with the port
+# references resolved on this layout, so they no longer need the sign-off helper.
+$(HANDOFF_TOP)/dingo_l1d.%.sdc: constraints/dingo_l1d.%.sdc $(TOP_SDC_FILES) $(HANDOFF_TOP_INPUTS)
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)
+	$(HANDOFF_TOP_VARS) VIEW_CORNERS="ss ff" VIEW_SDC=$< VIEW_SDC_OUT=$@ \
+	$(PNR_RUN) flow/scripts/write_top_views.tcl > $(HANDOFF_WORK)/top_$*_sdc.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/top_$*_sdc.log; exit 1; }
+
+# TIMING VIEWS, ABSTRACT AND NETLISTS
+# One corner a session, from the functional constraints without the clock ports'
+# driving cell. The slow session also writes the abstract and both netlists.
+HANDOFF_TOP_LAYOUT := $(addprefix $(HANDOFF_TOP)/,dingo_l1d.lef dingo_l1d.v dingo_l1d_physical.v)
+
+$(HANDOFF_TOP)/dingo_l1d_slow.lib $(HANDOFF_TOP_LAYOUT) &: $(HANDOFF_TOP)/dingo_l1d.func.sdc $(HANDOFF_TOP_INPUTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_TOP_VARS) VIEW_CORNERS=ss VIEW_SDC=$< VIEW_MODEL_SDC=$(HANDOFF_WORK)/dingo_l1d_slow.sdc \
+	VIEW_LIBERTY=$(HANDOFF_TOP)/dingo_l1d_slow.lib \
+	VIEW_LEF=$(HANDOFF_TOP)/dingo_l1d.lef VIEW_NETLIST=$(HANDOFF_TOP)/dingo_l1d.v \
+	VIEW_PHYSICAL_NETLIST=$(HANDOFF_TOP)/dingo_l1d_physical.v \
+	$(PNR_RUN) flow/scripts/write_top_views.tcl > $(HANDOFF_WORK)/top_slow.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/top_slow.log; exit 1; }
+
+$(HANDOFF_TOP)/dingo_l1d_fast.lib: $(HANDOFF_TOP)/dingo_l1d.func.sdc $(HANDOFF_TOP_INPUTS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_TOP_VARS) VIEW_CORNERS=ff VIEW_SDC=$< VIEW_MODEL_SDC=$(HANDOFF_WORK)/dingo_l1d_fast.sdc VIEW_LIBERTY=$@ \
+	$(PNR_RUN) flow/scripts/write_top_views.tcl > $(HANDOFF_WORK)/top_fast.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/top_fast.log; exit 1; }
+
+# GDS AND PARASITICS
+$(HANDOFF_TOP)/dingo_l1d.gds: $(HANDOFF_TOP_DONE)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_TOP)/dingo_l1d_%.spef: $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_DONE)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# SOUTH PIN ORDER
+# The generator fails when the routed order differs from the interface specification.
+$(HANDOFF_TOP)/dingo_l1d.south_pins.txt: $(HANDOFF_TOP_DONE) scripts/south_pins.py scripts/pin_order.py doc/interface.rst
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/south_pins.py --def $(TOP_HANDOFF)/6_final.def --out $@
+
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_LAYOUT) $(addprefix $(HANDOFF_TOP)/,dingo_l1d.gds dingo_l1d_slow.lib dingo_l1d_fast.lib \
+  dingo_l1d_SS.spef dingo_l1d_FF.spef dingo_l1d.func.sdc dingo_l1d.shift.sdc dingo_l1d.south_pins.txt)
+
+handoff-top: $(HANDOFF_TOP_VIEWS)
+
+# FLAT TIMING
+# The reports of both modes at both corners, from the flat timing rules as they stand.
+HANDOFF_FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,flat_$(mode)_$(corner)))
+
+handoff-flat: flat-timing
+	@mkdir -p $(HANDOFF_FLAT)
+	$(foreach report,$(HANDOFF_FLAT_REPORTS),cp $(FLAT_DIR)/$(report).rpt $(FLAT_DIR)/$(report).paths $(HANDOFF_FLAT)/ &&) true
+
+handoff: handoff-bank handoff-top handoff-flat
+	@cd $(HANDOFF_BUILD) && ls -l l1d_bank dingo_l1d flat
+
+# COMMITTED FILES
+# Run after a change to the routed top or to the bank's budget, and commit the result.
+handoff-update: $(HANDOFF_TOP)/dingo_l1d.south_pins.txt $(HANDOFF_BANK)/l1d_bank.budget.sdc
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_TOP)/dingo_l1d.south_pins.txt $(HANDOFF_COMMITTED)/dingo_l1d.south_pins.txt
+	cp $(HANDOFF_BANK)/l1d_bank.budget.sdc $(HANDOFF_COMMITTED)/l1d_bank.budget.sdc
