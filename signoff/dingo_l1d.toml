@@ -94,3 +94,8 @@ from = ["scan_in"]
 to = ["g_bank[*].u_bank.scan_in"]
 modes = ["func"]
 reason = "the scan inputs reach the banks only through their scan chains, whose multiplexers the scan enable holds on the functional data in this mode"
+
+# HAND-OFF FILES
+[[rebuilt]]
+committed = "handoff/dingo_l1d.south_pins.txt"
+built = "build/handoff/dingo_l1d/dingo_l1d.south_pins.txt"

@@ -38,3 +38,8 @@ output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# HAND-OFF FILES
+[[rebuilt]]
+committed = "handoff/l1d_bank.budget.sdc"
+built = "build/handoff/l1d_bank/l1d_bank.budget.sdc"
