@@ -42,7 +42,19 @@ $(HANDOFF_BANK)/l1d_bank.budget.sdc: $(BANK_VIEWS)/l1d_bank.lef $(BANK_FINAL)/l1
 	$(PYTHON) scripts/bank_budget.py --sdc $(HANDOFF_WORK)/l1d_bank.func.sdc --lef $(BANK_VIEWS)/l1d_bank.lef \
 	  --source $(HANDOFF_BUDGET_SOURCE) --out $@
 
-handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK)/l1d_bank.budget.sdc
+# BANK NETLIST AND PARASITICS
+# The routed netlist that the top's netlist binds, and the sign-off command's extraction
+# of the bank at each corner, which the flat timing reads once per instance.
+$(HANDOFF_BANK)/l1d_bank.v: $(BANK_FINAL)/l1d_bank.gds
+	@mkdir -p $(dir $@)
+	cp $(BANK_RESULTS)/6_final.v $@
+
+$(HANDOFF_BANK)/l1d_bank_%.spef: $(FLAT_BANK_SPEF) $(BANK_FINAL)/l1d_bank.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK)/l1d_bank.budget.sdc $(HANDOFF_BANK)/l1d_bank.v \
+  $(HANDOFF_BANK)/l1d_bank_SS.spef $(HANDOFF_BANK)/l1d_bank_FF.spef
 
 # TOP SOURCES
 # The routed top after its ECO, and the sign-off command's extraction of it at each
