@@ -51,6 +51,7 @@ $(HANDOFF_BANK)/l1d_bank.v: $(BANK_FINAL)/l1d_bank.gds
 
 $(HANDOFF_BANK)/l1d_bank_%.spef: $(FLAT_BANK_SPEF) $(BANK_FINAL)/l1d_bank.gds
 	@mkdir -p $(dir $@)
+	@test $< -nt $(BANK_RESULTS)/6_final.odb || { echo "$< is older than $(BANK_RESULTS)/6_final.odb"; exit 1; }
 	cp $< $@
 
 handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK)/l1d_bank.budget.sdc $(HANDOFF_BANK)/l1d_bank.v \
@@ -63,8 +64,17 @@ HANDOFF_TOP_DONE := $(TOP_HANDOFF)/6_final.gds
 HANDOFF_TOP_SPEF ?= $(FLAT_SIGNOFF)/dingo_l1d/parasitics/%.spef
 HANDOFF_SPEF_SS = $(subst %,SS,$(HANDOFF_TOP_SPEF))
 HANDOFF_SPEF_FF = $(subst %,FF,$(HANDOFF_TOP_SPEF))
-HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DONE) $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) $(HANDOFF_SPEF_SS) \
-  $(HANDOFF_SPEF_FF) flow/scripts/write_top_views.tcl
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DONE) $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) \
+  $(HANDOFF_WORK)/top_spef.checked flow/scripts/write_top_views.tcl
+
+# A top routed again keeps its net names, so an older extraction would still annotate
+# every net. The extraction must therefore be newer than the routed database.
+$(HANDOFF_WORK)/top_spef.checked: $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) $(HANDOFF_TOP_DONE)
+	@mkdir -p $(dir $@)
+	@for spef in $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF); do \
+	  test $$spef -nt $(TOP_HANDOFF)/6_final.odb || { echo "$$spef is older than $(TOP_HANDOFF)/6_final.odb"; exit 1; }; \
+	done
+	touch $@
 
 HANDOFF_TOP_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) \
   BANK_FAST=$(TOP_BANK_FAST) VIEW_DB=$(TOP_HANDOFF)/6_final.odb VIEW_SPEF_SS=$(HANDOFF_SPEF_SS) \
@@ -72,7 +82,8 @@ HANDOFF_TOP_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK
 
 # CONSTRAINTS BY MODE
 # Each mode's constraints are read at both corners and written with the port
-# references resolved on this layout, so they no longer need the sign-off helper.
+# references resolved on this layout, so they no longer source the sign-off command's
+# sdc.tcl.
 $(HANDOFF_TOP)/dingo_l1d.%.sdc: constraints/dingo_l1d.%.sdc $(TOP_SDC_FILES) $(HANDOFF_TOP_INPUTS)
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	$(HANDOFF_TOP_VARS) VIEW_CORNERS="ss ff" VIEW_SDC=$< VIEW_SDC_OUT=$@ \
@@ -104,7 +115,7 @@ $(HANDOFF_TOP)/dingo_l1d.gds: $(HANDOFF_TOP_DONE)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_TOP)/dingo_l1d_%.spef: $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_DONE)
+$(HANDOFF_TOP)/dingo_l1d_%.spef: $(HANDOFF_TOP_SPEF) $(HANDOFF_WORK)/top_spef.checked
 	@mkdir -p $(dir $@)
 	cp $< $@
 
