@@ -91,24 +91,32 @@ What the sessions needed
   for it as the bank's have. The view sessions leave those two lines out of the written
   functional SDC before the model is written. In this run a slow view written with them
   (``build/so_probe/top``) came out the same as the one without them, table for table.
+* A top routed again keeps its net names, so an older extraction would still annotate
+  every net and pass the sessions' check for unannotated nets. The hand-off therefore
+  refuses an extraction of either level that is older than its routed database. Given
+  two empty SPEF files dated the day before, it stopped with
+  ``build/handoff_bad/old_SS.spef is older than .../eco/6_final.odb``.
 * The timing model leaves out exceptions with ``-through`` or ``-to``, so it may be
   tighter than the top's own timing on those paths.
 
 Runs
 ----
 
-All runs are in ``/work/wt/handoff/build`` on the snapshot of the top, with the layout
-held (``-o`` on the top's ECO GDS and the bank's final GDS and LEF). The snapshot's
-sign-off SPEF of the top was given as ``HANDOFF_TOP_SPEF`` and ``FLAT_TOP_SPEF``, and the
-bank's sign-off SPEF of record l1d_bank-07 as ``FLAT_BANK_SPEF``.
+All runs are in the build folder of a work tree that holds copies of the top's ECO
+database and of its sign-off SPEF. The layout was held (``-o`` on the top's ECO GDS and
+the bank's final GDS and LEF), the top's SPEF was given as ``HANDOFF_TOP_SPEF`` and
+``FLAT_TOP_SPEF``, and the bank's sign-off SPEF of record l1d_bank-07 as
+``FLAT_BANK_SPEF``. Folders below are relative to that build folder.
 
 ================================================  ========================================  ==========================
 Run                                               Folder or log                             Result
 ================================================  ========================================  ==========================
 ``make handoff``, first                           ``handoff_run1.log``                      FF Liberty stopped (above)
 ``make handoff``, second                          ``handoff_run2.log``, ``handoff/``        every view, 5 min 34 s
+``make handoff``, with the age check              ``handoff_run3.log``, ``handoff/``        every view, 4 min 38 s
 ``make handoff-update``                           ``handoff/`` in the work tree             two files committed
 ``south_pins.py`` on a swapped DEF                ``handoff_bad/``                          exit 1, as above
+SPEF older than the top                           ``handoff_bad/old_spef.log``              make stopped, as above
 ``signoff run ... --only rebuilt``, bank          ``signoff_handoff/l1d_bank.rebuilt``      PASS, 1 of 1
 ``signoff run ... --only rebuilt``, top           ``signoff_handoff/dingo_l1d.rebuilt``     PASS, 1 of 1
 ``signoff run ... --only lef``, bank and top      ``signoff_handoff/*.lef.out``             refused, exit 2
@@ -143,6 +151,5 @@ Not checked
 * The bank's views were copied, not written again here, because the bank's build is
   held. Their stamp equals a fresh hash of the bank's final database, so they are that
   database's views.
-* The bank's netlist and SPEF were added to ``make handoff`` after the second run and
-  copied alone (``make handoff-bank``). The bank's SPEF is the one that the flat timing
-  read with every loaded net annotated.
+* The bank's SPEF is the one that the flat timing read, with every loaded net
+  annotated. It comes from the bank's recorded sign-off, outside this build folder.
