@@ -1,5 +1,3 @@
-# The bank's functional constraints as the timer reads them, for the budget at its
-# ports. No clock tree is read, so every port delay counts from the clock's own edge.
 set platform $::env(PLATFORM_DIR)
 
 # LIBRARIES
@@ -13,6 +11,8 @@ foreach lib $::env(BUDGET_SRAM_LIBS) {
 }
 
 # DESIGN AND CONSTRAINTS
+# No clock tree is read, so the port delays are written against the clock itself and
+# name no register of this layout.
 read_verilog $::env(BUDGET_NETLIST)
 link_design l1d_bank
 read_sdc $::env(BUDGET_SDC)

@@ -1,11 +1,9 @@
-# Hand-off views of the routed top, read with the banks' own timing views. A session
-# writes what its variables name: the constraints of one mode (VIEW_CORNERS ss ff), or
-# the timing view of one corner (VIEW_CORNERS ss or ff) with the layout views beside it.
 set platform $::env(PLATFORM_DIR)
 set corners $::env(VIEW_CORNERS)
 proc wanted {name} { expr {[info exists ::env($name)] && $::env($name) ne ""} }
 
 # LIBRARIES
+# The banks are read as their own timing views.
 define_corners {*}$corners
 foreach corner $corners {
     set tag [dict get {ss SS ff FF} $corner]
