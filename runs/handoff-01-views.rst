@@ -114,11 +114,12 @@ Run                                               Folder or log                 
 ``make handoff``, first                           ``handoff_run1.log``                      FF Liberty stopped (above)
 ``make handoff``, second                          ``handoff_run2.log``, ``handoff/``        every view, 5 min 34 s
 ``make handoff``, with the age check              ``handoff_run3.log``, ``handoff/``        every view, 4 min 38 s
+``make handoff``, last, on the committed scripts  ``handoff_run4.log``, ``handoff/``        every view, 5 min 1 s
 ``make handoff-update``                           ``handoff/`` in the work tree             two files committed
 ``south_pins.py`` on a swapped DEF                ``handoff_bad/``                          exit 1, as above
 SPEF older than the top                           ``handoff_bad/old_spef.log``              make stopped, as above
-``signoff run ... --only rebuilt``, bank          ``signoff_handoff/l1d_bank.rebuilt``      PASS, 1 of 1
-``signoff run ... --only rebuilt``, top           ``signoff_handoff/dingo_l1d.rebuilt``     PASS, 1 of 1
+``signoff run ... --only rebuilt``, bank, last    ``signoff_handoff/l1d_bank.rebuilt``      PASS, 1 of 1
+``signoff run ... --only rebuilt``, top, last     ``signoff_handoff/dingo_l1d.rebuilt``     PASS, 1 of 1
 ``signoff run ... --only lef``, bank and top      ``signoff_handoff/*.lef.out``             refused, exit 2
 ================================================  ========================================  ==========================
 
