@@ -71,10 +71,11 @@ SIGNOFF_RECORD ?= --record
 # about 3.5 hours at 12 threads. The layout's own thread count stays pinned apart.
 SIGNOFF_THREADS ?= 12
 
-signoff-bank: bank-final bank-abstract
+# Each run compares the committed hand-off files with those built from its level.
+signoff-bank: bank-final bank-abstract $(HANDOFF_BANK)/l1d_bank.budget.sdc
 	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
-signoff-top: bank-final bank-abstract top-eco
+signoff-top: bank-final bank-abstract top-eco $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
 	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what the sign-off command does not measure. They read the
