@@ -28,6 +28,9 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 ROUTED_REPAIR_TCL = $(abspath $(TOOLS_DIR))/routed_repair.tcl
 ROUTED_REPAIR_VARS = POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL)
 
+# Setup repair by sizing alone, sourced by an ECO script on a routed database.
+ECO_SETUP_TCL = $(abspath $(TOOLS_DIR))/hooks/eco_setup.tcl
+
 # A layout script of our own, run in a fresh session of the router: $(PNR_RUN) script.tcl
 PNR_RUN = env TMPDIR=/tmp $(LAYPNR) -exit -threads $(FLOW_THREADS)
 
