@@ -228,9 +228,13 @@ $(TOP_PRE_ECO_SPEF): $(TOP_RESULTS)/6_final.gds
 	  || { tail -5 $(TOP_ECO_LOGS)/6_0_parasitics.log; exit 1; }
 	test -s $@
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO_SPEF) flow/dingo_l1d/eco.tcl
+# Setup is repaired there on the same parasitics, with this much in hand (ps).
+TOP_ECO_SETUP_MARGIN := 10
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(TOP_PRE_ECO_SPEF) flow/dingo_l1d/eco.tcl $(ECO_SETUP_TCL)
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) ECO_SPEF=$(TOP_PRE_ECO_SPEF) \
+	ECO_SETUP_TCL=$(ECO_SETUP_TCL) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(TOP_FILL_CELLS)" \
 	ECO_SOURCE_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=constraints/dingo_l1d.func.sdc \
 	ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_REPORTS=$(TOP_ECO_REPORTS) \

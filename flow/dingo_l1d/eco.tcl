@@ -70,13 +70,17 @@ proc first_flop {net} {
 # ECO_SPEF names them. The router's own extraction reads the spans' wires with 15% less
 # resistance, and the far end of a 175 um span then reads about 100 ps faster at SS than
 # sign-off reads it (264 against 371 ps), so the spans that missed were never seen.
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come before the constraints, and the tree counts as built: the port
+# delays then count from the registers' mean arrival on these wires. Read the other way
+# round, they counted from the ideal clock, and every output path read 465 ps short.
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     read_spef $::env(ECO_SPEF)
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 # The sign-off limit is 320 ps. Drivers are sized against 300 ps, which leaves room for
 # the rerouted ends of the nets they drive.
@@ -103,6 +107,7 @@ proc net_slew {net} {
 with_output_to_variable slews { report_check_types -max_slew -violators -digits 1 }
 set grown {}
 set touched {}
+set original [dict create]
 foreach line [split $slews "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
         continue
@@ -142,7 +147,25 @@ foreach line [split $slews "\n"] {
     }
     utl::info FLW 174 [format "%s %s to %s, %.1f ps" [$driver getName] $master \
         [[$driver getMaster] getName] [net_slew $net]]
+
+    # A span driver that legalization took away from its receiver's column is put back
+    # under it. One sized up by the repair went 15 um east, and its span read 378 ps
+    # at the largest size, with the jog on M6.
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[string match north_span* [$driver getName]] && [llength $loads] == 1} {
+        set receiver [$block findInst [get_full_name [get_cells -of_objects $loads]]]
+        set receiver_box [$receiver getBBox]
+        set driver_box [$driver getBBox]
+        set shift [expr {([$receiver_box xMin] + [$receiver_box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2}]
+        if {abs($shift) > 2 * [$block getDbUnitsPerMicron]} {
+            lassign [$driver getLocation] x y
+            $driver setLocation [expr {$x + $shift}] $y
+            utl::info FLW 181 [format "%s moved %.1f um under its receiver" [$driver getName] \
+                [expr {double($shift) / [$block getDbUnitsPerMicron]}]]
+        }
+    }
     lappend grown $driver
+    dict set original [$driver getName] $master
     foreach iterm [$driver getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             lappend touched [$iterm getNet]
@@ -150,6 +173,40 @@ foreach line [split $slews "\n"] {
     }
 }
 utl::info FLW 176 "[llength $grown] drivers sized up for the slew limit"
+
+# SETUP
+# The sign-off parasitics read the north banks' response paths up to 35 ps short at SS,
+# where the flow's own extraction read them met: the chains of small repeaters from the
+# span receivers to the response queues are slower on them. Cells are sized on these
+# parasitics, and every cell whose size or place changed is placed and routed again.
+if {[info exists ::env(ECO_SETUP_TCL)] && $::env(ECO_SETUP_TCL) ne ""} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    source $::env(ECO_SETUP_TCL)
+    set sized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        if {[lsearch -exact $grown $inst] < 0} {
+            lappend grown $inst
+        }
+        if {[dict exists $before $name] && ![dict exists $original $name]} {
+            dict set original $name [lindex [dict get $before $name] 0]
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend touched [$iterm getNet]
+            }
+        }
+        incr sized
+    }
+    utl::info FLW 179 "$sized cells changed by the setup repair"
+    report_worst_slack -max -digits 1
+}
 
 # SCAN ORDER
 # The stitch put a strip of the top's flops ahead of each bank's chain, so every bank's
@@ -338,7 +395,54 @@ foreach net [lsort -unique $touched] {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt -droute_end_iter 12
+
+# SPAN CONFLICTS
+# A span driver sized up can bring its pin onto the track of the span beside it, and the
+# router then cannot part the two: 383 shorts between two spans of bank 7 stayed through
+# twenty passes. A cell of this ECO on a net that still has a violation goes back to its
+# routed size, and those nets are routed again.
+set conflicts {}
+set report [open $::env(ECO_REPORTS)/eco_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend conflicts $net
+        }
+    }
+}
+close $report
+set conflicts [lsort -unique $conflicts]
+if {[llength $conflicts]} {
+    set again $conflicts
+    set reverted 0
+    foreach net $conflicts {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $original [$inst getName]]} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [dict get $original [$inst getName]]]
+            dict unset original [$inst getName]
+            incr reverted
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                    lappend again [$other getNet]
+                }
+            }
+        }
+    }
+    utl::info FLW 180 "[llength $conflicts] nets with violations, $reverted cells back to their routed size"
+    global_route -start_incremental
+    foreach net [lsort -unique $again] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+}
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
