@@ -30,12 +30,37 @@ if {![info exists clock_port_driver] || $clock_port_driver} {
 
 # PORT BUDGET
 # Every port of the bank is timed on clk from the mean clock arrival at its registers.
+# The delays are the rebudget of the *Partition budget*, made once from flat timing of
+# both routed levels, in ps: latest and earliest arrival outside the bank for inputs,
+# and the time the top takes after the bank, latest and earliest, for outputs. The scan
+# groups keep the first budget, since shift mode leaves over 4 ns of slack in every
+# placement and the layout times them at the functional period.
 set outside [at_mean_arrival clk]
-
-# Requests, gang commands, configuration, reset, grant and scan inputs
-set_input_delay {*}$outside -max 850 $bank_inputs
-set_input_delay {*}$outside -min 0 $bank_inputs
-
-# Responses, alerts, signature and L2 channel outputs, scan outputs
-set_output_delay {*}$outside -max 550 $bank_outputs
-set_output_delay {*}$outside -min 0 $bank_outputs
+set input_budget {
+    rst_n     {rst_n}                                                   830  183
+    req       {req_valid req_op* req_src* req_set* req_half req_tag* req_ctx* req_spec
+               req_nsro req_state* req_data* req_be*}                   860  33
+    gang      {gang_valid gang_op* gang_ctx*}                           590  48
+    cfg       {cfg_swar* cfg_cwar* cfg_inject*}                         840  41
+    l2_grant  {l2_grant}                                                700  99
+    scan      {scan_en scan_in*}                                        850  0
+}
+set output_budget {
+    req_ready {req_ready}                                               810  -4
+    rsp       {rsp_valid rsp_src* rsp_status* rsp_conflict* rsp_data*}  850  11
+    alert     {alert_valid alert_ctx*}                                  560  -6
+    sig       {sig_valid sig_line* sig_ctx*}                            880  -7
+    ecc       {ecc_error ecc_line*}                                     600  -18
+    busy      {busy}                                                    680  21
+    l2        {l2_req l2_chan* l2_valid l2_beat l2_line* l2_dirty l2_hit
+               l2_state* l2_error}                                      700  -11
+    scan      {scan_out*}                                               550  0
+}
+foreach {group names late early} $input_budget {
+    set_input_delay {*}$outside -max $late [get_ports $names]
+    set_input_delay {*}$outside -min $early [get_ports $names]
+}
+foreach {group names late early} $output_budget {
+    set_output_delay {*}$outside -max $late [get_ports $names]
+    set_output_delay {*}$outside -min $early [get_ports $names]
+}
