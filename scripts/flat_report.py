@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -92,11 +93,32 @@ def read_session(path):
     return session
 
 
+# The first budget, before flat timing (early, late in ps), and a port of each group by
+# which the group's entry in the bank's sign-off configuration is found.
+FIRST = {"input": (0.0, 850.0), "output": (0.0, 550.0)}
+MEMBER = {
+    "rst_n": "rst_n", "req": "req_valid", "gang": "gang_valid", "cfg": "cfg_swar", "l2_grant": "l2_grant",
+    "req_ready": "req_ready", "rsp": "rsp_valid", "alert": "alert_valid", "sig": "sig_valid",
+    "ecc": "ecc_error", "busy": "busy", "l2": "l2_req", "scan_en": "scan_en", "scan_in": "scan_in[0]",
+    "scan_out": "scan_out[0]",
+}
+
+
 def read_budget(path):
-    ports = tomllib.loads(Path(path).read_text())["timing"]["port"]
-    port = next(entry for entry in ports if entry["name"] == "*" or "*" in entry["name"])
-    return {"input": [1000 * value for value in port["input_ns"]],
-            "output": [1000 * value for value in port["output_ns"]]}
+    """Each group's (early, late) delay in ps: the last [[timing.port]] entry that names
+    one of its ports, since the entries after the first may only tighten it."""
+    entries = tomllib.loads(Path(path).read_text())["timing"]["port"]
+    budget = {}
+    for group, (direction, _) in GROUPS.items():
+        found = None
+        for entry in entries:
+            names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+            if f"{direction}_ns" in entry and any(fnmatch.fnmatchcase(MEMBER[group], name) for name in names):
+                found = entry[f"{direction}_ns"]
+        if found is None:
+            raise ReportError(f"{path}: no port budget for group {group}")
+        budget[group] = tuple(1000 * value for value in found)
+    return budget
 
 
 def read_uncertainty(path):
@@ -167,10 +189,11 @@ def group_tables(flat, bank, instances, budget, margin, checker):
     out = []
     rebudget_rows = []
     for group, (direction, budget_mode) in GROUPS.items():
-        first_late = budget[direction][1]
-        first_early = budget[direction][0]
+        first_late = FIRST[direction][1]
+        current_early, current_late = budget[group]
         if budget_mode is None:
-            rebudget_rows.append([group, direction, "none", show(first_late, 0), "none", "none", "none", "none", "none", "constant"])
+            rebudget_rows.append([group, direction, "none", show(first_late, 0), show(current_late, 0),
+                                  "none", "none", "none", "none", "none", "constant"])
             continue
         needed_late = []
         needed_early = []
@@ -192,29 +215,37 @@ def group_tables(flat, bank, instances, budget, margin, checker):
                     timed = entry["setup"] is not None and entry["hold"] is not None
                     checker.check(timed, f"flat {mode} {corner}: {instance} {group} has no timed path in its budgeted mode")
                     if timed and alone and alone["setup"] is not None and alone["hold"] is not None:
-                        needed_late.append(first_late + alone["setup"] - entry["setup"])
-                        needed_early.append(first_early + entry["hold"] - alone["hold"])
+                        needed_late.append(current_late + alone["setup"] - entry["setup"])
+                        needed_early.append(current_early + entry["hold"] - alone["hold"])
                     if entry["late"] is not None and alone and alone["late"] is not None:
                         shift = entry["late"] - alone["late"]
-                        at_pins.append(first_late + (shift if direction == "input" else -shift))
+                        at_pins.append(current_late + (shift if direction == "input" else -shift))
             if alone and alone["setup"] is not None and alone["hold"] is not None:
-                room_late.append(first_late + alone["setup"])
-                room_early.append(first_early - alone["hold"])
+                room_late.append(current_late + alone["setup"])
+                room_early.append(current_early - alone["hold"])
         if not needed_late or not room_late:
-            rebudget_rows.append([group, direction, budget_mode, show(first_late, 0), "none", "none", "none", "none", "none", "no"])
-            checker.check(False, f"group {group}: no figures for a rebudget")
+            rebudget_rows.append([group, direction, budget_mode, show(first_late, 0), show(current_late, 0),
+                                  "none", "none", "none", "none", "none", "no"])
+            checker.check(False, f"group {group}: no figures for its budget")
             continue
+
+        # The budget holds when the top's side needs no more than it gives and the bank
+        # alone meets it, late and early, in every placement and at both corners. The
+        # rebudget column is what this run would give by the method, for the record.
         late = 10 * math.ceil((max(needed_late) + margin) / 10)
         early = math.floor(min(needed_early))
-        holds = late <= min(room_late) and early >= max(room_early)
-        checker.check(holds, f"group {group}: rebudget {late:.0f}/{early:.0f} ps does not hold in the bank "
-                             f"(room {min(room_late):.1f}/{max(room_early):.1f} ps)")
-        rebudget_rows.append([group, direction, budget_mode, show(first_late, 0), show(max(at_pins) if at_pins else None),
+        holds = (max(needed_late) <= current_late <= min(room_late)
+                 and max(room_early) <= current_early <= min(needed_early))
+        checker.check(holds, f"group {group}: budget {current_late:.0f}/{current_early:.0f} ps does not hold "
+                             f"(top needs {max(needed_late):.1f}/{min(needed_early):.1f} ps, "
+                             f"bank room {min(room_late):.1f}/{max(room_early):.1f} ps)")
+        rebudget_rows.append([group, direction, budget_mode, show(first_late, 0), show(current_late, 0),
+                              show(max(at_pins) if at_pins else None),
                               show(max(needed_late)), show(min(room_late)),
                               show(late, 0), show(early, 0), "yes" if holds else "no"])
     out.append("Budget per bank port group (ps)")
-    out.append(table(["Group", "Dir", "Mode", "First", "At pins", "Needed", "Bank room", "Rebudget", "Rebudget min", "Holds"],
-                     rebudget_rows))
+    out.append(table(["Group", "Dir", "Mode", "First", "Budget", "At pins", "Needed", "Bank room", "Rebudget",
+                      "Rebudget min", "Holds"], rebudget_rows))
 
     for mode in MODES:
         for corner in CORNERS:
@@ -312,7 +343,11 @@ def main():
     instances = sorted({instance for session in flat.values() for instance, _ in session["groups"]})
     checker.check(len(instances) == args.instances, f"flat reports name {len(instances)} bank instances, not {args.instances}")
 
-    budget = read_budget(args.budget)
+    try:
+        budget = read_budget(args.budget)
+    except ReportError as error:
+        print(f"FAIL {error}")
+        return 1
     limits = read_uncertainty(args.limits)
     inputs = flat["func", "ss"]["inputs"]
     parts = [f"Run {args.run}: top {inputs.get('top_netlist')} with {inputs.get('top_spef')}, "
