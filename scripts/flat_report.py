@@ -229,16 +229,16 @@ def group_tables(flat, bank, instances, budget, margin, checker):
             checker.check(False, f"group {group}: no figures for its budget")
             continue
 
-        # The budget holds when the top's side needs no more than it gives and the bank
-        # alone meets it, late and early, in every placement and at both corners. The
-        # rebudget column is what this run would give by the method, for the record.
+        # The bank holds the budget in force when it meets it alone, late and early, at
+        # both corners; the flat slack of every placement is checked with the tables
+        # below. The needed delay is that of each group's worst path, which need not be
+        # the path that binds inside the bank, so it is shown beside the rebudget that
+        # this run would give by the method, and not held against the budget.
         late = 10 * math.ceil((max(needed_late) + margin) / 10)
         early = math.floor(min(needed_early))
-        holds = (max(needed_late) <= current_late <= min(room_late)
-                 and max(room_early) <= current_early <= min(needed_early))
-        checker.check(holds, f"group {group}: budget {current_late:.0f}/{current_early:.0f} ps does not hold "
-                             f"(top needs {max(needed_late):.1f}/{min(needed_early):.1f} ps, "
-                             f"bank room {min(room_late):.1f}/{max(room_early):.1f} ps)")
+        holds = current_late <= min(room_late) and max(room_early) <= current_early
+        checker.check(holds, f"group {group}: the bank alone misses its budget {current_late:.0f}/{current_early:.0f} ps "
+                             f"(room {min(room_late):.1f}/{max(room_early):.1f} ps)")
         rebudget_rows.append([group, direction, budget_mode, show(first_late, 0), show(current_late, 0),
                               show(max(at_pins) if at_pins else None),
                               show(max(needed_late)), show(min(room_late)),

@@ -41,7 +41,6 @@ def test_negative_slack_fails(tmp_path):
     assert code == 1, output
     assert "FAIL flat func ss: g_bank[1].u_bank setup slack -7.5 ps" in output
     assert "FAIL flat func ss: g_bank[1].u_bank req setup slack -7.5 ps" in output
-    assert "FAIL group req: budget 850/0 ps does not hold" in output
 
 
 def test_unparsed_line_fails(tmp_path):
@@ -78,3 +77,9 @@ def test_missing_group_budget_fails(tmp_path):
     code, output = run_report(tmp_path, budget=budget)
     assert code == 1, output
     assert "no port budget for group rst_n" in output
+
+
+def test_bank_missing_its_budget_fails(tmp_path):
+    code, output = run_report(tmp_path, "bank_missing_budget")
+    assert code == 1, output
+    assert "FAIL group req: the bank alone misses its budget 850/0 ps (room 846.0/-40.0 ps)" in output
