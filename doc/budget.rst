@@ -333,3 +333,65 @@ What the second run says
 The rebudget is not made yet: a budget that ``rsp`` cannot hold in the bank would only
 move the miss, so the response path and the FF hold come first, as a routed ECO of the
 top.
+
+Flat timing of the top of record dingo_l1d-18
+---------------------------------------------
+
+The third flat run reads the top of record dingo_l1d-18 (run C, after its ECO) and the
+bank of record l1d_bank-07, both with the sign-off command's SS and FF parasitics of
+their whole sign-off runs (``make flat-timing flat-report``, folder ``build/flat/routed``).
+
+Worst slack in functional mode (ps):
+
+================  ========  =======  ========  =======
+Paths             SS setup  SS hold  FF setup  FF hold
+================  ========  =======  ========  =======
+design            14.9      14.8     245.7     6.8
+top               14.9      14.8     245.7     6.8
+g_bank[0].u_bank  65.8      23.3     285.4     8.2
+g_bank[1].u_bank  74.9      23.3     285.4     8.2
+g_bank[2].u_bank  73.6      23.3     285.4     8.2
+g_bank[3].u_bank  74.9      23.3     285.4     8.2
+g_bank[4].u_bank  19.7      23.3     285.4     8.2
+g_bank[5].u_bank  74.9      23.3     285.4     8.2
+g_bank[6].u_bank  15.6      23.3     285.4     8.2
+g_bank[7].u_bank  14.9      23.3     285.4     8.2
+================  ========  =======  ========  =======
+
+In shift mode every instance has at least 4,123.8 ps of setup slack and 7.5 ps of hold
+slack at FF. The mean clock arrival at the banks' registers lies 16.1 ps ahead of the
+top's to 5.9 ps behind at SS (target 33 ps), and 2.1 to 7.1 ps behind at FF (target
+8 ps).
+
+The budget per port group, by the method above (ps):
+
+=========  ======  =====  =====  =======  ======  =========  ========  ============  ========
+Group      Dir     Mode   First  At pins  Needed  Bank room  Rebudget  Rebudget min  Holds
+=========  ======  =====  =====  =======  ======  =========  ========  ============  ========
+rst_n      input   func   850    792.3    801.8   899.3      830       183           yes
+req        input   func   850    805.9    835.0   879.2      860       33            yes
+gang       input   func   850    559.9    565.5   886.2      590       48            yes
+cfg        input   func   850    780.4    817.5   884.3      840       41            yes
+l2_grant   input   func   850    652.6    670.5   896.6      700       99            yes
+req_ready  output  func   550    802.5    786.8   885.9      810       -4            yes
+rsp        output  func   550    866.0    829.2   844.1      850       11            no
+alert      output  func   550    547.4    533.6   885.4      560       -6            yes
+sig        output  func   550    866.8    850.2   869.9      880       -7            no
+ecc        output  func   550    590.9    576.5   866.4      600       -18           yes
+busy       output  func   550    669.4    657.7   877.8      680       21            yes
+l2         output  func   550    779.5    672.5   782.0      700       -11           yes
+scan_en    input   none   850    none     none    none       none      none          constant
+scan_in    input   shift  850    807.6    5250.9  9774.4     5280      214           yes
+scan_out   output  shift  550    716.1    700.5   9654.8     730       -6            yes
+=========  ======  =====  =====  =======  ======  =========  ========  ============  ========
+
+What the third run says
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every flat slack is positive, in both modes and at both corners, and both clock
+  targets hold in every placement.
+* The response group now needs 829.2 ps outside the bank (851.5 in the second run), and
+  every group has a rebudget with its 20 ps of margin. Two of them need more than the
+  bank of record l1d_bank-07 leaves: ``rsp`` 850 ps against 844.1 ps, and ``sig``
+  880 ps against 869.9 ps. The bank must be closed against the rebudget and give these
+  two groups 6 and 10 ps more.
