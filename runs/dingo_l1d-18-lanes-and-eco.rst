@@ -110,5 +110,56 @@ Own checks on run C
 Sign-off
 --------
 
-The whole sign-off with ``--record`` runs on the ECO database (started 10:05 UTC,
-``signoff run signoff/dingo_l1d.toml -j 12 --record``).
+The whole sign-off ran with ``--record`` on the ECO database of the flow of commit
+52ee706 (``signoff run signoff/dingo_l1d.toml -j 12 --record``, 10:05 to 12:35 UTC, after
+the bank's recorded run of record l1d_bank-07)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed, 8748 s
+            note: the deck ran on 740 of the die's 3698 windows; --seed draws others
+            note: 627224 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS dingo_l1d: 30 passed; not applicable: frozen, antenna, faults, record
+
+=====================================  ==================  ==================
+Figure                                 dingo_l1d-17        dingo_l1d-18
+=====================================  ==================  ==================
+Verdict                                not finished        SIGNOFF PASS
+Setup slack, SS, func                  -12.8 ps            +9.5 ps
+Hold slack, FF, func                   -0.2 ps             +6.5 ps
+Slew over 320 ps                       16 pins             none
+Ports without buffer                   1                   none
+IR drop, VDD / VSS                     1.50% / 1.69%       1.50% / 1.69%
+DRC                                    not judged          0 (740 windows)
+Power, workload                        not written         607.5 mW
+Clock latency / skew, SS               not written         488 / 43 ps
+Mutants, all / control                 27 of 30 / 17 of   27 of 30 / 17 of
+                                       20                  20
+Coverage, lines / branches             not written         99.73% / 99.44%
+Wire                                   not written         2.84 m
+Placed cells                           74,333              71,845
+=====================================  ==================  ==================
+
+``runs/signoff.csv`` holds the run's figures. After it, ``make ir-split-check`` passes:
+the bank's and the top's drops add to 1.83% on VDD and 2.10% on VSS (limit 3.0%, top
+2.0%, bank 1.0%). ``make handoff`` built every view from this database, and the
+committed pin order and bank budget equal the built ones.
+
+Open
+----
+
+* The drc check judges the 740 windows that it draws of the die's 3,698; the rest were
+  not run.
+* Flat timing on this top and the bank of record l1d_bank-07 is positive everywhere
+  (doc/budget.rst, third run), but the rebudget was not in force for this run: the bank
+  still had the first budget.
+* Span drivers that legalization displaces in the lane are put back by the ECO only
+  where it sizes them; 5 spans still run 20 to 39 um over straight.
+* The flow's own clock report puts banks 6 and 7 0.8 and 0.4 ps over the 8 ps target at
+  FF; flat timing on sign-off's parasitics puts every bank within it (2.1 to 7.1 ps).
