@@ -395,3 +395,91 @@ What the third run says
   bank of record l1d_bank-07 leaves: ``rsp`` 850 ps against 844.1 ps, and ``sig``
   880 ps against 869.9 ps. The bank must be closed against the rebudget and give these
   two groups 6 and 10 ps more.
+
+The rebudget
+------------
+
+The rebudget comes from the third flat run above, by the method of this document, and
+stands in the bank's constraints and sign-off configuration. The scan groups keep the
+first budget, since shift mode leaves over 4 ns of slack in every placement and the
+layout times them at the functional period. The bank was closed against it (record
+l1d_bank-08: setup +39.8 ps at SS, hold +9.0 ps at FF on the sign-off command's
+parasitics), and the top was built again against that bank (record dingo_l1d-19).
+
+Once a budget is in force, ``make flat-report`` holds the bank alone to it in every
+group and every placement to a positive flat slack. The needed delay and the rebudget
+that the run would give are shown beside the budget, but not held against it: a
+group's needed delay is that of its worst flat path, which need not be the path that
+binds inside the bank alone.
+
+Flat timing of the rebudgeted levels (records l1d_bank-08 and dingo_l1d-19, ps). *First*
+is the first budget and *Budget* the rebudget in force:
+
+=========  ======  =====  =====  ======  =======  ======  =========  ========  ============  ========
+Group      Dir     Mode   First  Budget  At pins  Needed  Bank room  Rebudget  Rebudget min  Holds
+=========  ======  =====  =====  ======  =======  ======  =========  ========  ============  ========
+rst_n      input   func   850    830     792.8    811.0   975.3      840       144           yes
+req        input   func   850    860     874.3    863.2   900.0      890       43            yes
+gang       input   func   850    590     825.2    802.7   903.7      830       36            yes
+cfg        input   func   850    840     859.0    871.2   907.5      900       29            yes
+l2_grant   input   func   850    700     660.6    678.7   900.4      700       116           yes
+req_ready  output  func   550    810     829.6    822.6   927.1      850       17            yes
+rsp        output  func   550    850     899.9    876.0   896.1      900       15            yes
+alert      output  func   550    560     535.5    520.9   873.1      550       -22           yes
+sig        output  func   550    880     860.8    853.6   924.7      880       -2            yes
+ecc        output  func   550    600     660.9    627.2   844.6      650       -38           yes
+busy       output  func   550    680     599.3    587.5   877.3      610       -10           yes
+l2         output  func   550    700     795.8    731.3   825.4      760       -1            yes
+scan_en    input   none   850    850     none     none    none       none      none          constant
+scan_in    input   shift  850    850     807.9    5262.8  9778.2     5290      205           yes
+scan_out   output  shift  550    550     718.3    681.5   9655.5     710       -31           yes
+=========  ======  =====  =====  ======  =======  ======  =========  ========  ============  ========
+
+Setup slack per group and instance, functional mode, SS (ps):
+
+=========  ==========  =====  =====  =====  =====  =====  =====  =====  =====
+Group      Bank alone  0      1      2      3      4      5      6      7
+=========  ==========  =====  =====  =====  =====  =====  =====  =====  =====
+rst_n      145.3       338.6  600.7  432.1  314.2  183.6  397.9  283.5  164.3
+req        40.0        318.8  319.9  447.9  330.4  82.7   210.7  104.5  36.8
+gang       313.7       577.6  638.2  680.2  490.0  168.5  524.5  494.9  101.0
+cfg        67.5        583.2  664.0  628.2  493.9  103.3  461.3  468.9  36.3
+l2_grant   200.4       473.7  456.7  538.2  481.4  291.0  228.9  455.2  221.7
+req_ready  117.1       435.9  455.5  490.1  367.0  183.8  210.7  104.5  181.2
+rsp        46.1        53.0   182.9  130.2  69.1   25.7   146.9  40.2   20.1
+alert      313.1       558.4  655.8  713.3  489.4  504.6  469.9  590.6  352.2
+sig        44.7        364.7  680.4  678.2  539.8  91.3   350.5  513.6  71.1
+ecc        244.6       509.8  739.4  664.4  286.3  358.8  598.5  549.3  217.4
+busy       197.3       529.0  745.1  667.6  481.1  320.1  642.7  577.6  289.8
+l2         125.4       162.5  532.3  619.7  293.9  94.1   413.1  432.5  179.1
+scan_en    none        none   none   none   none   none   none   none   none
+scan_in    39.2        449.2  407.8  380.1  472.6  172.2  211.2  136.3  85.0
+scan_out   216.5       254.0  407.8  380.1  225.1  172.2  211.2  85.0   239.3
+=========  ==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+Hold slack per group and instance, functional mode, FF (ps):
+
+=========  ==========  =====  =====  =====  =====  =====  =====  =====  =====
+Group      Bank alone  0      1      2      3      4      5      6      7
+=========  ==========  =====  =====  =====  =====  =====  =====  =====  =====
+rst_n      156.5       238.6  118.4  190.7  267.4  320.5  231.8  266.6  344.0
+req        13.3        30.2   24.2   27.7   25.2   84.3   106.4  104.8  107.7
+gang       38.4        32.8   41.6   29.9   26.7   319.2  132.5  113.9  252.2
+cfg        39.2        27.5   38.2   33.9   36.0   231.3  142.3  135.1  263.3
+l2_grant   117.8       161.2  167.6  135.2  165.0  283.3  305.2  183.9  304.1
+req_ready  27.9        50.3   49.4   57.9   51.9   143.0  123.8  186.7  155.6
+rsp        37.2        127.0  44.5   79.6   143.2  149.8  108.1  134.1  226.0
+alert      38.9        91.9   55.9   40.1   119.8  109.9  166.3  98.1   203.2
+sig        22.0        65.7   46.3   39.2   80.6   142.8  112.2  75.6   146.4
+ecc        28.2        47.1   32.8   46.2   180.7  128.6  93.6   93.3   174.3
+busy       65.3        162.3  45.7   81.0   166.1  278.4  122.5  147.2  299.5
+l2         31.1        225.9  90.1   44.8   167.6  275.0  141.7  118.1  230.3
+scan_en    none        none   none   none   none   none   none   none   none
+scan_in    13.1        240.7  250.9  253.5  218.1  377.6  363.8  413.8  368.0
+scan_out   73.8        240.7  67.0   146.8  218.1  306.2  234.2  413.8  294.6
+=========  ==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+Every flat slack is positive: the worst is +20.1 ps of setup at SS (bank 7, ``rsp``) and
++8.1 ps of hold at FF, and shift mode has at least 3,965.1 ps of setup and 9.0 ps of hold.
+The mean clock arrival at the banks' registers lies within 23.8 ps of the top's at SS
+and 7.3 ps at FF.

@@ -103,27 +103,41 @@ or not. The bank's views are therefore valid wherever it stands, and no placemen
 constraints of its own. Both levels count a port delay from the mean clock arrival at
 their own registers.
 
-==========================================================  ====  =============  =====
-Bank port groups                                            Dir   Late           Early
-==========================================================  ====  =============  =====
-``rst_n``, ``req_``, ``gang_``, ``cfg_``, ``l2_grant``      in    0.85 ns        0
-``req_ready``, ``rsp_``, ``alert_``, ``sig_``, ``ecc_``,    out   0.55 ns        0
-``busy`` and the other ``l2_`` ports
-``scan_in``, ``scan_out``, in shift mode only               both  0.85, 0.55 ns  0
-==========================================================  ====  =============  =====
+=================================================================  ====  =======  =======
+Bank port group                                                    Dir   Late     Early
+=================================================================  ====  =======  =======
+``rst_n``                                                          in    830 ps   183 ps
+``req_valid`` and the other ``req_`` inputs                        in    860 ps   33 ps
+``gang_valid``, ``gang_op``, ``gang_ctx``                          in    590 ps   48 ps
+``cfg_swar``, ``cfg_cwar``, ``cfg_inject``                         in    840 ps   41 ps
+``l2_grant``                                                       in    700 ps   99 ps
+``req_ready``                                                      out   810 ps   -4 ps
+``rsp_valid``, ``rsp_src``, ``rsp_status``, ``rsp_conflict``,      out   850 ps   11 ps
+``rsp_data``
+``alert_valid``, ``alert_ctx``                                     out   560 ps   -6 ps
+``sig_valid``, ``sig_line``, ``sig_ctx``                           out   880 ps   -7 ps
+``ecc_error``, ``ecc_line``                                        out   600 ps   -18 ps
+``busy``                                                           out   680 ps   21 ps
+``l2_req`` and the other ``l2_`` outputs                           out   700 ps   -11 ps
+``scan_en``, ``scan_in``, in shift mode                            in    850 ps   0
+``scan_out``, in shift mode                                        out   550 ps   0
+=================================================================  ====  =======  =======
 
-``scan_en`` is held by case analysis in both modes and has no timed path in either. This
-is the first budget of the *Design plan*, section Partition budget. The bank's
-constraints carry it (``constraints/l1d_bank.func.sdc`` and ``l1d_bank.shift.sdc``), and
-the bank passed its whole sign-off against it (record l1d_bank-07).
+For an input, the late and early figures bound the arrival after the mean clock
+arrival at the bank's registers. For an output, they are the time the top takes after
+the bank, latest and earliest. ``scan_en`` is held by case analysis in both modes and has
+no timed path in either.
 
-The budget is rebudgeted once from flat timing of all eight placements. With the top of
-record dingo_l1d-16, run B, after its ECO and the bank of record l1d_bank-07, every group
-but ``rsp`` could hold a rebudget. ``rsp`` needs 851.5 ps outside the bank at bank 7,
-where the bank alone leaves 844.1 ps, so its flat setup slack is -7.4 ps at SS. The
-rebudget is not made, and the first budget stands (*Partition budget*, section Flat
-timing with the request stage). The mean arrival at each bank's registers lies within
-22.6 ps of the top's at SS and 7.7 ps at FF, inside the targets of 33 ps and 8 ps.
+This is the rebudget of the *Partition budget*, section The rebudget, made once from flat
+timing of all eight placements of the top of record dingo_l1d-18 and the bank of record
+l1d_bank-07, on the sign-off command's parasitics. The bank's constraints carry it
+(``constraints/l1d_bank.common.tcl``), as does its sign-off configuration, and the
+hand-off budget (``handoff/l1d_bank.budget.sdc``) is written from them. The bank was
+closed against it (record l1d_bank-08), and flat timing of the top built against that
+bank (record dingo_l1d-19) passes in every placement: +20.1 ps of setup at SS and +8.1 ps
+of hold at FF at worst. The mean arrival at each bank's registers lies within 23.8 ps of
+the top's at SS and 7.3 ps at FF, inside the targets of 33 ps and 8 ps. The whole
+sign-off of both levels on the rebudget has not been run yet.
 
 Power
 -----

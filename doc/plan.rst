@@ -610,10 +610,11 @@ The loop from ``req_ready`` through the stage's gate back to ``req_valid`` cross
 span twice within one cycle. In the 0.55 ns output group the bank may present the ready
 0.528 ns after the edge, and with ``req_valid`` due 0.85 ns after the edge that leaves
 the top 0.32 ns, against about 0.33 to 0.40 ns for a north bank. At the rebudget
-``req_ready`` therefore gets a group of its own with an output delay of 0.85 ns. The bank
-keeps 1.111 - 0.033 - 0.85 = 0.228 ns from its pin register, ample for a flop at the pin,
-and the top gets 0.62 ns for the span, the gate and the span back. Flat timing checks
-this loop for all eight placements at both corners.
+``req_ready`` therefore gets a group of its own. Flat timing with the stage put its need
+at 0.79 ns, and the rebudget gave it 0.81 ns: the bank keeps 1.111 - 0.033 - 0.81 =
+0.268 ns from its pin register, ample for a flop at the pin, and the top gets 0.58 ns for
+the span, the gate and the span back. Flat timing checks this loop for all eight
+placements at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -627,15 +628,18 @@ this loop for all eight placements at both corners.
      - 0.85 ns
    * - ``req_ready``, ``rsp_``, ``alert_``, ``sig_``, ``ecc_``, ``busy`` and the other ``l2_`` ports
      - out
-     - 0.55 ns (``req_ready`` 0.85 ns at the rebudget)
+     - 0.55 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both
      - shift mode only
 
 The budget is set before bank closure. It is rebudgeted once, from flat timing with
 extracted parasitics across both levels, at both corners, in both modes and for all
-eight placements. The budget table of the run records gives the first and the
-rebudgeted delay for each port group, with the flat slack of each instance. The top's
+eight placements. The *Partition budget*, section The rebudget, gives the first and
+the rebudgeted delay of each port group, with the flat slack of each instance. The
+rebudget ranges from 0.59 ns (``gang``) to 0.86 ns (``req``) on the inputs and from
+0.56 ns (``alert``) to 0.88 ns (``sig``) on the outputs; the scan groups keep the first
+budget. The top's
 port budgets are the specification's and do not move.
 
 Verification
