@@ -349,3 +349,39 @@ failing test.
      - none
      - none
      - all 12 steps pass in 1,936 s, over the aim of about 20 minutes
+   * - dingo_l1d-18, C
+     - GDS, whole sign-off
+     - +9.5 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 12,110
+     - 0
+     - 246,244
+     - SIGNOFF PASS, 30 checks: the lanes stay closed while the logic is legalized (989 non-span M7 crossings gone, detoured spans 613 to 5), and the ECO times and sizes on sign-off's parasitics
+   * - handoff-01
+     - hand-off views
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - make handoff builds every view from the final databases in about 5 minutes; the committed pin order and bank budget equal the built ones
+   * - l1d_bank-08
+     - GDS, checks with --only
+     - +39.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 1,672
+     - 0
+     - not read
+     - the bank closes against the rebudget of the third flat run; its whole run is not yet made
+   * - dingo_l1d-19, D
+     - GDS, checks with --only
+     - +15.3 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 10,764
+     - 0
+     - not read
+     - the top against the rebudgeted bank: sign-off's timing checks pass, and flat timing passes in every placement (+20.1 ps, +8.1 ps)
