@@ -7,10 +7,11 @@ and 128 SRAM macros. The load-store unit and the L2 connect on the south edge an
 the west edge. The ports, registers and ordering rules are in the *Interface
 specification*, and the structure and budgets in the *Design plan*.
 
-The figures below come from the top of record dingo_l1d-16, run B, after its ECO, and
-from the bank of record l1d_bank-07. Each names the run that made it, and those of the
-top will be taken again from the final top. The block is not signed off yet (section
-Known limits and open items).
+The figures below come from the top of record dingo_l1d-18, run C, after its ECO, and
+from the bank of record l1d_bank-07, both with SIGNOFF PASS from whole recorded runs on
+the first port budget, unless a figure names another run. The rebudget of the bank's
+ports is in force since (records l1d_bank-08 and dingo_l1d-19), and the whole sign-off
+of both levels on it is still to run (section Known limits and open items).
 
 Pins
 ----
@@ -36,7 +37,7 @@ the APB3 signals
 ==================================  =====  =====  ==================  =====
 
 The pins stand about 0.43 um apart on the M5 tracks. Positions are those of the routed
-top of record dingo_l1d-16, run B, where ``flow/dingo_l1d/pins.tcl`` placed them from
+top of record dingo_l1d-18, run C, where ``flow/dingo_l1d/pins.tcl`` placed them from
 the pin order.
 
 The core's floorplan abuts the load-store unit against this edge. Its pins face ours in
@@ -72,18 +73,19 @@ delay, which is the mean arrival at the top's registers below.
 ====================================  ======  ========================  ========================
 Sinks                                 Count   SS, mean (range), ps      FF, mean (range), ps
 ====================================  ======  ========================  ========================
-top's ``clk`` registers               12,434  496.7 (473.7 to 513.5)    297.6 (280.8 to 312.6)
-banks' registers, mean of each bank   8       494.7 (488.4 to 506.4)    295.5 (291.1 to 298.7)
-APB registers (``apb_pclk``)          198     218.6 (216.6 to 220.8)    140.8 (139.6 to 142.1)
+top's ``clk`` registers               12,434  485.0 (469.1 to 509.4)    286.8 (276.6 to 310.6)
+banks' registers, mean of each bank   8       492.3 (484.8 to 499.5)    293.6 (291.6 to 295.6)
+APB registers (``apb_pclk``)          198     226.9 (225.4 to 227.6)    147.7 (142.4 to 148.7)
 ====================================  ======  ========================  ========================
 
-The table is the routed clock report of the ECO database of run B, record dingo_l1d-16
+The table is the routed clock report of the ECO database of run C, record dingo_l1d-18
 (``flow/dingo_l1d/clock_report.tcl``, run by ``make top-eco``). A bank's figure is the
 arrival at its clock pin plus the bank's own insertion of 226.3 ps at SS and 118.7 ps at
-FF, from the bank's routed clock report. The record gives 497 ps and 298 ps for the same
-top before its ECO. Flat timing with the sign-off command's parasitics reads 499.9 ps and
-301.5 ps at the top's registers (``make flat-report`` of the second flat run, table
-``build/flat/routed/tables.rst``).
+FF, from the bank's routed clock report. The top's sign-off gives 488 ps at SS with
+43 ps of skew, and flat timing with the sign-off command's parasitics reads 487.9 ps and
+290.3 ps at the top's registers (the third flat run of the *Partition budget*). The top
+built against the rebudgeted bank reads 488.4 ps at SS in flat timing (record
+dingo_l1d-19).
 
 Note that the core's tree should meet these means at each corner, not at SS alone.
 Whatever difference is left between the load-store unit's registers and the cache's
@@ -252,7 +254,7 @@ Each reset is tested alone in mid-traffic, with an access in the first cycle aft
 (``test=reset_core`` and ``test=reset_apb``). Both pass in the sign-off bench check on
 the RTL and on the synthesized and routed netlists of both levels (records l1d_bank-07
 and dingo_l1d-17). The four-state reset simulation passes with either domain released
-first on the RTL, and on the routed netlists of the top of run B after its ECO and of the
+first on the RTL, and on the routed netlists of the top of run C after its ECO and of the
 bank (``make reset-x``, ``make reset-x-top-netlist`` and ``make reset-x-bank``).
 
 Scan
@@ -281,7 +283,7 @@ Within a bank its four chains follow one another in order, with 1,035, 1,035, 1,
 1,033 flops. The kit's scan flop has only an inverted output, so a pattern can leave a
 chain inverted, as the last column shows. The figures come from the scan shift
 simulation of the routed netlists (``make scan-shift-top`` on the top of record
-dingo_l1d-16, run B, after its ECO, with the bank of record l1d_bank-07, report
+dingo_l1d-18, run C, after its ECO, with the bank of record l1d_bank-07, report
 ``build/simchecks/scan_top/report.txt``). It shifted through every chain in 20,170 cycles
 at 10 ns and passed.
 
@@ -327,28 +329,19 @@ through a macro in the Liberty views of either level is an estimate too.
 Known limits and open items
 ---------------------------
 
-The top is not signed off. Each miss below stands in ``signoff/pending`` with its figure,
-and the figures are those of the ECO database of run B.
+Both levels passed their whole sign-off on the first budget (records l1d_bank-07 and
+dingo_l1d-18), and ``signoff/pending`` is empty.
 
-* The top's whole sign-off (record dingo_l1d-17) was stopped before its drc check ended.
-  Its drc, lvs, routing, levels, goals and record checks had not ended, so the top's DRC
-  and LVS are not judged.
-* Setup misses by 12.8 ps at SS on 1 of 28,444 endpoints, from bank 7's
-  ``rsp_data[37]`` into the ld0 response queue, through a span receiver that the repair
-  sized down. Hold misses by 0.2 ps at FF on 2 endpoints, from the port
-  ``st_req_addr[26]`` into the store port's head register (record dingo_l1d-17).
-* Slew is over 320 ps at 16 span receiver inputs at SS, worst 400 ps, on spans that left
-  M7 and detour. ``probe_rsp_ready`` meets an OR and a NOR gate with no port buffer
-  after the repair's remapping (record dingo_l1d-17).
-* Flat timing misses by 7.4 ps of setup at SS on bank 7's responses and 0.2 ps of hold at
-  FF on ``st_req_addr[26]``. The rebudget of the bank's ports waits for both.
-* ``make ir-split-check`` has not run, for want of the top's sign-off report.
-* The top's floorplan check stopped on run B's placement, on a setting that names
-  another, before it reached the outline, pins and channels. The check was mended
-  afterwards and has not been run on run B since.
+* The rebudget of the bank's ports is in force. The bank closed against it, and the top
+  was built against that bank: sign-off's timing checks pass on both and flat timing
+  passes in every placement (records l1d_bank-08 and dingo_l1d-19). The whole sign-off
+  of the top on the rebudget has not been run.
+* The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
+  nothing beyond the rules that stock blocks break.
 * Review finding R3-1 (a scrub that a load starts while a gang operation lands) is open,
   with no testbench case (*Design review*).
-* ``make signoff`` has not been run from a clean checkout.
+* ``make signoff`` has not been run from a clean checkout, so no sign-off of record exists
+  yet, and the release has not been made.
 * The SRAM views are typical only, and the macro power is the specification's estimate
   of 3.0 mW and 0.6 mW a macro, so timing through the macros, power and IR drop are
   estimates.
