@@ -152,17 +152,16 @@ Power):
 ============================  =====  =====  =====  ===============================
 Level                         Share  VDD    VSS    Run
 ============================  =====  =====  =====  ===============================
-top, from the bumps           2.0%   1.50%  1.69%  ir check, record dingo_l1d-17
+top, from the bumps           2.0%   1.50%  1.69%  ir check, record dingo_l1d-18
 bank, from its M6 pins        1.0%   0.32%  0.41%  ir check, record l1d_bank-07
-sum                           3.0%   1.82%  2.10%
+sum                           3.0%   1.83%  2.10%
 ============================  =====  =====  =====  ===============================
 
 The top's check takes each bank's current from the bank's own workload run, 74.2 mW a
 bank (record l1d_bank-07). ``make ir-split-check`` compares the two levels from their
-sign-off reports. It has not run on these figures, because the top's run of record
-dingo_l1d-17 was stopped before it wrote its report. The whole cache last drew 606 mW on
-the workload, on run E of record dingo_l1d-10, so each rail carries about 0.87 A at
-0.70 V. The run of record dingo_l1d-17 gives no total.
+sign-off reports, and passes on these (1.83% and 2.10% together). The whole cache draws
+607.5 mW on the workload (record dingo_l1d-18), so each rail carries about 0.87 A at
+0.70 V.
 
 Below the mesh every step down is a strap crossing the strap beneath it, so each via
 array lies between two straps and no stacked via leaves a pad on M6 or M7:
@@ -224,7 +223,7 @@ Feed points                 3 per pad on each strap under it (pad's south edge,
 writes their feed points into ``signoff/dingo_l1d.bumps.toml`` (``make bump-sources``),
 which the top's sign-off configuration includes. It must be run again whenever the
 top's grid changes. The file now in place was written from the routed top of record
-dingo_l1d-12. The grid has not changed since, and the ir check of record dingo_l1d-17
+dingo_l1d-12. The grid has not changed since, and the ir check of record dingo_l1d-18
 fed the rails at 726 VDD and 630 VSS points, three for each pad.
 
 Resets
