@@ -128,12 +128,13 @@ figures are those of ``make model`` in the *Protocol models*, section Results.
        its inputs at its pins.
      - bank and top placement (placed timing), flat timing of all eight placements after
        routing, rebudget
-     - bank at sign-off: setup +28.0 ps (record l1d_bank-07). Second flat run, with the
-       top of record dingo_l1d-16, run B, after its ECO: the request group needs 819.8
-       ps outside the bank, within the 0.85 ns input budget, and every input group holds
-       in all eight placements. The ``rsp`` outputs miss by 7.4 ps at SS at bank 7
-       (*Partition budget*, section Flat timing with the request stage). The rebudget is
-       not made. Open
+     - bank at sign-off: setup +28.0 ps (record l1d_bank-07). Third flat run, with the
+       top of record dingo_l1d-18: every flat slack positive, the request group needing
+       835.0 ps outside the bank. The rebudget (860 ps on ``req``) is in force, the bank
+       closes against it (setup +39.8 ps, record l1d_bank-08), and flat timing of the
+       rebudgeted levels passes in all eight placements (record dingo_l1d-19, *Partition
+       budget*, section The rebudget). Closed; the whole runs on the rebudget are still
+       to run
    * - DR-11
      - About 1,950 wires cross a 40 um strip that has about 1,450 tracks on M4 and M6, and
        a 772 x 380 um top is neither 2:1 nor as wide as four banks and three channels
@@ -143,12 +144,10 @@ figures are those of ``make model`` in the *Protocol models*, section Results.
        arbiters at each column's foot, and a top of about 830 x 415 um.
      - top floorplan check (outline ratio, channel widths), top global route (congestion
        map)
-     - run B's global route overflows by 13,992 tracks, with 3.1% of the die over 100%,
-       and detailed routing ends with no violation (record dingo_l1d-16). The floorplan
-       check last passed on the placement of record dingo_l1d-06. On run B's placement
-       it stopped on a setting that names another before it reached the outline and
-       channels (``build/logs/own_checks.log``), and it has not been run on run B since
-       it was mended, so run B's outline and channels are not checked
+     - run C's global route overflows by 12,110 tracks, with 0.6% of the die over 100%,
+       and detailed routing ends with no violation (record dingo_l1d-18). The top's
+       floorplan check passes on run C's placement (860 x 430 um, channels 11.92 um) and
+       on run D's (record dingo_l1d-19). Closed
    * - DR-12
      - The listed top units count to about 29,000 cells with wire buffers, against the
        estimate of 17,000.
@@ -168,12 +167,10 @@ figures are those of ``make model`` in the *Protocol models*, section Results.
      - Rejected. Port budgets count from the mean clock arrival at each level's
        registers, so a uniform insertion delay costs no budget.
      - top sign-off (port budget and port skew), flat timing
-     - top's whole sign-off (record dingo_l1d-17): the clocks check passes, and of the
-       slack check's 33 items only setup on bank 7's responses (-12.8 ps at SS) and hold
-       from ``st_req_addr[26]`` (-0.2 ps at FF) fail. Second flat run: the banks'
-       registers are clocked from 22.6 ps to 0.9 ps ahead of the top's at SS (target 33
-       ps) and from 7.4 ps ahead to 7.7 ps behind at FF (target 8 ps). The clock targets
-       hold, and the two misses stay open
+     - top's whole sign-off (record dingo_l1d-18): SIGNOFF PASS, with the clocks and
+       slack checks passing (setup +9.5 ps at SS, hold +6.5 ps at FF). Third flat run:
+       the banks' registers lie from 16.1 ps ahead of the top's to 5.9 ps behind at SS
+       (target 33 ps) and 2.1 to 7.1 ps behind at FF (target 8 ps). Closed
    * - DR-14
      - The plan put the tag macro's pins on a short side. They are on its 11.2 um long
        side.
@@ -277,11 +274,10 @@ figures are those of ``make model`` in the *Protocol models*, section Results.
        (every answer in its slot), flat timing
      - the bench passes at both levels (records l1d_bank-07, dingo_l1d-17), with the
        load hit valid at edge 6, the limit, and make latency-check passes on the eleven
-       runs of the four-state simulator (own checks of run B,
-       ``build/logs/own_checks.log``). Flat timing of the response path misses: bank 7's
-       ``rsp_data[37]`` into the ld0 response queue at -7.4 ps at SS (second flat run),
-       and the top's sign-off times the same path at -12.8 ps (record dingo_l1d-17).
-       Open
+       runs of the four-state simulator. The top's sign-off passes with the response
+       path at +9.5 ps at SS (record dingo_l1d-18), and flat timing of the response
+       group is positive in every placement: +14.9 ps at bank 7 on the first budget, and
+       +20.1 ps on the rebudget of 850 ps (record dingo_l1d-19). Closed
    * - R3-3
      - A fill dropped in its stage is sent again about four cycles later, and an
        invalidate probe of the same line sent in between can act first. The cache then
@@ -303,17 +299,14 @@ figures are those of ``make model`` in the *Protocol models*, section Results.
        That leaves the top 0.32 ns for the loop from the ready through the stage's gate
        to the pins, against 0.33 to 0.40 ns for a north bank.
      - medium
-     - At the rebudget ``req_ready`` gets its own group with an output delay of 0.85 ns,
-       which leaves the bank 0.228 ns from its pin register and the top 0.62 ns for the
-       loop (*Design plan*, section Partition budget).
+     - At the rebudget ``req_ready`` gets its own group, with the output delay that flat
+       timing asks for (*Design plan*, section Partition budget).
      - flat timing of ``req_ready`` to ``req_valid`` for all eight placements at both
        corners
-     - second flat run: the paths through ``req_ready`` meet in all eight placements,
-       worst setup +103.3 ps at SS (bank 7) and worst hold +29.6 ps at FF (bank 1). They
-       need 782.6 ps outside the bank, within the 0.85 ns planned for the group, which
-       would hold a rebudget of 810 ps (make flat-report,
-       ``build/flat/routed/tables.rst``). The rebudget itself is not made, so the bank
-       is still held to 0.55 ns on ``req_ready``
+     - the third flat run put the need at 786.8 ps and the rebudget at 810 ps, which
+       leaves the bank 0.268 ns from its pin register. On the rebudgeted levels the
+       paths through ``req_ready`` meet in all eight placements, worst setup +104.5 ps
+       at SS and worst hold +49.4 ps at FF (record dingo_l1d-19). Closed
    * - R3-5
      - A request right after a core reset is accepted, but the banks hold the reset values
        of SWAR and CWAR until the reload's configuration command lands. A fill and a
