@@ -46,10 +46,29 @@ Repeaters and repair buffers    3,509               3,471
 Flat timing of this bank in all eight placements of the top built against it passes
 (record dingo_l1d-19).
 
-Not run
--------
+Whole sign-off
+--------------
 
-The whole sign-off of this bank with ``--record`` (drc, lvs, bench, mutants, power,
-IR and the rest) was not run, since the top's whole run held the machine; it is the
-first step of the next ``make signoff``. ``runs/signoff.csv`` still holds the figures of
-record l1d_bank-07.
+The whole sign-off with ``--record`` then ran on this layout (``make signoff-bank``,
+12:44 to 13:05 UTC)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS l1d_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+==============================  ==================  ==================
+Figure                          l1d_bank-07         l1d_bank-08
+==============================  ==================  ==================
+IR drop, VDD / VSS              0.32% / 0.41%       0.32% / 0.36%
+Power, workload                 74.2 mW             74.2 mW
+Mutants, all / control          28 of 30 / 16 of    28 of 30 / 16 of
+                                20                  20
+Coverage, lines / branches      99.52% / 98.85%     99.52% / 98.85%
+Wire                            0.52 m              0.53 m
+==============================  ==================  ==================
+
+``runs/signoff.csv`` now holds this run's figures for the bank. The top's whole run on
+the rebudget (record dingo_l1d-19) has not been made.
