@@ -368,14 +368,14 @@ failing test.
      - none
      - make handoff builds every view from the final databases in about 5 minutes; the committed pin order and bank budget equal the built ones
    * - l1d_bank-08
-     - GDS, checks with --only
+     - GDS, whole sign-off
      - +39.8 (sign-off)
      - 0
      - +9.0 (sign-off)
      - 1,672
      - 0
-     - not read
-     - the bank closes against the rebudget of the third flat run; its whole run is not yet made
+     - 3,861 cells
+     - the bank closes against the rebudget of the third flat run: SIGNOFF PASS, 29 checks
    * - dingo_l1d-19, D
      - GDS, checks with --only
      - +15.3 (sign-off)
