@@ -70,9 +70,17 @@ needed delay is that of the group's worst flat path, which need not be the path 
 binds in the bank alone. On this pair the gang group's worst flat path reads 802.7 ps of
 need against its budget of 590 ps while every gang slack is at least 101 ps.
 
+Own checks
+----------
+
+On this top and the bank of record l1d_bank-08: both floorplan checks pass, the SLVT
+share is 6.01% at the top, 8.53% in the bank and 7.90% in the cache (limit 28%), scan
+shift passes through every chain of both levels, and the four-state reset simulation
+passes on both routed netlists.
+
 Not run
 -------
 
-The whole sign-off of this top (drc, lvs, bench, mutants, IR and the rest) and the own
-checks on it were not run. They follow the bank's whole run in the next ``make
-signoff``, from a clean checkout.
+The whole sign-off of this top (drc, lvs, bench, mutants, IR and the rest) was not run:
+at about two and a half hours it would not have ended within the session. It follows in
+the next ``make signoff``, from a clean checkout.

@@ -50,7 +50,7 @@ Whole sign-off
 --------------
 
 The whole sign-off with ``--record`` then ran on this layout (``make signoff-bank``,
-12:44 to 13:05 UTC)::
+12:41 to 13:05 UTC)::
 
     PASS  slack        36 of 36 items passed
     PASS  lvs          7 of 7 items passed
