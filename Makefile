@@ -68,20 +68,24 @@ ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-
 SIGNOFF_RECORD ?= --record
 
 # The top's drc check runs in windows, one a thread, and takes most of its whole run:
-# about 3.5 hours at 12 threads. The layout's own thread count stays pinned apart.
+# about 2.5 hours at 12 threads. The layout's own thread count stays pinned apart.
+# Under make -j2 the bank's sign-off runs beside the top's layout; a lock keeps two whole
+# runs from running at once, since each may need up to 36 GB.
 SIGNOFF_THREADS ?= 12
 
 # Each run compares the committed hand-off files with those built from its level.
 signoff-bank: bank-final bank-abstract $(HANDOFF_BANK)/l1d_bank.budget.sdc
-	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
+	@mkdir -p build
+	flock build/.signoff.lock $(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 signoff-top: bank-final bank-abstract top-eco $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
-	$(SIGNOFF) run signoff/dingo_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
+	@mkdir -p build
+	flock build/.signoff.lock $(SIGNOFF) run signoff/dingo_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what the sign-off command does not measure. They read the
 # routed levels and both sign-off reports, so they follow the two runs.
 own-checks: signoff-bank signoff-top
-	$(MAKE) --no-print-directory floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
+	$(MAKE) -j1 --no-print-directory floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
 	  reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report
 
 signoff: signoff-bank signoff-top own-checks

@@ -16,7 +16,8 @@ BANK_CELL_ESTIMATE := 20000
 # Flops without a scan twin and cells that congest the pins stay out of the layout.
 BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
-BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The layout flow's goals run one after another, also under make -j.
+BANK_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/l1d_bank/config.mk) WORK_HOME=$(abspath $(BANK_BUILD)) \
   BANK_RTL_FILES="$(abspath $(BANK_RTL_FILES))" DONT_USE_CELLS="$(BANK_DONT_USE)" \
   $(FLOW_TOOL_VARS)

@@ -20,7 +20,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 # The full adder has one drive strength, too weak for the signature hash's wires.
 TOP_SYNTH_DONT_USE := FAx1*
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The layout flow's goals run one after another, also under make -j.
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/dingo_l1d/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
   BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   $(FLOW_TOOL_VARS)
