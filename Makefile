@@ -69,8 +69,7 @@ SIGNOFF_RECORD ?= --record
 
 # The top's drc check runs in windows, one a thread, and takes most of its whole run:
 # about 2.5 hours at 12 threads. The layout's own thread count stays pinned apart.
-# Under make -j2 the bank's sign-off runs beside the top's layout; a lock keeps two whole
-# runs from running at once, since each may need up to 36 GB.
+# A lock keeps two whole runs from running at once, since each may need up to 36 GB.
 SIGNOFF_THREADS ?= 12
 
 # Each run compares the committed hand-off files with those built from its level.
@@ -84,8 +83,17 @@ signoff-top: bank-final bank-abstract top-eco $(HANDOFF_TOP)/dingo_l1d.south_pin
 
 # The project's own checks of what the sign-off command does not measure. They read the
 # routed levels and both sign-off reports, so they follow the two runs.
-own-checks: signoff-bank signoff-top
-	$(MAKE) -j1 --no-print-directory floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
-	  reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report
+OWN_CHECKS := floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
+  reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report
 
-signoff: signoff-bank signoff-top own-checks
+own-checks: signoff-bank signoff-top
+	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
+
+# The bank's routed views come first, in runs of their own, since the top's synthesis and
+# layout read them (with the views of an earlier bank stage the top would be built against
+# the wrong bank). The bank's sign-off then runs beside the top's layout.
+signoff:
+	$(MAKE) --no-print-directory bank-final
+	$(MAKE) --no-print-directory bank-abstract
+	$(MAKE) --no-print-directory -j2 signoff-bank signoff-top
+	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
