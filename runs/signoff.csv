@@ -4,19 +4,19 @@ dingo_l1d,bench_gang_latency_cycles,3
 dingo_l1d,bench_load_hit_latency_cycles,6
 dingo_l1d,bench_throughput_gbps,86.41
 dingo_l1d,bench_way_select_cycles,1
-dingo_l1d,cell_area_um2,10372.4
+dingo_l1d,cell_area_um2,10345.7
 dingo_l1d,core_area_um2,366860
 dingo_l1d,die_area_um2,369800
 dingo_l1d,excepted_endpoints,8428
 dingo_l1d,exceptions,14
-dingo_l1d,hold_slack_ns,0.006517
+dingo_l1d,hold_slack_ns,0.008715
 dingo_l1d,max_delays_ns,16.111
 dingo_l1d,period_ns,1.111
-dingo_l1d,power_mw,607.502
-dingo_l1d,setup_slack_ns,0.009492
-dingo_l1d,synth_cells,39274
+dingo_l1d,power_mw,607.323
+dingo_l1d,setup_slack_ns,0.015295
+dingo_l1d,synth_cells,39541
 dingo_l1d,timed_endpoints,59234
-dingo_l1d,wire_length_um,2.84191e+06
+dingo_l1d,wire_length_um,2.80429e+06
 l1d_bank,bench_cycles,2427
 l1d_bank,bench_gang_latency_cycles,3
 l1d_bank,bench_load_hit_latency_cycles,6
