@@ -262,7 +262,7 @@ What the figures say
 * Hold in functional mode misses by 12.3 ps at FF on the top's own path from
   ``evict_ready`` into the evict queue, which the top's sign-off alone passes.
 
-The rebudget is not yet made. It follows the timing closure of the top.
+At this first run the rebudget was not made: it waited for the timing closure of the top.
 
 Flat timing with the request stage
 ----------------------------------
@@ -405,6 +405,9 @@ first budget, since shift mode leaves over 4 ns of slack in every placement and 
 layout times them at the functional period. The bank was closed against it (record
 l1d_bank-08: setup +39.8 ps at SS, hold +9.0 ps at FF on the sign-off command's
 parasitics), and the top was built again against that bank (record dingo_l1d-19).
+``make signoff`` from a clean checkout then rebuilt both levels against it and gave
+SIGNOFF PASS at both from whole recorded runs (record release-01, release 1.0), with
+the flat timing tables below unchanged.
 
 Once a budget is in force, ``make flat-report`` holds the bank alone to it in every
 group and every placement to a positive flat slack. The needed delay and the rebudget
@@ -412,7 +415,8 @@ that the run would give are shown beside the budget, but not held against it: a
 group's needed delay is that of its worst flat path, which need not be the path that
 binds inside the bank alone.
 
-Flat timing of the rebudgeted levels (records l1d_bank-08 and dingo_l1d-19, ps). *First*
+Flat timing of the rebudgeted levels (records l1d_bank-08 and dingo_l1d-19, and again
+release-01, ps). *First*
 is the first budget and *Budget* the rebudget in force:
 
 =========  ======  =====  =====  ======  =======  ======  =========  ========  ============  ========
@@ -481,5 +485,6 @@ scan_out   73.8        240.7  67.0   146.8  218.1  306.2  234.2  413.8  294.6
 
 Every flat slack is positive: the worst is +20.1 ps of setup at SS (bank 7, ``rsp``) and
 +8.1 ps of hold at FF, and shift mode has at least 3,965.1 ps of setup and 9.0 ps of hold.
-The mean clock arrival at the banks' registers lies within 23.8 ps of the top's at SS
-and 7.3 ps at FF.
+The mean clock arrival at the banks' registers lies within 24.3 ps of the top's at SS
+and 7.3 ps at FF (the release run, record release-01, whose tables equal these; the
+first text of this section gave 23.8 ps, bank 6's lead, where bank 7 leads by 24.3 ps).

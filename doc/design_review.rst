@@ -17,8 +17,11 @@ A case that *passes at both levels* passed in the bench check on the RTL and in 
 gate-level check on the synthesized and routed netlists, both in the bank's whole
 sign-off (record l1d_bank-07, SIGNOFF PASS) and in the top's (record dingo_l1d-17, whose
 bench and gate-level checks ended and passed before the run was stopped). The bench
-passed again on the RTL of both levels from a clean checkout (record ci-01). The models'
-figures are those of ``make model`` in the *Protocol models*, section Results.
+passed again on the RTL of both levels from a clean checkout (record ci-01). In the
+release run (record release-01), built from a clean checkout, every case passes again at
+both levels: the bench check (14 and 15 items) and the gate-level check (22 items at
+each level) pass in both whole recorded runs, SIGNOFF PASS. The models' figures are
+those of ``make model`` in the *Protocol models*, section Results.
 
 .. list-table::
    :header-rows: 1

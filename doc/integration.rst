@@ -7,11 +7,10 @@ and 128 SRAM macros. The load-store unit and the L2 connect on the south edge an
 the west edge. The ports, registers and ordering rules are in the *Interface
 specification*, and the structure and budgets in the *Design plan*.
 
-The figures below come from the top of record dingo_l1d-18, run C, after its ECO, and
-from the bank of record l1d_bank-07, both with SIGNOFF PASS from whole recorded runs on
-the first port budget, unless a figure names another run. The rebudget of the bank's
-ports is in force since (records l1d_bank-08 and dingo_l1d-19), and the whole sign-off
-of both levels on it is still to run (section Known limits and open items).
+The figures below come from release 1.0: ``make signoff`` from a clean checkout of
+commit 0c57db2 rebuilt both levels, the top with its ECO, against the rebudget of the
+bank's ports, and both have SIGNOFF PASS from whole recorded runs and from
+``signoff run --release`` (record release-01), unless a figure names another run.
 
 Pins
 ----
@@ -37,8 +36,9 @@ the APB3 signals
 ==================================  =====  =====  ==================  =====
 
 The pins stand about 0.43 um apart on the M5 tracks. Positions are those of the routed
-top of record dingo_l1d-18, run C, where ``flow/dingo_l1d/pins.tcl`` placed them from
-the pin order.
+top of the release run (record release-01), where ``flow/dingo_l1d/pins.tcl`` placed them
+from the pin order; ``handoff/dingo_l1d.south_pins.txt`` lists them, and that run's
+sign-off found it equal to the file built from the final DEF.
 
 The core's floorplan abuts the load-store unit against this edge. Its pins face ours in
 the same order, so every core port is a straight connection across the abutment, and
@@ -73,19 +73,20 @@ delay, which is the mean arrival at the top's registers below.
 ====================================  ======  ========================  ========================
 Sinks                                 Count   SS, mean (range), ps      FF, mean (range), ps
 ====================================  ======  ========================  ========================
-top's ``clk`` registers               12,434  485.0 (469.1 to 509.4)    286.8 (276.6 to 310.6)
-banks' registers, mean of each bank   8       492.3 (484.8 to 499.5)    293.6 (291.6 to 295.6)
-APB registers (``apb_pclk``)          198     226.9 (225.4 to 227.6)    147.7 (142.4 to 148.7)
+top's ``clk`` registers               12,434  483.5 (466.1 to 499.9)    287.8 (269.4 to 303.1)
+banks' registers, mean of each bank   8       491.6 (479.4 to 502.5)    294.0 (290.4 to 296.4)
+APB registers (``apb_pclk``)          198     204.1 (202.8 to 210.6)    135.5 (134.1 to 136.8)
 ====================================  ======  ========================  ========================
 
-The table is the routed clock report of the ECO database of run C, record dingo_l1d-18
-(``flow/dingo_l1d/clock_report.tcl``, run by ``make top-eco``). A bank's figure is the
-arrival at its clock pin plus the bank's own insertion of 226.3 ps at SS and 118.7 ps at
-FF, from the bank's routed clock report. The top's sign-off gives 488 ps at SS with
-43 ps of skew, and flat timing with the sign-off command's parasitics reads 487.9 ps and
-290.3 ps at the top's registers (the third flat run of the *Partition budget*). The top
-built against the rebudgeted bank reads 488.4 ps at SS in flat timing (record
-dingo_l1d-19).
+The table is the routed clock report of the ECO database of the release run, record
+release-01 (``flow/dingo_l1d/clock_report.tcl``, run by ``make top-eco``), on the
+layout flow's own extraction. A bank's figure is the arrival at its clock pin plus the
+bank's own insertion of 223.2 ps at SS and 117.7 ps at FF, from the bank's routed clock
+report. That report marks banks 1 and 3 at 8.6 and 8.5 ps behind the top's registers at
+FF, over the target of 8 ps; flat timing, which reads the sign-off command's parasitics
+of both levels, puts them 6.6 and 4.5 ps behind and every bank within 7.3 ps, and is
+the figure of record. The top's sign-off gives 488 ps at SS with 36 ps of skew, and flat
+timing reads 488.4 ps at SS and 293.1 ps at FF at the top's registers.
 
 Note that the core's tree should meet these means at each corner, not at SS alone.
 Whatever difference is left between the load-store unit's registers and the cache's
@@ -136,10 +137,11 @@ l1d_bank-07, on the sign-off command's parasitics. The bank's constraints carry 
 (``constraints/l1d_bank.common.tcl``), as does its sign-off configuration, and the
 hand-off budget (``handoff/l1d_bank.budget.sdc``) is written from them. The bank was
 closed against it (record l1d_bank-08), and flat timing of the top built against that
-bank (record dingo_l1d-19) passes in every placement: +20.1 ps of setup at SS and +8.1 ps
-of hold at FF at worst. The mean arrival at each bank's registers lies within 23.8 ps of
-the top's at SS and 7.3 ps at FF, inside the targets of 33 ps and 8 ps. The whole
-sign-off of both levels on the rebudget has not been run yet.
+bank (record dingo_l1d-19, and again in the release run, record release-01) passes in
+every placement: +20.1 ps of setup at SS and +8.1 ps of hold at FF at worst. The mean
+arrival at each bank's registers lies within 24.3 ps of the top's at SS and 7.3 ps at
+FF, inside the targets of 33 ps and 8 ps. Both levels have SIGNOFF PASS on the rebudget
+from whole recorded runs (record release-01).
 
 Power
 -----
@@ -152,16 +154,15 @@ Power):
 ============================  =====  =====  =====  ===============================
 Level                         Share  VDD    VSS    Run
 ============================  =====  =====  =====  ===============================
-top, from the bumps           2.0%   1.50%  1.69%  ir check, record dingo_l1d-18
-bank, from its M6 pins        1.0%   0.32%  0.41%  ir check, record l1d_bank-07
-sum                           3.0%   1.83%  2.10%
+top, from the bumps           2.0%   1.50%  1.69%  ir check, record release-01
+bank, from its M6 pins        1.0%   0.32%  0.36%  ir check, record release-01
+sum                           3.0%   1.83%  2.05%
 ============================  =====  =====  =====  ===============================
 
 The top's check takes each bank's current from the bank's own workload run, 74.2 mW a
-bank (record l1d_bank-07). ``make ir-split-check`` compares the two levels from their
-sign-off reports, and passes on these (1.83% and 2.10% together). The whole cache draws
-607.5 mW on the workload (record dingo_l1d-18), so each rail carries about 0.87 A at
-0.70 V.
+bank. ``make ir-split-check`` compares the two levels from their sign-off reports, and
+passes on these (1.83% and 2.05% together). The whole cache draws 607.3 mW on the
+workload (record release-01), so each rail carries about 0.87 A at 0.70 V.
 
 Below the mesh every step down is a strap crossing the strap beneath it, so each via
 array lies between two straps and no stacked via leaves a pad on M6 or M7:
@@ -223,8 +224,8 @@ Feed points                 3 per pad on each strap under it (pad's south edge,
 writes their feed points into ``signoff/dingo_l1d.bumps.toml`` (``make bump-sources``),
 which the top's sign-off configuration includes. It must be run again whenever the
 top's grid changes. The file now in place was written from the routed top of record
-dingo_l1d-12. The grid has not changed since, and the ir check of record dingo_l1d-18
-fed the rails at 726 VDD and 630 VSS points, three for each pad.
+dingo_l1d-12. The grid has not changed since, and the ir check of the release run
+(record release-01) fed the rails at 726 VDD and 630 VSS points, three for each pad.
 
 Resets
 ------
@@ -251,10 +252,10 @@ the *Interface specification*, section Resets. For integration:
 
 Each reset is tested alone in mid-traffic, with an access in the first cycle after it
 (``test=reset_core`` and ``test=reset_apb``). Both pass in the sign-off bench check on
-the RTL and on the synthesized and routed netlists of both levels (records l1d_bank-07
-and dingo_l1d-17). The four-state reset simulation passes with either domain released
-first on the RTL, and on the routed netlists of the top of run C after its ECO and of the
-bank (``make reset-x``, ``make reset-x-top-netlist`` and ``make reset-x-bank``).
+the RTL and on the synthesized and routed netlists of both levels (record release-01).
+The four-state reset simulation passes with either domain released first on the RTL,
+and on the routed netlists of the top after its ECO and of the bank (``make reset-x``,
+``make reset-x-top-netlist`` and ``make reset-x-bank``, record release-01).
 
 Scan
 ----
@@ -281,8 +282,8 @@ Chain  Contents, from ``scan_in``                   Flops   At ``scan_out``
 Within a bank its four chains follow one another in order, with 1,035, 1,035, 1,035 and
 1,033 flops. The kit's scan flop has only an inverted output, so a pattern can leave a
 chain inverted, as the last column shows. The figures come from the scan shift
-simulation of the routed netlists (``make scan-shift-top`` on the top of record
-dingo_l1d-18, run C, after its ECO, with the bank of record l1d_bank-07, report
+simulation of the routed netlists (``make scan-shift-top`` on the top after its ECO,
+with its bank, in the release run, record release-01; report
 ``build/simchecks/scan_top/report.txt``). It shifted through every chain in 20,170 cycles
 at 10 ns and passed.
 
@@ -290,9 +291,9 @@ at 10 ns and passed.
 timed, and the tester must change it with the clocks stopped. In shift mode every data
 and scan port is bounded by half the shift period, 5 ns, from the input pin to its first
 register and from the last register to the output pin. Hold at the scan ports is left to
-the tester's timing. Flat timing in shift mode leaves at least 4,108 ps of setup slack
-and 5.6 ps of hold slack at FF (*Partition budget*, section Flat timing with the request
-stage).
+the tester's timing. Flat timing in shift mode leaves at least 3,965.1 ps of setup slack
+and 9.0 ps of hold slack at FF (record release-01; *Partition budget*, section The
+rebudget).
 
 Views
 -----
@@ -328,19 +329,17 @@ through a macro in the Liberty views of either level is an estimate too.
 Known limits and open items
 ---------------------------
 
-Both levels passed their whole sign-off on the first budget (records l1d_bank-07 and
-dingo_l1d-18), and ``signoff/pending`` is empty.
+Both levels have SIGNOFF PASS from whole recorded runs of ``make signoff`` from a clean
+checkout, and ``signoff run --release`` at each level (record release-01).
+``signoff/pending`` is empty.
 
-* The rebudget of the bank's ports is in force. The bank closed against it, and the top
-  was built against that bank: sign-off's timing checks pass on both and flat timing
-  passes in every placement (records l1d_bank-08 and dingo_l1d-19). The whole sign-off
-  of the top on the rebudget has not been run.
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
   nothing beyond the rules that stock blocks break.
 * Review finding R3-1 (a scrub that a load starts while a gang operation lands) is open,
   with no testbench case (*Design review*).
-* ``make signoff`` has not been run from a clean checkout, so no sign-off of record exists
-  yet, and the release has not been made.
+* The layout flow's own clock report, on its own extraction, puts banks 1 and 3 at 8.6
+  and 8.5 ps behind the top's registers at FF, over the target of 8 ps; flat timing on
+  the sign-off command's parasitics puts every bank within 7.3 ps (section Clocking).
 * The SRAM views are typical only, and the macro power is the specification's estimate
   of 3.0 mW and 0.6 mW a macro, so timing through the macros, power and IR drop are
   estimates.

@@ -797,3 +797,9 @@ top, 213,733 for the cache. That is 8% over the corrected 197,000 and 21% over t
 holds 27,028 cells and the top 74,333, 290,557 in all. The top's hold buffers fell from
 8,334 to 3,567 once ``scan_en`` left the flow's timing and the banks' clocks matched
 the top's.
+
+In release 1.0 (record release-01, ``flow/scripts/cell_split.py`` on both routed
+databases of the release run), logic, flops and clock gates count 21,859 cells a bank
+and 39,652 at the top, 214,524 for the cache: 9% over the corrected 197,000 and 21% over
+the first 177,000. Placed, a bank holds 26,798 cells and the top 71,383, 285,767 in all,
+of which 1,204 a bank and 3,332 at the top are hold buffers.
