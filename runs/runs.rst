@@ -385,3 +385,39 @@ failing test.
      - 0
      - not read
      - the top against the rebudgeted bank: sign-off's timing checks pass, and flat timing passes in every placement (+20.1 ps, +8.1 ps)
+   * - release-01, bank
+     - GDS, whole sign-off, release
+     - +39.8 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 1,672
+     - 0
+     - 3,861 (cells without macros)
+     - ``make signoff`` from a clean checkout of commit 0c57db2: the bank rebuilt with every figure of record l1d_bank-08; SIGNOFF PASS, 29 checks recorded, and 30 with ``--release``
+   * - release-01, top
+     - GDS, whole sign-off, release
+     - +15.3 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 10,764
+     - 0
+     - 246,218
+     - the same run: the top rebuilt as run D of record dingo_l1d-19, with its ECO; SIGNOFF PASS, 30 checks recorded; SIGNOFF PASS with ``--release``, 31 checks; own checks and flat timing pass
+   * - handoff-02
+     - hand-off views
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - make handoff builds every view from the release databases in about 3 minutes; the committed pin order and bank budget equal the built ones
+   * - ci-02
+     - continuous integration
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - all 12 steps pass in 1,090 s on a clean checkout, within the aim of about 20 minutes, with the bench steps beside the layout steps
