@@ -300,6 +300,20 @@ if {$level eq "flat"} {
     }
 } else {
     puts $report [sink_line bank $all_pins]
+
+    # The clock port's arrival carries the delay of its driving cell, which the top's
+    # bank clk pins do not see, so the bank's own insertion delay is counted from it. The
+    # capture clock of a setup check arrives early, that of a hold check late.
+    set port_time 0.0
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side -to [all_registers -edge_triggered -data_pins]] 0]
+        set start [[$path target_clk_path] start_path]
+        if {[get_full_name [$start pin]] ne "clk"} {
+            error "capture clock path starts at [get_full_name [$start pin]], not at the clk port"
+        }
+        set port_time [expr {$port_time + [get_property $start arrival] / 2.0}]
+    }
+    puts $report [format "clock %-22s %6d %8.1f %8.1f %8.1f" port/clk 1 $port_time $port_time $port_time]
 }
 
 puts $report "end"
