@@ -50,6 +50,17 @@ define flat_session
 
 endef
 
+# The top alone with the banks as timing views, where the bank pins are leaf pins:
+# $(call flat_pins_session,MODE,CORNER)
+define flat_pins_session
+	$(FLAT_VARS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/dingo_l1d.$(1).sdc \
+	BANK_VIEW=$(if $(filter ss,$(2)),$(TOP_BANK_SLOW),$(TOP_BANK_FAST)) TOP_SPEF=$(call flat_corner_file,$(FLAT_TOP_SPEF),$(2)) \
+	FLAT_REPORT=$(FLAT_DIR)/pins_$(1)_$(2).rpt \
+	$(PNR_RUN) flow/scripts/flat_pins.tcl > $(FLAT_DIR)/pins_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/pins_$(1)_$(2).log; exit 1; }
+
+endef
+
 define flat_top_clock
 	PLATFORM_DIR=$(FLAT_PLATFORM) FLAT_CORNER=$(1) LEVEL_DB=$(FLAT_TOP_DB) \
 	LEVEL_SPEF=$(call flat_corner_file,$(FLAT_TOP_DB_SPEF),$(1)) \
@@ -68,7 +79,8 @@ flat-trial-top:
 	$(call flat_top_clock,ss,FLAT_EXPORT=$(FLAT_DIR)/dingo_l1d)
 
 # SESSIONS
-# Flat and bank-alone timing in both modes at both corners, and the top's own clock.
+# Flat and bank-alone timing in both modes at both corners, the top's side at the bank
+# pins, and the top's own clock.
 flat-timing: $(if $(FLAT_ROUTED),,flat-trial-top)
 	@mkdir -p $(FLAT_DIR)
 	@for file in $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_DB) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) \
@@ -76,6 +88,7 @@ flat-timing: $(if $(FLAT_ROUTED),,flat-trial-top)
 	  test -f $$file || { echo "missing $$file"; exit 1; }; done
 	$(foreach mode,func shift,$(foreach corner,ss ff,$(call flat_session,bank,l1d_bank,$(mode),$(corner))))
 	$(foreach mode,func shift,$(foreach corner,ss ff,$(call flat_session,flat,dingo_l1d,$(mode),$(corner))))
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(call flat_pins_session,$(mode),$(corner))))
 	$(if $(FLAT_ROUTED),$(call flat_top_clock,ss))
 	$(call flat_top_clock,ff)
 	grep -h "^path design" $(FLAT_DIR)/flat_*.rpt
