@@ -32,12 +32,16 @@ GROUPS = {
 
 NUMBER = r"(-?\d+(?:\.\d+)?|none)"
 LINES = {
-    "session": re.compile(r"^session (flat|bank|top) (func|shift|clock) (ss|ff)$"),
+    "session": re.compile(r"^session (flat|bank|top|pins) (func|shift|clock) (ss|ff)$"),
     "input": re.compile(r"^input (\w+) (.+)$"),
     "tns": re.compile(r"^tns (-?\d+(?:\.\d+)?)$"),
     "path": re.compile(r"^path (\S+)\s+(max|min)\s+(?:none|(-?\d+(?:\.\d+)?) (\S+) (\S+))$"),
     "group": re.compile(rf"^group (\S+)\s+(\w+)\s+(input|output)\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$"),
     "clock": re.compile(r"^clock (\S+)\s+(?:0|(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+))$"),
+    "boundary": re.compile(r"^boundary (\S+)\s+(\w+)\s+(input|output)\s+(max|min)\s+(\d+)\s+"
+                           r"(?:none|(-?\d+\.\d+) (\S+) (rise|fall) (\S+))$"),
+    "link": re.compile(r"^link (\S+)\s+(\w+)\s+(max|min)\s+(\S+)\s+(\w+)\s+(-?\d+\.\d+) (\S+) (\S+)$"),
+    "period": re.compile(r"^period (\w+) (\d+\.\d+)$"),
     "ungrouped": re.compile(r"^ungrouped (\S+)$"),
     "end": re.compile(r"^end$"),
 }
@@ -55,7 +59,8 @@ def number(text):
 def read_session(path):
     if not path.exists():
         raise ReportError(f"{path.name}: missing")
-    session = {"inputs": {}, "paths": {}, "groups": {}, "clocks": {}, "ungrouped": [], "file": path.name}
+    session = {"inputs": {}, "paths": {}, "groups": {}, "clocks": {}, "boundary": {}, "links": [], "periods": {},
+               "ungrouped": [], "file": path.name}
     ended = False
     for number_, line in enumerate(path.read_text().splitlines(), 1):
         line = line.rstrip()
@@ -82,6 +87,18 @@ def read_session(path):
         elif kind == "clock":
             label, count, low, mean, high = match.groups()
             session["clocks"][label] = None if count is None else (int(count), float(low), float(mean), float(high))
+        elif kind == "boundary":
+            instance, group, direction, side, count, time, pin, edge, other = match.groups()
+            session["boundary"][(instance, group, side)] = {
+                "direction": direction, "count": int(count), "time": number(time), "pin": pin, "edge": edge,
+                "other": other}
+        elif kind == "link":
+            source, source_group, side, target, target_group, delay, source_pin, target_pin = match.groups()
+            session["links"].append({
+                "source": source, "source_group": source_group, "side": side, "target": target,
+                "target_group": target_group, "delay": float(delay), "source_pin": source_pin, "target_pin": target_pin})
+        elif kind == "period":
+            session["periods"][match.group(1)] = float(match.group(2))
         elif kind == "ungrouped":
             session["ungrouped"].append(match.group(1))
         else:
@@ -94,7 +111,7 @@ def read_session(path):
 
 
 # The first budget, before flat timing (early, late in ps), and a port of each group by
-# which the group's entry in the bank's sign-off configuration is found.
+# which the group's entry in the bank's port budget is found.
 FIRST = {"input": (0.0, 850.0), "output": (0.0, 550.0)}
 MEMBER = {
     "rst_n": "rst_n", "req": "req_valid", "gang": "gang_valid", "cfg": "cfg_swar", "l2_grant": "l2_grant",
@@ -104,26 +121,77 @@ MEMBER = {
 }
 
 
+def closing_brace(text, index, where):
+    depth = 0
+    for end in range(index, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return end
+    raise ReportError(f"{where}: unbalanced braces")
+
+
+def tcl_words(text, where):
+    """The words of a Tcl list, with braced words unbraced. Nothing is substituted."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            end = closing_brace(text, index, where)
+            words.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                if text[end] in "{}[]$\\\"":
+                    raise ReportError(f"{where}: cannot read the word at {text[index:end + 1]!r}")
+                end += 1
+            words.append(text[index:end])
+            index = end
+    return words
+
+
 def read_budget(path):
-    """Each group's (early, late) delay in ps: the last [[timing.port]] entry that names
-    one of its ports, since the entries after the first may only tighten it."""
-    entries = tomllib.loads(Path(path).read_text())["timing"]["port"]
+    """Each group's (early, late) delay in ps, from the port budget lists of the bank's
+    constraints. A port named in two entries takes the later one, as in the constraints."""
+    text = Path(path).read_text()
+    entries = []
+    for direction in ("input", "output"):
+        start = re.search(rf"^set {direction}_budget (\{{)", text, re.M)
+        fields = re.search(rf"^foreach \{{([^}}]*)\}} \${direction}_budget \{{", text, re.M)
+        if not start or not fields:
+            raise ReportError(f"{path}: no {direction} budget list and loop")
+        body = text[start.end(1):closing_brace(text, start.start(1), path)]
+        names = fields.group(1).split()
+        if sorted(names) != ["early", "group", "late", "names"]:
+            raise ReportError(f"{path}: {direction} budget loop takes {' '.join(names)}")
+        words = tcl_words(body, path)
+        if not words or len(words) % 4:
+            raise ReportError(f"{path}: {direction} budget has {len(words)} words, not entries of four")
+        for offset in range(0, len(words), 4):
+            entry = dict(zip(names, words[offset:offset + 4]))
+            try:
+                late, early = float(entry["late"]), float(entry["early"])
+            except ValueError:
+                raise ReportError(f"{path}: {direction} budget of {entry['group']} is not a number pair: "
+                                  f"{entry['late']} {entry['early']}") from None
+            entries.append((direction, tcl_words(entry["names"], path), early, late))
+
     budget = {}
     for group, (direction, _) in GROUPS.items():
-        found = None
-        for entry in entries:
-            names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
-            if f"{direction}_ns" in entry and any(fnmatch.fnmatchcase(MEMBER[group], name) for name in names):
-                found = entry[f"{direction}_ns"]
-        if found is None:
+        found = [(early, late) for entry_direction, patterns, early, late in entries
+                 if entry_direction == direction and any(fnmatch.fnmatchcase(MEMBER[group], name) for name in patterns)]
+        if not found:
             raise ReportError(f"{path}: no port budget for group {group}")
-        budget[group] = tuple(1000 * value for value in found)
+        budget[group] = found[-1]
     return budget
 
 
-def read_uncertainty(path):
+def read_uncertainty(path, mode="func"):
     clocks = tomllib.loads(Path(path).read_text())["timing"]["clock"]
-    clock = next(entry for entry in clocks if "clk" in entry["name"] and "func" in entry["modes"])
+    clock = next(entry for entry in clocks
+                 if any(fnmatch.fnmatchcase("clk", name) for name in entry["name"]) and mode in entry["modes"])
     hold, setup = (1000 * value for value in clock["uncertainty_ns"])
     return {"ss": setup, "ff": hold}
 
@@ -230,10 +298,10 @@ def group_tables(flat, bank, instances, budget, margin, checker):
             continue
 
         # The bank holds the budget in force when it meets it alone, late and early, at
-        # both corners; the flat slack of every placement is checked with the tables
-        # below. The needed delay is that of each group's worst path, which need not be
-        # the path that binds inside the bank, so it is shown beside the rebudget that
-        # this run would give by the method, and not held against the budget.
+        # both corners. The top's side is held to it at the bank pins further on. The
+        # needed delay mixes a flat path with a path of the bank alone, so it is shown
+        # beside the rebudget that this run would give by the method and not held
+        # against the budget.
         late = 10 * math.ceil((max(needed_late) + margin) / 10)
         early = math.floor(min(needed_early))
         holds = current_late <= min(room_late) and max(room_early) <= current_early
@@ -315,11 +383,144 @@ def clock_tables(flat, bank, top, instances, limits, checker):
     return out
 
 
+# TOP'S SIDE AT THE BANK PINS
+# The scan groups are held to their early budget only. Shift runs at 10 ns and keeps
+# over 3.9 ns of flat setup slack, while a chain link from one bank into the next has
+# the two late budgets of the functional period, which cannot add up to 10 ns.
+LATE_UNJUDGED = {"scan_in", "scan_out"}
+
+
+# The clock of instance k reaches its registers, on the mean, at the arrival at its clk
+# pin plus the bank's own insertion delay from its clk port.
+def bank_arrival(pins, alone, instance):
+    pin = pins["clocks"].get(f"{instance}/clk")
+    registers = alone["clocks"].get("bank")
+    port = alone["clocks"].get("port/clk")
+    if not pin or not registers or not port:
+        return None
+    return pin[2] + registers[2] - port[2]
+
+
+def boundary_tables(pins, bank, flat, instances, budget, uncertainty, checker):
+    out = []
+    rows = {"max": [], "min": []}
+    worst_rows = []
+    for group, (direction, mode) in GROUPS.items():
+        early_budget, late_budget = budget[group]
+        if mode is None:
+            for side in rows:
+                rows[side].append([group, direction, "none", "none"] + ["none"] * len(instances) + ["constant"])
+            continue
+        for side, corner, limit in (("max", "ss", late_budget), ("min", "ff", early_budget)):
+            if side == "max" and group in LATE_UNJUDGED:
+                rows[side].append([group, direction, mode, show(limit, 0)] + ["none"] * len(instances) + ["left out"])
+                continue
+            session = pins[mode, corner]
+            alone = bank[mode, corner]
+            period = session["periods"].get("clk")
+            checker.check(period is not None, f"pins {mode} {corner}: no clk period")
+            setup, hold = uncertainty[mode]["ss"], uncertainty[mode]["ff"]
+            label = "late" if side == "max" else "early"
+            figures = []
+            worst = None
+            for instance in instances:
+                entry = session["boundary"].get((instance, group, side))
+                arrival = bank_arrival(session, alone, instance)
+                checker.check(entry is not None, f"pins {mode} {corner}: no {side} line for {instance} {group}")
+                checker.check(arrival is not None, f"pins {mode} {corner}: no clock arrival for {instance}")
+                if entry is None or arrival is None or period is None:
+                    figures.append(None)
+                    continue
+                reference = alone["groups"].get(("bank", group))
+                checker.check(reference is not None and reference["count"] == entry["count"]
+                              and entry["direction"] == direction,
+                              f"pins {mode} {corner}: {instance} {group} does not match the bank's ports")
+
+                # Paths that start or end in the top.
+                candidates = []
+                if entry["time"] is not None:
+                    if direction == "input":
+                        figure = entry["time"] - arrival
+                    elif side == "max":
+                        figure = period + arrival - setup - entry["time"]
+                    else:
+                        figure = arrival + hold - entry["time"]
+                    candidates.append((figure, entry["pin"], entry["edge"], entry["other"]))
+
+                # Paths from one bank to another: the top's pin-to-pin delay, with the
+                # other bank's share taken at its budget.
+                for link in session["links"]:
+                    if link["side"] != side:
+                        continue
+                    if direction == "output" and (link["source"], link["source_group"]) == (instance, group):
+                        other, other_group, pin, far_pin = link["target"], link["target_group"], link["source_pin"], link["target_pin"]
+                    elif direction == "input" and (link["target"], link["target_group"]) == (instance, group):
+                        other, other_group, pin, far_pin = link["source"], link["source_group"], link["target_pin"], link["source_pin"]
+                    else:
+                        continue
+                    other_arrival = bank_arrival(session, alone, other)
+                    checker.check(other_group in budget and other_arrival is not None,
+                                  f"pins {mode} {corner}: link from {link['source_pin']} to {link['target_pin']} has no budget")
+                    if other_group not in budget or other_arrival is None:
+                        continue
+                    other_early, other_late = budget[other_group]
+                    skew = arrival - other_arrival if direction == "output" else other_arrival - arrival
+                    if side == "max":
+                        figure = link["delay"] + skew + period - setup - other_late
+                    else:
+                        figure = link["delay"] + skew + hold - other_early
+                    candidates.append((figure, pin, "link", f"{far_pin} at its budget"))
+
+                if not candidates:
+                    checker.check(False, f"boundary {group} {instance} {label}: no timed path at {corner.upper()}")
+                    figures.append(None)
+                    continue
+                figure, pin, edge, other = (max if side == "max" else min)(candidates)
+                margin = limit - figure if side == "max" else figure - limit
+                checker.check(margin >= 0, f"boundary {group} {instance} {label} at {corner.upper()}: {figure:.1f} ps "
+                                           f"against the budget of {limit:.0f} ps")
+                figures.append(figure)
+                if worst is None or margin < worst[0]:
+                    worst = (margin, instance, figure, pin, edge, other)
+            rows[side].append([group, direction, mode, show(limit, 0)] + [show(figure) for figure in figures]
+                              + [show(worst[0]) if worst else "none"])
+            if worst:
+                margin, instance, figure, pin, edge, other = worst
+                worst_rows.append([group, label, str(instances.index(instance)), show(figure), show(margin),
+                                   pin.split("/")[-1], edge, other])
+
+    numbers = [str(index) for index in range(len(instances))]
+    out.append("Top's side at the bank pins, late at SS: latest arrival after the mean clock at the bank's "
+               "registers for inputs, time taken after the pin for outputs (ps)")
+    out.append(table(["Group", "Dir", "Mode", "Budget"] + numbers + ["Margin"], rows["max"]))
+    out.append("Top's side at the bank pins, early at FF: earliest arrival after the mean clock for inputs, "
+               "least time taken after the pin for outputs (ps)")
+    out.append(table(["Group", "Dir", "Mode", "Budget"] + numbers + ["Margin"], rows["min"]))
+    out.append("Worst placement of each group at the bank pins (ps)")
+    out.append(table(["Group", "Side", "Bank", "Figure", "Margin", "Pin", "Edge", "Other end"], worst_rows))
+
+    clock_rows = []
+    for corner in CORNERS:
+        session = pins["func", corner]
+        alone = bank["func", corner]
+        for index, instance in enumerate(instances):
+            pin = session["clocks"].get(f"{instance}/clk")
+            arrival = bank_arrival(session, alone, instance)
+            measured = flat["func", corner]["clocks"].get(instance)
+            clock_rows.append([corner.upper(), str(index), show(pin and pin[2]),
+                               show(arrival - pin[2] if arrival is not None else None), show(arrival),
+                               show(measured and measured[2]),
+                               show(arrival - measured[2] if arrival is not None and measured else None)])
+    out.append("Mean clock arrival at each bank's registers, functional mode (ps)")
+    out.append(table(["Corner", "Bank", "clk pin", "Bank insertion", "Mean", "Flat mean", "Difference"], clock_rows))
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables and checks of the flat timing reports.")
     parser.add_argument("reports", type=Path, help="folder of the session reports")
     parser.add_argument("--run", required=True, help="name of the run, written with the figures")
-    parser.add_argument("--budget", default="signoff/l1d_bank.toml", help="the bank's sign-off configuration")
+    parser.add_argument("--budget", default="constraints/l1d_bank.common.tcl", help="the bank's constraints")
     parser.add_argument("--limits", default="signoff/dingo_l1d.limits.toml", help="the top's limits")
     parser.add_argument("--margin", type=float, default=20.0, help="setup margin of the rebudget in ps")
     parser.add_argument("--instances", type=int, default=8)
@@ -331,11 +532,12 @@ def main():
         flat = {(mode, corner): read_session(args.reports / f"flat_{mode}_{corner}.rpt") for mode in MODES for corner in CORNERS}
         bank = {(mode, corner): read_session(args.reports / f"bank_{mode}_{corner}.rpt") for mode in MODES for corner in CORNERS}
         top = {corner: read_session(args.reports / f"top_clock_{corner}.rpt") for corner in CORNERS}
+        pins = {(mode, corner): read_session(args.reports / f"pins_{mode}_{corner}.rpt") for mode in MODES for corner in CORNERS}
     except ReportError as error:
         print(f"FAIL {error}")
         return 1
 
-    for level, sessions in (("flat", flat), ("bank", bank)):
+    for level, sessions in (("flat", flat), ("bank", bank), ("pins", pins)):
         for (mode, corner), session in sessions.items():
             checker.check(session["session"] == (level, mode, corner), f"{session['file']}: session line {' '.join(session['session'])}")
             for name in session["ungrouped"]:
@@ -349,11 +551,13 @@ def main():
         print(f"FAIL {error}")
         return 1
     limits = read_uncertainty(args.limits)
+    uncertainty = {mode: read_uncertainty(args.limits, mode) for mode in MODES}
     inputs = flat["func", "ss"]["inputs"]
     parts = [f"Run {args.run}: top {inputs.get('top_netlist')} with {inputs.get('top_spef')}, "
              f"bank {inputs.get('bank_netlist')} with {inputs.get('bank_spef')}"]
     parts += slack_tables(flat, instances, checker)
     parts += group_tables(flat, bank, instances, budget, args.margin, checker)
+    parts += boundary_tables(pins, bank, flat, instances, budget, uncertainty, checker)
     parts += clock_tables(flat, bank, top, instances, limits, checker)
     text = "\n\n".join(parts) + "\n"
     print(text)
