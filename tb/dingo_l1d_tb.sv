@@ -5195,6 +5195,303 @@ module dingo_l1d_tb;
     expect_no_tag_errors("STATUS after random traffic");
   endtask
 
+  // STUCK TAG WORDS
+  // A fault-injection harness kept apart from this bench may hold one bit of a line's tag
+  // word stuck while stuck_on is set for it. The bench names only the line and the ways
+  // that may hold the word, so without the harness these runs are ordinary version
+  // traffic and must pass as well. They keep the reset values of SWAR and CWAR.
+  localparam logic [15:0] SWAR_AT_RESET = 16'hA50F;
+  localparam logic [15:0] CWAR_AT_RESET = 16'hFA50;
+  localparam int STUCK_FIRST = -16;    // load accept less G, first point of a sweep
+  localparam int STUCK_LAST = 2;
+
+  logic [43:0] stuck_line [2];
+  logic [7:0]  stuck_ways [2];
+  bit          stuck_on [2];
+  int          stuck_point;
+  int          stuck_index;
+
+  function automatic logic [7:0] ways_owned(logic [15:0] war, logic [1:0] ctx);
+    logic [7:0] ways;
+    for (int w = 0; w < 8; w++) begin
+      ways[w] = war[2*w +: 2] == ctx;
+    end
+    return ways;
+  endfunction
+
+  // Every point takes a set of its own, so no earlier line shares the stuck word's row.
+  function automatic logic [43:0] stuck_address();
+    logic [43:0] a;
+    a = make_addr(stuck_index % 8, (stuck_index / 8) % 32, 2600 + stuck_index, 0);
+    stuck_index++;
+    return a;
+  endfunction
+
+  task automatic stuck_pair(input logic [43:0] addr, input logic [1:0] ctx, input string what);
+    logic [43:0] list [$];
+    result_t r;
+    list = '{addr};
+    warm(list, MESI_E);
+    for (int half = 0; half < 2; half++) begin
+      store(addr | (44'(half) << 5), ctx, 1, random_data(), 32'hFFFF_FFFF, r);
+      expect_status($sformatf("%s: speculative store of half %0d", what, half), r.status, ST_DONE);
+    end
+  endtask
+
+  task automatic stuck_arm(input int slot, input logic [43:0] addr, input logic [1:0] ctx, input bit s_copy);
+    stuck_line[slot] = addr;
+    stuck_ways[slot] = s_copy ? ways_owned(SWAR_AT_RESET, ctx) : ways_owned(CWAR_AT_RESET, ctx);
+    stuck_on[slot] = 1;
+  endtask
+
+  // The owner reads both halves, from the cache or after a fill.
+  task automatic stuck_owner_view(input logic [43:0] addr, input logic [1:0] ctx, input string what);
+    result_t r;
+    logic [255:0] want;
+    for (int half = 0; half < 2; half++) begin
+      want = model_view(addr | (44'(half) << 5), ctx, 0);
+      load(half, addr | (44'(half) << 5), ctx, 0, 0, r);
+      expect_status($sformatf("%s: load of half %0d by ctx %0d", what, half, ctx), r.status, ST_DONE);
+      expect_true($sformatf("%s: half %0d of %h read by ctx %0d is %h, expected %h", what, half, addr, ctx, r.data, want),
+        r.data === want);
+    end
+  endtask
+
+  function automatic void stuck_report(string what, int errors_before, result_t gang_result, result_t load_result);
+    $display("STUCK POINT %0d %s: %s, gang accepted %0d status %0d, load accepted %0d first status %0d final %0d",
+      stuck_point, what, errors == errors_before ? "PASS" : "FAIL", gang_result.first_accept, gang_result.status,
+      load_result.first_accept, load_result.first_status, load_result.status);
+  endfunction
+
+  // ONE POINT OF A GANG SWEEP
+  // Context 0 holds a pair on a fresh line, and the tag word of its S or C copy may be
+  // stuck from here on. Context 2 loads the line with its accept offset cycles from G,
+  // the edge at which the gang command register loads. With the store port, the banks
+  // and the L2 channel idle, G is one edge after the store port accepts the operation.
+  task automatic stuck_round(input string name, input logic [1:0] op, input bit s_copy, input int offset);
+    logic [43:0] x;
+    int errors_before;
+    int id_gang;
+    int id_load;
+    longint t0;
+    longint since;
+    string what;
+    result_t rg;
+    result_t rl;
+
+    what = $sformatf("%s offset %0d", name, offset);
+    errors_before = errors;
+    x = stuck_address();
+    stuck_pair(x, 2'd0, what);
+    wait_quiet();
+    stuck_point++;
+    stuck_arm(0, x, 2'd0, s_copy);
+    tick(4);
+
+    since = epoch_start[0];
+    t0 = cycle + 16;
+    id_gang = post_gang(op, 2'd0, t0);
+    id_load = post_load(PORT_LD0, x, 2'd2, 0, 0, t0 + 1 + offset);
+    wait_done(id_gang, rg);
+    wait_done(id_load, rl);
+    wait_quiet();
+    stuck_on[0] = 0;
+    tick(4);
+
+    expect_true($sformatf("%s: load accepted %0d cycles from G", what, rl.first_accept - rg.accept - 1),
+      rl.first_accept - rg.accept - 1 == offset);
+    if (op == OP_COMMIT) begin
+      expect_commit(what, 2'd0, since, rg);
+    end else begin
+      expect_status(what, rg.status, ST_DONE);
+    end
+    stuck_owner_view(x, 2'd0, what);
+    wait_quiet();
+    stuck_report(what, errors_before, rg, rl);
+  endtask
+
+  task automatic test_stuck_sweep(input string name, input logic [1:0] op, input bit s_copy);
+    for (int offset = STUCK_FIRST; offset <= STUCK_LAST; offset++) begin
+      stuck_round(name, op, s_copy, offset);
+    end
+  endtask
+
+  // TWO COMMITS IN CONSECUTIVE CYCLES
+  // Contexts 0 and 1 hold pairs in neighbouring banks, each with its S word stuck, and
+  // commit one cycle apart. Contexts 2 and 3 load the two lines on both ports.
+  task automatic test_stuck_two();
+    logic [43:0] x [2];
+    int errors_before;
+    int id_gang [2];
+    int id_load [2];
+    longint t0;
+    longint since [2];
+    string what;
+    result_t rg [2];
+    result_t rl [2];
+
+    for (int offset = STUCK_FIRST; offset <= STUCK_LAST + 6; offset++) begin
+      what = $sformatf("two commits offset %0d", offset);
+      errors_before = errors;
+      for (int c = 0; c < 2; c++) begin
+        x[c] = stuck_address();
+        stuck_pair(x[c], 2'(c), what);
+      end
+      wait_quiet();
+      stuck_point++;
+      for (int c = 0; c < 2; c++) begin
+        stuck_arm(c, x[c], 2'(c), 1);
+        since[c] = epoch_start[c];
+      end
+      tick(4);
+
+      t0 = cycle + 16;
+      for (int c = 0; c < 2; c++) begin
+        id_gang[c] = post_gang(OP_COMMIT, 2'(c), t0 + c);
+        id_load[c] = post_load(c, x[c], 2'(c + 2), 0, 0, t0 + 1 + offset);
+      end
+      for (int c = 0; c < 2; c++) begin
+        wait_done(id_gang[c], rg[c]);
+        wait_done(id_load[c], rl[c]);
+      end
+      wait_quiet();
+      stuck_on[0] = 0;
+      stuck_on[1] = 0;
+      tick(4);
+
+      expect_true($sformatf("%s: commits accepted %0d cycles apart", what, rg[1].accept - rg[0].accept),
+        rg[1].accept - rg[0].accept == 1);
+      for (int c = 0; c < 2; c++) begin
+        expect_true($sformatf("%s: ld%0d accepted %0d cycles from G", what, c, rl[c].first_accept - rg[0].accept - 1),
+          rl[c].first_accept - rg[0].accept - 1 == offset);
+        expect_commit($sformatf("%s, ctx %0d", what, c), 2'(c), since[c], rg[c]);
+        stuck_owner_view(x[c], 2'(c), what);
+      end
+      wait_quiet();
+      $display("STUCK TWO offset %0d: ctx 1 commit accepted %0d status %0d, ld1 first status %0d",
+        offset, rg[1].first_accept, rg[1].status, rl[1].first_status);
+      stuck_report(what, errors_before, rg[0], rl[0]);
+    end
+  endtask
+
+  // CORE RESET IN THE MIDDLE OF A POINT
+  // The core is reset a chosen number of cycles after G, while the load's scrub and
+  // invalidation may be running. The owner's load waits at ld1 through the reset and
+  // must be accepted in the first cycle after it, which is two edges after rst_n rises.
+  task automatic test_stuck_reset();
+    logic [43:0] x;
+    int errors_before;
+    int id_gang;
+    int id_load;
+    int id_after;
+    longint t0;
+    longint released;
+    string what;
+    result_t rg;
+    result_t rl;
+    result_t ra;
+    int offsets [2] = '{-8, -2};
+
+    foreach (offsets[i]) begin
+      for (int reset_at = 0; reset_at <= 16; reset_at += 4) begin
+        what = $sformatf("core reset at G+%0d offset %0d", reset_at, offsets[i]);
+        errors_before = errors;
+        x = stuck_address();
+        stuck_pair(x, 2'd0, what);
+        wait_quiet();
+        stuck_point++;
+        stuck_arm(0, x, 2'd0, 1);
+        tick(4);
+
+        t0 = cycle + 16;
+        id_gang = post_gang(OP_COMMIT, 2'd0, t0);
+        id_load = post_load(PORT_LD0, x, 2'd2, 0, 0, t0 + 1 + offsets[i]);
+        wait_cycle(t0 + 2 + reset_at);
+        @(negedge clk);
+        rst_n = 1'b0;
+        id_after = post_load(PORT_LD1, x, 2'd0, 0, 0, 0);
+        tick(4);
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+        wait_done(id_after, ra);
+        wait_done(id_gang, rg);
+        wait_done(id_load, rl);
+        wait_quiet();
+        wait_config();
+        stuck_on[0] = 0;
+        tick(4);
+
+        expect_true($sformatf("%s: owner's load accepted %0d cycles after rst_n rose", what, ra.first_accept - released),
+          ra.first_accept - released == 2);
+        expect_status($sformatf("%s: owner's load", what), ra.status, ST_DONE);
+        stuck_owner_view(x, 2'd0, what);
+        wait_quiet();
+        stuck_report(what, errors_before, rg, rl);
+      end
+    end
+  endtask
+
+  // VERSION CREATION BEHIND WHICH A COMMIT WAITS
+  // Context 0 holds pairs on X0 and X1, whose S copies fill both c-ways of context 1 in
+  // the set. Context 1's speculative store to Y, a Normal line in one of its s-ways of
+  // that set, starts a version creation whose victim is one of those S lines, so the
+  // victim ends context 0's pair and alerts it. Context 0's commit is accepted 0 to 8
+  // cycles behind the store. The commit must fail, or be done with both lines intact.
+  task automatic victim_gang_round(input int delay);
+    logic [43:0] x [2];
+    logic [43:0] y;
+    logic [43:0] list [$];
+    int bank;
+    int set;
+    int errors_before;
+    int id_store;
+    int id_gang;
+    longint t0;
+    longint since;
+    string what;
+    result_t rs;
+    result_t rg;
+
+    what = $sformatf("victim of a version creation, commit %0d cycles behind", delay);
+    errors_before = errors;
+    bank = delay % 8;
+    set = 24 + delay / 8;
+    for (int i = 0; i < 2; i++) begin
+      x[i] = make_addr(bank, set, 2900 + 4 * delay + i, 0);
+    end
+    y = make_addr(bank, set, 2902 + 4 * delay, 0);
+    for (int i = 0; i < 2; i++) begin
+      stuck_pair(x[i], 2'd0, what);
+    end
+    list = '{y};
+    warm(list, MESI_E);
+    wait_quiet();
+
+    since = epoch_start[0];
+    t0 = cycle + 8;
+    id_store = post_store(y, 2'd1, 1, random_data(), 32'hFFFF_FFFF, t0);
+    id_gang = post_gang(OP_COMMIT, 2'd0, t0 + delay);
+    wait_done(id_store, rs);
+    wait_done(id_gang, rg);
+    wait_quiet();
+    expect_status($sformatf("%s: store", what), rs.status, ST_DONE);
+    expect_commit(what, 2'd0, since, rg);
+    for (int i = 0; i < 2; i++) begin
+      stuck_owner_view(x[i], 2'd0, what);
+    end
+    stuck_point++;
+    stuck_report(what, errors_before, rg, rs);
+    gang(OP_RESTORE, 2'd1, rs);
+    wait_quiet();
+  endtask
+
+  task automatic test_victim_gang();
+    for (int delay = 0; delay <= 8; delay++) begin
+      victim_gang_round(delay);
+    end
+  endtask
+
   // START-UP
   task automatic init_bench();
     rst_n = 1'b0;
@@ -5363,6 +5660,13 @@ module dingo_l1d_tb;
       "apb": test_apb();
       "random": test_random();
       "stage": test_stage();
+      "stuck_commit": test_stuck_sweep("commit", OP_COMMIT, 1);
+      "stuck_restore": test_stuck_sweep("restore", OP_RESTORE, 1);
+      "stuck_clear": test_stuck_sweep("clear", OP_CLEAR, 1);
+      "stuck_c_line": test_stuck_sweep("commit, C word", OP_COMMIT, 0);
+      "stuck_two": test_stuck_two();
+      "stuck_reset": test_stuck_reset();
+      "victim_gang": test_victim_gang();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
 
