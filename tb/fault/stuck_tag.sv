@@ -1,0 +1,123 @@
+`timescale 1ns/1ps
+
+module stuck_tag_fault;
+
+  dingo_l1d_tb bench ();
+
+  // SETTINGS
+  // Bit 45 is one of the seven zero bits of the code word, so held at 1 it gives a
+  // correctable error in any word. A value of -1 takes the inverse of the stored bit.
+  int stuck_bit;
+  int stuck_value;
+
+  initial begin
+    stuck_bit = 45;
+    stuck_value = 1;
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+  end
+
+  // HELD WORDS, ONE PER MACRO
+  bit          held [8][8];
+  logic [4:0]  held_set [8][8];
+  logic [45:0] held_mask [8][8];
+  logic [45:0] held_bits [8][8];
+
+  // SLOTS OF THE BENCH
+  bit armed [2];
+  int armed_bank [2];
+  int armed_way [2];
+  int armed_set [2];
+  int corrected [2];
+  int uncorrectable [2];
+  int retried [2];
+
+  // Events of the word's bank while a slot is armed: the sequencer's error reports for
+  // the word's set, and loads answered retry at the bank's pins.
+  function automatic void note_bank(int bank, logic [1:0] error, logic [34:0] line, logic rsp_valid,
+                                    logic [1:0] rsp_src, logic [2:0] rsp_status);
+    for (int slot = 0; slot < 2; slot++) begin
+      if (armed[slot] && armed_way[slot] >= 0 && armed_bank[slot] == bank) begin
+        if (line[4:0] == 5'(armed_set[slot])) begin
+          if (error[0] === 1'b1) corrected[slot]++;
+          if (error[1] === 1'b1) uncorrectable[slot]++;
+        end
+        if (rsp_valid === 1'b1 && rsp_src[1] === 1'b0 && rsp_status === 3'd2) retried[slot]++;
+      end
+    end
+  endfunction
+
+  `include "stuck_tag_paths.svh"
+
+`ifdef STUCK_TRACE
+  stuck_trace trace ();
+`endif
+
+  function automatic void arm(int slot);
+    logic [43:0] line;
+    logic [45:0] word;
+    logic [45:0] found;
+    int bank;
+    int set;
+    int way;
+    int holders;
+    logic value;
+
+    line = bench.stuck_line[slot];
+    bank = line[8:6];
+    set = line[13:9];
+    way = -1;
+    holders = 0;
+    for (int w = 0; w < 8; w++) begin
+      if (bench.stuck_ways[slot][w]) begin
+        word = stored_word(bank, w, set);
+        if (word[29:0] === line[43:14]) begin
+          holders++;
+          way = w;
+          found = word;
+        end
+      end
+    end
+    armed[slot] = 1;
+    armed_bank[slot] = bank;
+    armed_set[slot] = set;
+    armed_way[slot] = -1;
+    corrected[slot] = 0;
+    uncorrectable[slot] = 0;
+    retried[slot] = 0;
+    if (holders != 1) begin
+      bench.fail($sformatf("stuck tag: %0d of the named ways of bank %0d set %0d hold the tag of %h", holders, bank, set, line));
+      $display("FAULT ERROR point %0d slot %0d: no single way holds line %h", bench.stuck_point, slot, line);
+      return;
+    end
+
+    value = (stuck_value < 0) ? !found[stuck_bit] : stuck_value[0];
+    armed_way[slot] = way;
+    held_set[bank][way] = 5'(set);
+    held_mask[bank][way] = 46'b1 << stuck_bit;
+    held_bits[bank][way] = 46'(value) << stuck_bit;
+    held[bank][way] = 1;
+    $display("FAULT ARM point %0d slot %0d cycle %0d: bank %0d way %0d set %0d bit %0d stuck at %0d, stored %0d",
+      bench.stuck_point, slot, bench.cycle, bank, way, set, stuck_bit, value, found[stuck_bit]);
+  endfunction
+
+  function automatic void disarm(int slot);
+    armed[slot] = 0;
+    if (armed_way[slot] >= 0) begin
+      held[armed_bank[slot]][armed_way[slot]] = 0;
+    end
+    $display("FAULT RELEASE point %0d slot %0d cycle %0d: %0d corrected and %0d uncorrectable events of the word, %0d loads retried",
+      bench.stuck_point, slot, bench.cycle, corrected[slot], uncorrectable[slot], retried[slot]);
+  endfunction
+
+  always @(posedge bench.clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (bench.stuck_on[slot] && !armed[slot]) begin
+        arm(slot);
+      end else if (!bench.stuck_on[slot] && armed[slot]) begin
+        disarm(slot);
+      end
+    end
+  end
+
+endmodule
