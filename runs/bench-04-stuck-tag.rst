@@ -221,6 +221,8 @@ release 1.0 netlists
 ``make stuck-mutant``                PASS (mutated copy caught)             3.8 s
 ``make stuck-netlist`` as checked    FAIL missing file, the top's routed    0 s
 out, without netlists                netlist
+``make stuck-netlist`` with          FAIL timed out, every run              1 s a run
+``STUCK_NETLIST_TIMEOUT=1``
 ``pytest tests/test_stuck_tag.py``   12 passed, six of them on bad inputs   0.1 s
 ===================================  =====================================  ========
 
