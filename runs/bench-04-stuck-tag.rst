@@ -55,7 +55,7 @@ speculative stores to both halves, the harness holds the word, and context 2 loa
 line with its accept ``offset`` cycles from G, the edge at which the gang command register
 loads. With the store port, the banks and the L2 channel idle, G is one edge after the
 store port accepts the gang operation. Each bank's gang pins follow the command register
-by one edge, and the harness reads them to check G at every point. At the end the word is
+by one edge, and the harness reads them to report G for every point. At the end the word is
 released and the owner reads both halves, which must match the reference model: the
 speculative data after a commit answered done, the committed data after a failed commit,
 a restore or a clear, from the cache or from the L2 model after a fill.
