@@ -231,8 +231,10 @@ What was not run
 
 * The cases are not part of the sign-off bench's runs, which do not hold a word. The bench
   file gains the runs, so the sign-off bench check and its mutants were not run again.
-  Verilator translates the bench with the new runs without an error or a new warning
-  (``build/stuck/vl/build.log``).
+  Verilator reads the bench with the new runs without an error (``build/stuck/vl``). A
+  Verilator build of it, made before victim_gang's report line took its last form, runs
+  the six stuck runs and victim_gang without the harness to BENCH PASS, each in 0.3 to
+  0.6 s.
 * Only the ways that the replacement state chose were held: the S copy in way 2 (way 4 for
   context 1) and the C copy in way 0, in all eight banks. Words with two stuck bits, which
   give an uncorrectable error, were not run. The sequencer then invalidates the way at
