@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/bank.mk
 include flow/top.mk
+include flow/eco.mk
 -include model/model.mk
 include $(wildcard scripts/*.mk)
 include flow/handoff.mk
@@ -60,7 +61,8 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level l1d_bank --def $< --config flow/l1d_bank/config.mk --ci
 
 # CONTINUOUS INTEGRATION
-ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth
+ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth \
+  stuck-rtl stuck-mutant
 
 # SIGN-OFF OF EVERY LEVEL
 # Each level is rebuilt to GDS first, the top with its ECO; the top needs the bank's routed
@@ -77,14 +79,16 @@ signoff-bank: bank-final bank-abstract $(HANDOFF_BANK)/l1d_bank.budget.sdc
 	@mkdir -p build
 	flock build/.signoff.lock $(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
-signoff-top: bank-final bank-abstract top-eco $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
+# The top is signed off with its ECO of release 1.1 (flow/eco.mk).
+signoff-top: bank-final bank-abstract top-budget $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
 	@mkdir -p build
-	flock build/.signoff.lock $(SIGNOFF) run signoff/dingo_l1d.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
+	flock build/.signoff.lock $(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # The project's own checks of what the sign-off command does not measure. They read the
 # routed levels and both sign-off reports, so they follow the two runs.
 OWN_CHECKS := floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
-  reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report
+  reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report \
+  stuck-rtl stuck-netlist
 
 own-checks: signoff-bank signoff-top
 	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
