@@ -12,14 +12,18 @@ synth = "build/dingo_l1d/synth/dingo_l1d.v"
 def = "$final/dingo_l1d.def"
 gds = "$final/dingo_l1d.gds"
 
-# Cells are added, sized and put back on their line. Every port, pin, the outline, the
-# clock tree and the logic are kept, and so is the place of every other cell.
+# Every port, pin, the pin order, the outline, the clock tree and the logic are kept.
+# Placement is not: the ECO puts the repeater chains of detoured paths back on their
+# line (134 cells) and legalizes the cells that it grows next to where they stood, so
+# about a thousand cells move (trial of record dingo_l1d-20: 1,048). Their count is a
+# goal below.
 [frozen]
 start = "$release/dingo_l1d.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# The ECO's own targets, set before its first whole run from the trial on the same
-# databases (record dingo_l1d-20): 2,301 cells added and 10,124 nets routed again.
+# The ECO's own targets, set before its first whole run from the trials on the same
+# databases (record dingo_l1d-20): 2,348 cells added, 9,426 nets routed again and
+# 1,048 cells moved.
 [[goal]]
 figure = "cells_added"
 max = 3000
@@ -27,3 +31,7 @@ max = 3000
 [[goal]]
 figure = "nets_rerouted"
 max = 12000
+
+[[goal]]
+figure = "cells_moved"
+max = 1200
