@@ -2380,6 +2380,36 @@ module dingo_l1d_tb;
     end
   endtask
 
+  // LINES FILLED IN S
+  // A line granted in S is clean and shared, so a plain store to it misses and a share
+  // probe finds it in S. One line in each bank, since each bank has its own request mux.
+  task automatic shared_fill_banks();
+    logic [43:0] addr;
+    req_t q;
+    result_t r;
+    probe_answer_t ans;
+    int pid;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      addr = make_addr(bank, 27, 1700 + bank, 0);
+      fill_line(addr, MESI_S);
+      q = blank_request(PORT_ST);
+      q.addr = addr;
+      q.ctx = 2'(bank);
+      q.data = random_data();
+      q.be = 32'hFFFF_FFFF;
+      q.auto_miss = 0;
+      post(q);
+      wait_done(q.id, r);
+      expect_status($sformatf("S fill: plain store to the S line of bank %0d", bank), r.status, ST_MISS);
+      pid = post_probe(addr, 1'b1, 1, 0);
+      wait_probe(pid, ans);
+      expect_true($sformatf("S fill: share probe of bank %0d answered hit %0d state %0d", bank, ans.hit, ans.state),
+        ans.hit && ans.state == MESI_S);
+    end
+    wait_quiet();
+  endtask
+
   // BASIC OPERATION
   task automatic test_basic();
     logic [31:0] be;
@@ -2547,6 +2577,7 @@ module dingo_l1d_tb;
     macro_sweep();
     refill_banks();
     plru_banks();
+    shared_fill_banks();
     expect_no_tag_errors("STATUS after the basic cases");
   endtask
 
@@ -2990,6 +3021,53 @@ module dingo_l1d_tb;
     for (int c = 0; c < 4; c++) begin
       gang(OP_RESTORE, c, r);
     end
+  endtask
+
+  // DIRTY PAIR ENDED BY AN S VICTIM
+  // Context 0 holds two dirty pairs in one set, with its S lines in ways 2 and 3, which
+  // are the c-ways of context 1. A version creation of context 1 in the set must then take
+  // one of them, so an S line is the victim and its C partner returns to N. That line
+  // still holds the only copy of the stored data, and a probe must find it in M. The load
+  // of the first line makes the second pair's S line the older one.
+  task automatic dirty_pair_victim(input int bank, input int set);
+    logic [43:0] pair_lines [$];
+    logic [43:0] b [$];
+    int pid;
+    longint t0;
+    result_t r;
+    probe_answer_t ans;
+
+    for (int k = 0; k < 2; k++) begin
+      pair_lines.push_back(make_addr(bank, set, 1900 + k, 0));
+    end
+    b.push_back(make_addr(bank, set, 1902, 0));
+    warm(pair_lines, MESI_E);
+    foreach (pair_lines[i]) begin
+      store(pair_lines[i], 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
+      expect_status("dirty pair: plain store", r.status, ST_DONE);
+      store(pair_lines[i], 2'd0, 1, random_data(), 32'hFFFF_FFFF, r);
+      expect_status("dirty pair: speculative store of ctx 0", r.status, ST_DONE);
+    end
+    load(PORT_LD0, pair_lines[0], 2'd0, 0, 0, r);
+    expect_status("dirty pair: load of the first pair", r.status, ST_DONE);
+    warm(b, MESI_E);
+    t0 = cycle;
+    store(b[0], 2'd1, 1, random_data(), 32'hFFFF_FFFF, r);
+    expect_status("dirty pair: speculative store of ctx 1 beside the pairs", r.status, ST_DONE);
+    tick(60);
+    expect_true($sformatf("dirty pair: the S victim alerted %b, expected ctx 0", alert_mask_since(t0)),
+      alert_mask_since(t0) & 4'b0001);
+
+    // Both pair lines hold stored data, whether their pair ended or not
+    foreach (pair_lines[i]) begin
+      pid = post_probe(pair_lines[i], 1'b0, 1, 0);
+      wait_probe(pid, ans);
+      expect_true($sformatf("dirty pair: probe of line %0d answered hit %0d state %0d", i, ans.hit, ans.state),
+        ans.hit && ans.state == MESI_M);
+    end
+    gang(OP_RESTORE, 2'd0, r);
+    gang(OP_RESTORE, 2'd1, r);
+    wait_quiet();
   endtask
 
   // READ BITS OF EVERY WAY OF BANK 0
@@ -3477,6 +3555,7 @@ module dingo_l1d_tb;
     wait_config();
     read_bit_sweep();
     sweep_after_reset(6, 6);
+    dirty_pair_victim(5, 18);
   endtask
 
   // ECC
@@ -4046,6 +4125,58 @@ module dingo_l1d_tb;
     end
   endtask
 
+  // PROBES OF EACH PLACE OF THE EVICTION QUEUE
+  // As above, but each round fills an empty set first, so that the only lines pushed
+  // are the two held victims and the second round uses the other place of the queue.
+  task automatic queue_places(input int first_bank);
+    logic [43:0] list [$];
+    int pids [$];
+    int id;
+    int misses;
+    longint t0;
+    probe_answer_t ans;
+    result_t r;
+
+    for (int round = 0; round < 2; round++) begin
+      list.delete();
+      for (int t = 0; t < 8; t++) begin
+        list.push_back(make_addr(first_bank + round, 21, 1800 + t, 0));
+      end
+      warm(list, MESI_M);
+      wait_quiet();
+      evict_hold = 1;
+      t0 = cycle;
+      id = post_load(PORT_LD0, make_addr(first_bank + round, 21, 1808, 0), 2'd2, 0, 0, 0);
+      while (evict_valid !== 1'b1 && cycle - t0 < 500) begin
+        @(posedge clk);
+      end
+      tick(20);
+      pids.delete();
+      foreach (list[i]) begin
+        pids.push_back(post_probe(list[i], 1'b0, 1, 0));
+      end
+      tick(100);
+      foreach (pids[i]) begin
+        if (probe_answers.exists(pids[i]) && !probe_answers[pids[i]].hit) begin
+          fail($sformatf("queue places: probe of %h answered without hit while its eviction was held", list[i]));
+        end
+      end
+      evict_hold = 0;
+      misses = 0;
+      foreach (pids[i]) begin
+        wait_probe(pids[i], ans);
+        if (!ans.hit) begin
+          misses++;
+          expect_true($sformatf("queue places: probe of %h answered before its eviction was taken", list[i]),
+            evict_seen_at.exists(line_of(list[i])) && evict_seen_at[line_of(list[i])] >= t0 && ans.at > evict_seen_at[line_of(list[i])]);
+        end
+      end
+      expect_true($sformatf("queue places: %0d probes missed, expected the queued line alone", misses), misses == 1);
+      wait_done(id, r);
+      wait_quiet();
+    end
+  endtask
+
   // L2 INTERFACE
   task automatic test_l2();
     result_t r;
@@ -4214,6 +4345,7 @@ module dingo_l1d_tb;
     expect_no_tag_errors("STATUS after the L2 cases");
 
     sweep_after_reset(0, 2);
+    queue_places(3);
   endtask
 
   // RESETS
@@ -4869,6 +5001,49 @@ module dingo_l1d_tb;
     end
   endtask
 
+  // L2 REQUESTS DROPPED IN EVERY BANK'S STAGE
+  // The case above in every bank, at the distances at which the fill's beats or the probe
+  // meet the version creation's low ready in the stage. Each bank decodes its own drops,
+  // and a fill or probe that its stage dropped must still be sent again and complete.
+  task automatic stage_l2_drop_banks();
+    logic [43:0] y;
+    logic [43:0] f;
+    logic [43:0] pl;
+    logic [43:0] list [$];
+    int id_store;
+    int pid;
+    longint t0;
+    probe_answer_t ans;
+    result_t r;
+    result_t rs;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int d = 3; d <= 5; d++) begin
+        y = make_addr(bank, 20, 2000 + 8 * d + bank, 0);
+        f = make_addr(bank, 21, 2100 + 8 * d + bank, 0);
+        pl = make_addr(bank, 22, 2200 + 8 * d + bank, 1);
+        list = '{y, pl};
+        warm(list, MESI_E);
+        store(pl, 2'd2, 0, random_data(), 32'hFFFF_FFFF, r);
+        expect_status("stage drop: store making the probed line dirty", r.status, ST_DONE);
+        wait_quiet();
+        t0 = cycle + 4;
+        id_store = post_store(y, 2'd0, 1, random_data(), 32'hFFFF_FFFF, t0);
+        pid = post_probe(pl, 1'b0, 1, t0 + d);
+        wait_cycle(t0 + d - 1);
+        request_fill(line_of(f), MESI_E);
+        wait_done(id_store, rs);
+        wait_probe(pid, ans);
+        expect_true($sformatf("stage drop: bank %0d probe %0d cycles behind a version creation answered hit %0d state %0d",
+          bank, d, ans.hit, ans.state), ans.hit && ans.state == MESI_M);
+        wait_quiet();
+        expect_true($sformatf("stage drop: bank %0d fill %0d cycles behind a version creation never completed", bank, d),
+          fill_done_at.exists(line_of(f)) && fill_done_at[line_of(f)] >= t0);
+        gang(OP_RESTORE, 2'd0, r);
+      end
+    end
+  endtask
+
   // PROBES RIGHT BEHIND A RETRIED FILL
   // As above, with two invalidate probes of the fill's own line accepted right after its
   // second beat. The fill and the probes act in the order in which the ports took them, so
@@ -5130,6 +5305,7 @@ module dingo_l1d_tb;
     stage_gang_loads();
     stage_creation();
     stage_l2_retry();
+    stage_l2_drop_banks();
     stage_probe_behind_fill();
     stage_probe_beside_beat();
     stage_allocation();
