@@ -4128,8 +4128,11 @@ module dingo_l1d_tb;
   // PROBES OF EACH PLACE OF THE EVICTION QUEUE
   // As above, but each round fills an empty set first, so that the only lines pushed
   // are the two held victims and the second round uses the other place of the queue.
+  // The queued line is probed last, since probes are taken one at a time, and every
+  // other line must then be answered while the eviction is still held.
   task automatic queue_places(input int first_bank);
     logic [43:0] list [$];
+    logic [43:0] held;
     int pids [$];
     int id;
     int misses;
@@ -4151,14 +4154,26 @@ module dingo_l1d_tb;
         @(posedge clk);
       end
       tick(20);
+      held = evict_addr;
+      foreach (list[i]) begin
+        if (line_of(list[i]) == line_of(held)) begin
+          list.delete(i);
+          break;
+        end
+      end
+      expect_true($sformatf("queue places: held victim %h is not a line of the set", held), list.size() == 7);
+      list.push_back(held);
       pids.delete();
       foreach (list[i]) begin
         pids.push_back(post_probe(list[i], 1'b0, 1, 0));
       end
-      tick(100);
+      tick(300);
       foreach (pids[i]) begin
-        if (probe_answers.exists(pids[i]) && !probe_answers[pids[i]].hit) begin
-          fail($sformatf("queue places: probe of %h answered without hit while its eviction was held", list[i]));
+        if (i < 7 && !(probe_answers.exists(pids[i]) && probe_answers[pids[i]].hit)) begin
+          fail($sformatf("queue places: probe of %h not answered with hit while another line's eviction was held", list[i]));
+        end
+        if (i == 7 && probe_answers.exists(pids[i])) begin
+          fail($sformatf("queue places: probe of %h answered while its eviction was held", list[i]));
         end
       end
       evict_hold = 0;
