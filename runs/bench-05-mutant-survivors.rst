@@ -170,8 +170,8 @@ Mutants, default draw:
 =====================  ===============  ===============  ====
 Level, group           Release run      This bench       Bar
 =====================  ===============  ===============  ====
-bank, all              28 of 30         not run          26
-bank, control          16 of 20         not run          14
+bank, all              28 of 30         28 of 30         26
+bank, control          16 of 20         16 of 20         14
 top, all               27 of 30         29 of 30         26
 top, control           17 of 20         19 of 20         14
 =====================  ===============  ===============  ====
@@ -190,12 +190,20 @@ gang-control term (15, all) and t93 (control), so there is no new survivor. Numb
 the stage-2 byte-enable register of bank 2's data array loaded in every cycle, is set
 aside by rule as in the release run.
 
+The bank's figures come from ``signoff run signoff/l1d_bank.toml --only mutants -j 5
+--out build/signoff/mut-bank`` on the same commit, with the same draw as the release
+run::
+
+    PASS  mutants      2 of 2 items passed, 317 s
+      all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+      control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+Its survivors are exactly b1, b15, b95, b98, b102 and b103, so the bank has no new
+survivor either.
+
 What was not run
 ----------------
 
-* The bank's mutants run on this bench had not finished when this record was written.
-  No bank survivor got a case, so the bank's figures are not expected to move, but that
-  is not shown here.
 * The bank survivors b1, b15, b103, b95, b98 and b102 and the top survivor t93 were run
   against the new bench on the copy, all eleven runs each, and every run passed, as
   their reasons predict (b102 on the copy loses the reset of all 32 sets of bank 0).
