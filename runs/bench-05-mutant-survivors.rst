@@ -184,8 +184,8 @@ same numbers as the release run::
       all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
       control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
 
-Mutants 3 and 21 were caught by ``test=basic`` and ``test=stage``, 96 by ``test=l2`` and 105
-by ``test=version``, each in its new case. The survivors left are the
+Mutants 3 and 21 were caught by ``test=basic`` and ``test=stage``, 96 by ``test=l2``
+and 105 by ``test=version``, each in its new case. The survivors left are the
 gang-control term (15, all) and t93 (control), so there is no new survivor. Number 94,
 the stage-2 byte-enable register of bank 2's data array loaded in every cycle, is set
 aside by rule as in the release run.
@@ -201,8 +201,8 @@ run::
 Its survivors are exactly b1, b15, b95, b98, b102 and b103, so the bank has no new
 survivor either.
 
-What was not run
-----------------
+What is not shown
+-----------------
 
 * The bank survivors b1, b15, b103, b95, b98 and b102 and the top survivor t93 were run
   against the new bench on the copy, all eleven runs each, and every run passed, as
