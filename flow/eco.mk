@@ -14,7 +14,7 @@ TOP_BUDGET_LOGS := $(TOP_BUILD)/logs/asap7/dingo_l1d/budget
 TOP_BUDGET_VIEWS := $(TOP_BUILD)/budget_views
 TOP_BUDGET_FINAL := $(TOP_BUILD)/final_budget
 
-.PHONY: top-budget-views top-budget-repair top-budget
+.PHONY: top-budget-views top-budget-repair top-budget top-budget-picture
 $(TOP_BUDGET_RESULTS)/% $(TOP_BUDGET_FINAL)/%: FLOW_THREADS = $(TOP_THREADS)
 
 # BUDGET VIEWS
@@ -156,3 +156,11 @@ TOP_SIGNOFF_CONFIG := signoff/dingo_l1d_eco.toml
 FLAT_TOP_SPEF := build/signoff/dingo_l1d_eco/parasitics/%.spef
 HANDOFF_TOP_SPEF := $(FLAT_TOP_SPEF)
 IR_TOP_REPORT := build/signoff/dingo_l1d_eco/report.json
+
+# PICTURE
+# The routed top with the ECO, for the README.
+top-budget-picture: $(TOP_BUDGET_FINAL)/dingo_l1d.gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LEFS="$(TOP_BANK_LEF)" \
+	PICTURE_DEF=$(TOP_BUDGET_FINAL)/dingo_l1d.def PICTURE_HIDE="Nets/Power Nets/Ground" PICTURE_RESOLUTION=1.0 \
+	PICTURE_PNG=doc/images/dingo_l1d_routed.png openroad -exit -no_init flow/scripts/layout_picture.tcl \
+	  > $(TOP_BUDGET_LOGS)/6_5_picture.log 2>&1 || { tail -5 $(TOP_BUDGET_LOGS)/6_5_picture.log; exit 1; }
