@@ -7,7 +7,8 @@ budgets, and each fault below comes with the case that shows it. The plan was th
 fixed. DR-01 to DR-14 are from that review. R2-1 to R2-6 are from a second review of the
 architecture as changed afterwards, and most of their fixes are rules of the *Interface
 specification*. R3-1 to R3-7 are from a third review, of the request register stage in
-front of each bank, made from the requirements and both documents alone.
+front of each bank, made from the requirements and both documents alone. R4-1 was found
+while R3-1 was run as a fault-injection simulation for release 1.1.
 
 Severity is high for wrong data, a lost transfer, a hang or a failed budget, medium for
 a fault that costs area, margin or a check, and low for an error in the plan's text.
@@ -242,27 +243,27 @@ those of ``make model`` in the *Protocol models*, section Results.
        alerts the context after the failed-commit decision has read its flag, so the
        commit can be answered done with its S data gone.
      - high
-     - Open. The top-only fix stops issuing every request once a gang operation is at the
-       head of the store port, and loads the command register only when no load has been
-       issued for five cycles and every bank's busy copy has then been low for two. A
-       sequence started by a load issued into its stage at edge e shows in the busy copy
-       from e+5, so the command register loads at G >= e+6. That stops loads for at
-       least six cycles at every gang operation and breaks the specification's rule that
-       loads keep flowing while a gang operation waits, which the gang latency part of
-       test=workload checks. The rule and the bench must change together, so this waits
-       for that decision. The sequencer writes no state flop of a load's scrub before a
-       gang command loaded while busy was low has landed, so whether data is lost rests
-       on the state the stuck-bit invalidation reads.
-     - no case. The one planned, a stuck tag bit under A's S/C pair with B's loads swept
-       from G-4 to G+2 around A's commit (test=ecc with test=version), was not written
-     - not run. No port-level way was found to put a failing word into the tag of an S
-       line whose data is newer than its C line. Every fill, probe, version creation or
-       scrub that writes such a word either ends the pair or is met and scrubbed by the
-       store that makes the data new (record bench-03). The top's mutant that drops the
-       busy term from the gang control's wait survives too, since no case loads a gang
-       command beside a load that meets a tag error (record bench-02). It survives again
-       in the top's mutants check of record dingo_l1d-17
-       (``build/logs/signoff_top_rec.log``). Open
+     - No change: the case does not occur. A sequence that the gang control's busy wait
+       cannot see starts at G-1 or later, and the stuck word is read twice, before and
+       after its scrub, so the victim's version state is captured at G+9 at the
+       earliest, six edges after the gang operation reached the state flops at G+3. It
+       reads N after a commit (the line is written back dirty and invalidated, the data
+       kept in the L2), I after a restore or clear, and no alert is raised. A sequence
+       started at G-2 or earlier is seen, the command register waits, and the pair's
+       alert turns the commit into a failed one
+     - fault-injection simulation (``make stuck-rtl``, ``make stuck-netlist``): one read
+       bit of one tag word held by force from outside the bench under context 0's S line
+       or C line, context 2's loads swept from 16 edges before G to 8 after, with commit,
+       restore and clear, two contexts committing one after the other with a stuck word
+       in each S line, and a core reset in mid-sweep with a load accepted two edges after
+       it ends (runs test=stuck_commit, stuck_restore, stuck_clear, stuck_c_line,
+       stuck_two, stuck_reset and test=victim_gang)
+     - 231 points pass on the RTL and 120 on the routed netlists of release 1.0, each
+       against the reference model and with the owner reading its data back (record
+       bench-04). A copy of the gang control with no busy wait fails 13 points, as the
+       finding predicted. The mutant that drops only ``|busy_in`` still survives: it
+       changes only the sequence seen at G-2, whose commit is then done with its data
+       kept instead of failed, and the specification allows both outcomes. Closed
    * - R3-2
      - The plan said that every bank output is registered near the bank, while the
        pipeline has none on the response. A register there puts a load hit past edge 6,
@@ -349,3 +350,17 @@ those of ``make model`` in the *Protocol models*, section Results.
      - test=stage (probe beside beat 1: a share probe of another line of the bank
        accepted with a fill's beat 1, 0 to 3 idle cycles between the beats)
      - passes at both levels (records l1d_bank-07, dingo_l1d-17)
+   * - R4-1
+     - Two bits of one tag word stuck give an uncorrectable error on every read. If the
+       word is that of an S line, the sequencer invalidates the way without an alert
+       (*Interface specification*, section Load), so the context's commit can still be
+       answered done with its S data gone.
+     - medium
+     - Open. The error is reported on the response and in ``STATUS.UNCORR`` with the
+       line's address, as for every uncorrectable error, so software sees that data was
+       lost, but the commit itself does not fail. Alerting the owner of an S or C way
+       that an uncorrectable error invalidates would make the commit fail; it is a
+       change of the specification and of the bank's sequencer, not made in release 1.1
+     - no case
+     - not run. Found by reading the sequencer during the stuck-word runs (record
+       bench-04); the fault harness holds one bit only

@@ -665,6 +665,16 @@ Run                   Covers
 ``test=random``       mixed traffic with the load-store unit's resend and hold-back rules
 ====================  ======================================================================
 
+Stuck tag cells are checked by a fault-injection simulation outside the bench, which
+holds one read bit of one tag macro word by force, on the RTL and on the routed netlists
+(``make stuck-rtl`` in CI, ``make stuck-netlist`` with the other checks of the routed
+levels, record bench-04). Its cases are the bench's runs ``test=stuck_commit``,
+``stuck_restore``, ``stuck_clear``, ``stuck_c_line``, ``stuck_two`` and ``stuck_reset``,
+which without the force are ordinary version traffic. ECC_INJECT, on the write path,
+stays the design's only error injection, as is usual in a production RAS design. A
+read-path mode would put logic on the tag compare path, which must give the registered
+way select in one cycle, and stuck cells are a concern of fault simulation.
+
 The version protocol and the bank pipeline are model-checked by ``make model``, outside
 CI. Project scripts cover flat timing across the two levels, the scan shift
 simulation, the four-state reset simulation, utilization, the SLVT share, skew and
