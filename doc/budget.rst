@@ -409,11 +409,16 @@ parasitics), and the top was built again against that bank (record dingo_l1d-19)
 SIGNOFF PASS at both from whole recorded runs (record release-01, release 1.0), with
 the flat timing tables below unchanged.
 
-Once a budget is in force, ``make flat-report`` holds the bank alone to it in every
-group and every placement to a positive flat slack. The needed delay and the rebudget
-that the run would give are shown beside the budget, but not held against it: a
-group's needed delay is that of its worst flat path, which need not be the path that
-binds inside the bank alone.
+Once a budget is in force, ``make flat-report`` holds the bank alone to it, every
+placement to a positive flat slack, and the top's side to it at the bank pins (section
+Top's side at the bank pins). The needed delay and the rebudget that the run would give
+are shown beside the budget, but not held against it: a group's needed delay is that of
+its worst flat path, which need not be the path that binds inside the bank alone.
+
+Release 1.0 checked only the first two. Its flat slack was positive because the bank
+alone has slack in the groups where the top took more than the budget, so a bank closed
+again within the same budget could have failed in placement 7. The section below
+measures the top's side directly, and release 1.1 repairs the top to it.
 
 Flat timing of the rebudgeted levels (records l1d_bank-08 and dingo_l1d-19, and again
 release-01, ps). *First*
@@ -488,3 +493,126 @@ Every flat slack is positive: the worst is +20.1 ps of setup at SS (bank 7, ``rs
 The mean clock arrival at the banks' registers lies within 24.3 ps of the top's at SS
 and 7.3 ps at FF (the release run, record release-01, whose tables equal these; the
 first text of this section gave 23.8 ps, bank 6's lead, where bank 7 leads by 24.3 ps).
+
+Top's side at the bank pins
+---------------------------
+
+The needed delay of the slack method takes a flat path and a path of the bank alone,
+which need not be the same path, and a flat slack can stay positive only because the
+bank has slack of its own. One set of bank delays must hold in all eight placements, so
+we measure the top's side directly at the bank pins and hold it to the budget in every
+placement.
+
+The top is timed alone on its routed netlist, with the sign-off command's parasitics of
+each corner and every bank as its timing view of that corner, as in the top's sign-off
+(``flow/scripts/flat_pins.tcl``). The bank pins are then leaf pins, and none of the
+bank's wiring or cells enters the figures. The mean clock arrival M at an instance's
+registers is the arrival at its clk pin plus the bank's insertion delay, which is the
+mean arrival at the bank alone's registers less the arrival at its clk port. The port's
+arrival carries the driving cell of the bank's constraints, which no clk pin of the top
+has.
+
+With T the period and the top's uncertainty of 33 ps for setup and 8 ps for hold:
+
+=========  =====================================  ===========================
+Direction  Late at SS, at most the late budget    Early at FF, at least the
+                                                  early budget
+=========  =====================================  ===========================
+input      latest arrival at the pins - M         earliest arrival - M
+output     T + M - 33 - least required time       M + 8 - greatest required
+                                                  time
+=========  =====================================  ===========================
+
+The required time at an output pin holds the top's uncertainty once, and the bank's own
+check holds its own, so the late figure takes it off again. Each figure is that of one
+path. Inputs count paths launched in the top, and outputs paths captured in the top.
+
+A path from one bank's output through the top into a bank's input (the request stage's
+loop from ``req_ready`` to ``req_valid``, and the scan chain's links) belongs to the top
+only between the two pins. We take its pin-to-pin delay d and count the other bank's
+share at its budget. Late, both groups then meet exactly when d is at most the input's
+late budget plus the output's late budget plus 33 ps, less T and the difference of the
+two means. Early, d plus the difference of the means plus 8 ps must cover both early
+budgets.
+
+The scan groups are held to their early budget only, in shift mode. Shift runs at
+10 ns with over 3.9 ns of flat setup slack, while a chain link between two banks carries
+the late budgets of the functional period, which cannot add up to 10 ns. ``scan_en`` is
+held by case analysis.
+
+Note that the bank alone counts its budget from its reference register, whose late
+clock lies 18 ps above the mean at SS and whose early clock with reconvergence credit
+lies 3.9 ps below it. The figures here are stricter than the bank's own check by that
+much. M lies within 7.2 ps of the mean measured in the flat run at SS and within 2.6 ps
+at FF.
+
+``make flat-report`` prints both tables and fails on any group over its budget in any
+instance, with a line that names group, instance and figure.
+
+Release 1.0
+~~~~~~~~~~~
+
+``make flat-timing flat-report`` on the databases of release 1.0 (record dingo_l1d-20)
+fails with 32 misses (20 late at SS, 12 early at FF), while every flat slack stays
+positive. Late at SS (ps):
+
+=========  ======  =====  =====  =====  =====  =====  =====  ======  =====  ======
+Group      Budget  0      1      2      3      4      5      6       7      Margin
+=========  ======  =====  =====  =====  =====  =====  =====  ======  =====  ======
+rst_n      830     618.8  352.6  514.1  635.6  786.3  570.4  687.0   805.5  24.5
+req        860     651.0  625.0  581.0  708.2  928.8  907.7  1008.4  930.6  -148.4
+gang       590     386.5  254.8  250.3  475.5  757.6  415.7  419.0   854.2  -264.2
+cfg        840     363.1  279.7  313.7  450.6  835.3  482.0  470.2   903.8  -63.8
+l2_grant   700     444.9  456.1  372.3  432.4  628.3  689.6  464.8   697.4  2.6
+req_ready  810     601.0  575.0  531.0  658.2  878.8  857.7  958.4   880.6  -148.4
+rsp        850     852.7  732.1  767.4  857.4  921.7  795.8  899.4   920.7  -71.7
+alert      560     318.6  211.1  167.4  372.4  397.6  431.7  311.5   551.2  8.8
+sig        880     544.9  261.0  263.0  399.6  859.9  600.8  435.8   876.5  3.5
+ecc        600     339.5  132.1  220.8  551.8  533.6  273.3  328.0   676.6  -76.6
+busy       680     335.2  142.3  207.4  394.5  583.2  260.5  327.8   614.6  65.4
+l2         700     726.8  363.8  253.4  571.7  811.6  493.1  461.9   727.6  -111.6
+=========  ======  =====  =====  =====  =====  =====  =====  ======  =====  ======
+
+Early at FF (ps; the scan groups in shift mode):
+
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  ======
+Group      Budget  0      1      2      3      4      5      6      7      Margin
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  ======
+rst_n      183     249.1  130.8  199.9  270.9  333.3  244.0  279.9  356.4  -52.2
+req        33      43.8   30.7   35.3   37.2   86.8   114.7  107.5  109.8  -2.3
+gang       48      40.0   47.1   35.3   33.8   319.2  134.5  119.1  254.7  -14.2
+cfg        41      29.0   37.6   33.6   36.2   216.6  128.7  119.9  245.1  -12.0
+l2_grant   99      146.6  149.7  115.1  145.6  260.9  281.5  167.6  281.8  16.1
+req_ready  -4      27.3   26.4   31.4   25.9   129.0  109.1  172.9  140.2  29.9
+rsp        11      109.4  14.4   54.6   118.7  134.9  93.5   121.8  209.7  3.4
+alert      -6      57.5   18.3   7.3    83.8   82.6   137.5  70.6   175.8  13.3
+sig        -7      45.2   27.5   18.3   59.5   126.7  94.7   58.0   130.5  25.3
+ecc        -18     7.3    -10.1  -1.2   131.8  90.7   56.9   63.6   134.8  7.9
+busy       21      123.2  14.4   45.8   130.9  252.3  96.2   121.5  273.4  -6.6
+l2         -11     186.6  45.5   10.0   134.2  246.5  113.1  82.4   205.2  21.0
+scan_in    0       96.6   105.4  109.7  67.0   262.8  241.0  277.7  231.0  67.0
+scan_out   0       96.6   -0.7   81.6   67.0   249.7  177.6  277.7  231.0  -0.7
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  ======
+
+* The request stage at the foot of each column reaches the north banks through a span of
+  165 to 175 um driven by a BUFx5 into a BUFx4, which alone takes 149 to 229 ps. The
+  gang command of bank 7 arrives 854.2 ps after the mean against 590 ps. Its repeater
+  chain climbs the east margin past the span, drops back to the span's foot and climbs
+  again, 430 um more than the straight line. The request, cfg, rsp, l2 and ecc groups
+  miss by 63.8 to 111.6 ps in the north banks.
+* ``req_valid`` depends on ``req_ready`` through the stage. The loop crosses the span
+  twice, and its 740 ps between the pins exceed the 592 ps that the two budgets allow by
+  148.4 ps.
+* The early budgets of gang, cfg and req miss by up to 14.2 ps in the south banks, where
+  the stage drives the pin through a single inverter. rst_n misses by 52.2 ps in bank 1,
+  busy by 6.6 ps and scan_out by 0.7 ps.
+* The *At pins* column of the tables above reads 12.7 to 44.8 ps lower for inputs and
+  15.3 to 15.8 ps lower for outputs. It subtracts the bank alone's stretch from port to
+  first cell, which holds the reference register's 18 ps and the driving cell's 4.3 ps.
+  In the flat run the crossing nets carry the bank's parasitics only and lose the top's
+  last segment into the pin. It also counts from the flat mean, up to 7.2 ps below M at
+  the north banks.
+
+The budget in force is not changed: it is rebudgeted once. The top is repaired to it
+instead, by the ECO of release 1.1 below.
+

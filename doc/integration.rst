@@ -7,10 +7,10 @@ and 128 SRAM macros. The load-store unit and the L2 connect on the south edge an
 the west edge. The ports, registers and ordering rules are in the *Interface
 specification*, and the structure and budgets in the *Design plan*.
 
-The figures below come from release 1.0: ``make signoff`` from a clean checkout of
-commit 0c57db2 rebuilt both levels, the top with its ECO, against the rebudget of the
-bank's ports, and both have SIGNOFF PASS from whole recorded runs and from
-``signoff run --release`` (record release-01), unless a figure names another run.
+The figures below come from release 1.1, unless a figure names another run: ``make
+signoff`` from a clean checkout rebuilt release 1.0's levels and the top's budget ECO
+of release 1.1 (record release-02). Release 1.1 changes only the top's layout, so the
+bank and every figure of the bank are release 1.0's (record release-01).
 
 Pins
 ----
@@ -130,6 +130,14 @@ For an input, the late and early figures bound the arrival after the mean clock
 arrival at the bank's registers. For an output, they are the time the top takes after
 the bank, latest and earliest. ``scan_en`` is held by case analysis in both modes and has
 no timed path in either.
+
+The top's side holds the same budget at every bank pin of every placement: its arrival
+at an input is never later than the late figure nor earlier than the early one after the
+mean clock at that bank's registers, and its time after an output lies between the two
+(*Partition budget*, section Top's side at the bank pins). Release 1.0 did not hold it
+in six groups, and the budget ECO of release 1.1 repairs the top to it (record
+dingo_l1d-20). An integrator who rebuilds the bank against this budget can therefore
+place it without timing the top again.
 
 This is the rebudget of the *Partition budget*, section The rebudget, made once from flat
 timing of all eight placements of the top of record dingo_l1d-18 and the bank of record

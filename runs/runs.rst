@@ -421,3 +421,48 @@ failing test.
      - none
      - none
      - all 12 steps pass in 1,090 s on a clean checkout, within the aim of about 20 minutes, with the bench steps beside the layout steps
+   * - bench-04
+     - fault-injection simulation
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - a stuck tag bit under a committing context's S or C line, loads swept around the commit, restore and clear, two commits, a core reset: 231 points pass on release 1.0's RTL and 120 on its routed netlists, so R3-1 does not occur; a gang control without busy wait fails 13 points
+   * - dingo_l1d-20, release 1.0
+     - flat timing, top's side at the bank pins
+     - +20.1 (flat)
+     - 0
+     - +8.1 (flat)
+     - none
+     - none
+     - none
+     - the new check of the top's side fails on release 1.0 with 32 misses (gang at bank 7 854.2 ps against 590 ps), while every flat slack is positive
+   * - dingo_l1d-20, trials
+     - ECO, routed, partial sign-off
+     - -65.4 (budget view)
+     - not read
+     - not read
+     - none
+     - 0 to 427,000
+     - none
+     - sizing alone leaves the detoured gang chain 36 ps short and the response paths 65 ps; repair on estimated wires resizes 26,000 cells; the router without Liberty views in its session fails even on unchanged nets
+   * - dingo_l1d-20, ECO
+     - ECO, routed, partial sign-off
+     - +5.7 (sign-off, flat)
+     - 0
+     - +8.6 (flat)
+     - none
+     - 0
+     - 2,348 cells added
+     - detours and four repair rounds hold every group in every placement to the budget in force (15.2 ps late and 17.2 ps early in hand); slack, electrical, equiv and rtl pass; frozen keeps ports, pins, pin order, outline, clock tree and logic
+   * - bench-05
+     - mutants, both levels
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - bench cases for the default draw's survivors of release 1.0: top 29 of 30 and 19 of 20 (27 and 17 before), bank 28 of 30 and 16 of 20 with a reason for each survivor; coverage unchanged
