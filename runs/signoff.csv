@@ -17,6 +17,24 @@ dingo_l1d,setup_slack_ns,0.015295
 dingo_l1d,synth_cells,39541
 dingo_l1d,timed_endpoints,59234
 dingo_l1d,wire_length_um,2.80429e+06
+dingo_l1d_eco,bench_cycles,2427
+dingo_l1d_eco,bench_gang_latency_cycles,3
+dingo_l1d_eco,bench_load_hit_latency_cycles,6
+dingo_l1d_eco,bench_throughput_gbps,86.41
+dingo_l1d_eco,bench_way_select_cycles,1
+dingo_l1d_eco,cell_area_um2,10826.2
+dingo_l1d_eco,core_area_um2,366860
+dingo_l1d_eco,die_area_um2,369800
+dingo_l1d_eco,excepted_endpoints,8428
+dingo_l1d_eco,exceptions,14
+dingo_l1d_eco,hold_slack_ns,0.008727
+dingo_l1d_eco,max_delays_ns,16.111
+dingo_l1d_eco,period_ns,1.111
+dingo_l1d_eco,power_mw,607.986
+dingo_l1d_eco,setup_slack_ns,0.00598
+dingo_l1d_eco,synth_cells,39541
+dingo_l1d_eco,timed_endpoints,59234
+dingo_l1d_eco,wire_length_um,2.78893e+06
 l1d_bank,bench_cycles,2427
 l1d_bank,bench_gang_latency_cycles,3
 l1d_bank,bench_load_hit_latency_cycles,6
