@@ -616,3 +616,59 @@ scan_out   0       96.6   -0.7   81.6   67.0   249.7  177.6  277.7  231.0  -0.7
 The budget in force is not changed: it is rebudgeted once. The top is repaired to it
 instead, by the ECO of release 1.1 below.
 
+Release 1.1
+~~~~~~~~~~~
+
+The budget ECO of release 1.1 (record dingo_l1d-20) repairs the top to the budget. On
+the databases of the release run, with the sign-off command's parasitics of its whole
+recorded runs, ``make flat-report`` passes (record release-02). Late at SS (ps):
+
+=========  ======  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+Group      Dir     Mode   Budget  0      1      2      3      4      5      6      7      Margin
+=========  ======  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+rst_n      input   func   830     649.0  605.5  584.9  619.6  814.8  593.5  690.9  782.3  15.2
+req        input   func   860     652.5  614.3  583.7  707.9  824.0  762.1  768.8  828.0  32.0
+gang       input   func   590     392.6  299.5  318.5  479.8  521.4  417.3  419.0  490.6  68.6
+cfg        input   func   840     364.5  289.8  322.8  453.8  801.2  486.7  465.4  796.9  38.8
+l2_grant   input   func   700     450.5  464.5  403.2  436.0  630.3  544.0  462.7  493.1  69.7
+req_ready  output  func   810     602.5  564.3  533.7  657.9  724.0  712.1  718.8  728.4  81.6
+rsp        output  func   850     774.8  661.6  721.5  782.3  817.1  723.3  759.2  808.6  32.9
+alert      output  func   560     308.3  206.9  220.9  378.3  394.2  417.7  311.5  368.0  142.3
+sig        output  func   880     526.7  256.3  263.8  394.9  801.8  587.7  435.6  812.1  67.9
+ecc        output  func   600     333.2  166.4  201.8  494.7  516.6  269.1  322.3  525.7  74.3
+busy       output  func   680     327.0  238.2  200.0  387.8  578.7  256.0  325.3  583.2  96.8
+l2         output  func   700     594.4  324.3  248.7  499.4  631.0  485.7  461.5  663.8  36.2
+scan_en    input   none   none    none   none   none   none   none   none   none   none   constant
+scan_in    input   shift  850     none   none   none   none   none   none   none   none   left out
+scan_out   output  shift  550     none   none   none   none   none   none   none   none   left out
+=========  ======  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+
+Early at FF (ps; the scan groups in shift mode):
+
+=========  ======  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+Group      Dir     Mode   Budget  0      1      2      3      4      5      6      7      Margin
+=========  ======  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+rst_n      input   func   183     267.4  233.0  227.6  273.1  350.1  258.2  280.1  354.0  44.6
+req        input   func   33      60.9   54.1   54.7   56.9   89.6   117.4  110.6  111.0  21.1
+gang       input   func   48      77.3   74.2   74.9   74.9   157.9  137.6  118.8  139.6  26.2
+cfg        input   func   41      65.1   61.8   64.6   65.4   218.7  132.0  118.7  226.5  20.8
+l2_grant   input   func   99      151.1  153.8  129.1  148.7  262.5  233.7  166.6  220.8  30.1
+req_ready  output  func   -4      23.0   23.3   27.6   23.1   85.0   84.1   105.5  128.1  27.0
+rsp        output  func   11      118.6  28.4   52.0   117.5  98.5   90.2   115.6  169.1  17.4
+alert      output  func   -6      57.0   17.3   23.9   80.4   78.3   133.7  70.9   120.9  23.3
+sig        output  func   -7      41.1   23.7   14.0   55.9   123.2  91.7   57.6   124.4  21.0
+ecc        output  func   -18     1.9    8.4    -0.8   112.8  77.4   53.9   65.2   135.9  17.2
+busy       output  func   21      117.6  57.8   40.2   126.3  248.9  93.1   120.4  266.6  19.2
+l2         output  func   -11     149.3  45.1   17.4   119.3  175.7  109.1  81.3   170.2  28.4
+scan_en    input   none   none    none   none   none   none   none   none   none   none   constant
+scan_in    input   shift  0       98.6   104.0  106.4  69.6   264.8  234.9  278.6  236.6  69.6
+scan_out   output  shift  0       98.6   34.7   76.3   69.6   254.4  174.1  278.6  236.6  34.7
+=========  ======  =====  ======  =====  =====  =====  =====  =====  =====  =====  =====  ========
+
+Every group holds the budget in every placement, with at least 15.2 ps in hand late
+(``rst_n`` at bank 4) and 17.2 ps early (``ecc`` at bank 2). The flat slack of the same
+run is +5.7 ps of setup at SS, on the top's own path into bank 4's stage clock gate, and
++8.6 ps of hold at FF in functional mode, and at least 3,965.0 ps of setup and 8.8 ps of
+hold in shift mode. The mean clock arrival at the banks' registers lies 24.1 ps ahead of
+the top's to 4.7 ps behind at SS, and 4.5 ps ahead to 4.3 ps behind at FF. The bank's own
+figures are release 1.0's, since the bank did not change.

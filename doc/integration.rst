@@ -85,8 +85,11 @@ bank's own insertion of 223.2 ps at SS and 117.7 ps at FF, from the bank's route
 report. That report marks banks 1 and 3 at 8.6 and 8.5 ps behind the top's registers at
 FF, over the target of 8 ps; flat timing, which reads the sign-off command's parasitics
 of both levels, puts them 6.6 and 4.5 ps behind and every bank within 7.3 ps, and is
-the figure of record. The top's sign-off gives 488 ps at SS with 36 ps of skew, and flat
-timing reads 488.4 ps at SS and 293.1 ps at FF at the top's registers.
+the figure of record. The budget ECO of release 1.1 keeps the clock tree (its cells,
+places and sinks, by the frozen check of record release-02), so the table stands. The
+top's sign-off gives 489 ps at SS with 35 ps of skew, and flat timing reads 488.9 ps at
+SS and 293.4 ps at FF at the top's registers, with every bank between 24.1 ps ahead and
+4.7 ps behind at SS and 4.5 ps ahead and 4.3 ps behind at FF (record release-02).
 
 Note that the core's tree should meet these means at each corner, not at SS alone.
 Whatever difference is left between the load-store unit's registers and the cache's
@@ -162,15 +165,15 @@ Power):
 ============================  =====  =====  =====  ===============================
 Level                         Share  VDD    VSS    Run
 ============================  =====  =====  =====  ===============================
-top, from the bumps           2.0%   1.50%  1.69%  ir check, record release-01
+top, from the bumps           2.0%   1.50%  1.69%  ir check, record release-02
 bank, from its M6 pins        1.0%   0.32%  0.36%  ir check, record release-01
 sum                           3.0%   1.83%  2.05%
 ============================  =====  =====  =====  ===============================
 
 The top's check takes each bank's current from the bank's own workload run, 74.2 mW a
 bank. ``make ir-split-check`` compares the two levels from their sign-off reports, and
-passes on these (1.83% and 2.05% together). The whole cache draws 607.3 mW on the
-workload (record release-01), so each rail carries about 0.87 A at 0.70 V.
+passes on these (1.83% and 2.05% together). The whole cache draws 608.0 mW on the
+workload (record release-02), so each rail carries about 0.87 A at 0.70 V.
 
 Below the mesh every step down is a strap crossing the strap beneath it, so each via
 array lies between two straps and no stacked via leaves a pad on M6 or M7:
@@ -291,23 +294,25 @@ Within a bank its four chains follow one another in order, with 1,035, 1,035, 1,
 1,033 flops. The kit's scan flop has only an inverted output, so a pattern can leave a
 chain inverted, as the last column shows. The figures come from the scan shift
 simulation of the routed netlists (``make scan-shift-top`` on the top after its ECO,
-with its bank, in the release run, record release-01; report
+with its bank, in the release runs, records release-01 and release-02; report
 ``build/simchecks/scan_top/report.txt``). It shifted through every chain in 20,170 cycles
-at 10 ns and passed.
+at 10 ns and passed. The budget ECO of release 1.1 left the chains as they were.
 
 ``scan_en`` is held by case analysis in each mode's constraints, so no path from it is
 timed, and the tester must change it with the clocks stopped. In shift mode every data
 and scan port is bounded by half the shift period, 5 ns, from the input pin to its first
 register and from the last register to the output pin. Hold at the scan ports is left to
-the tester's timing. Flat timing in shift mode leaves at least 3,965.1 ps of setup slack
-and 9.0 ps of hold slack at FF (record release-01; *Partition budget*, section The
-rebudget).
+the tester's timing. Flat timing in shift mode leaves at least 3,965.0 ps of setup slack
+and 8.8 ps of hold slack at FF (record release-02; *Partition budget*, section Release
+1.1).
 
 Views
 -----
 
-Every view of the top comes from the routed top after its ECO, the database that the
-checks read. ``make handoff`` builds the whole set.
+Every view of the top comes from the routed top with the budget ECO of release 1.1, the
+database that the checks read. ``make handoff`` builds the whole set (2 minutes 21
+seconds in record release-02), and the committed pin order and bank budget equal the
+built ones.
 
 ===================  ==============================================  ========================
 View                 Contents                                        Target
@@ -337,17 +342,21 @@ through a macro in the Liberty views of either level is an estimate too.
 Known limits and open items
 ---------------------------
 
-Both levels have SIGNOFF PASS from whole recorded runs of ``make signoff`` from a clean
-checkout, and ``signoff run --release`` at each level (record release-01).
-``signoff/pending`` is empty.
+Both levels have SIGNOFF PASS from whole recorded runs on the databases of ``make
+signoff`` from a clean checkout, and from ``signoff run --release`` at each level
+(record release-02). ``signoff/pending`` is empty.
 
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
   nothing beyond the rules that stock blocks break.
-* Review finding R3-1 (a scrub that a load starts while a gang operation lands) is open,
-  with no testbench case (*Design review*).
+* Review finding R4-1 (*Design review*) is open: an uncorrectable stuck word in the tag
+  of a committing context's S line invalidates it without an alert, so the commit can be
+  answered done with its data gone. The error itself is reported on the response and in
+  ``STATUS.UNCORR``.
 * The layout flow's own clock report, on its own extraction, puts banks 1 and 3 at 8.6
   and 8.5 ps behind the top's registers at FF, over the target of 8 ps; flat timing on
-  the sign-off command's parasitics puts every bank within 7.3 ps (section Clocking).
+  the sign-off command's parasitics puts every bank within 4.5 ps (section Clocking).
+* The layout flow's own timing report, on its own extraction, reads -51.2 ps of setup on
+  the top with the budget ECO; sign-off and flat timing read +6.0 and +5.7 ps.
 * The SRAM views are typical only, and the macro power is the specification's estimate
   of 3.0 mW and 0.6 mW a macro, so timing through the macros, power and IR drop are
   estimates.

@@ -107,7 +107,7 @@ Results
 On the layout with the ECO, with the sign-off command's parasitics of a partial run
 (``--only ... --out build/signoff/eco_quick``), ``make flat-report`` passes. Every group
 holds the budget in every placement, with at least 15.2 ps in hand late (``rst_n`` at
-bank 4) and 17.2 ps early (``rsp`` at bank 1 and ``ecc``). Flat slack: +5.7 ps setup at
+bank 4) and 17.2 ps early (``ecc`` at bank 2). Flat slack: +5.7 ps setup at
 SS (the top's own path into bank 4's stage clock gate) and +8.6 ps hold at FF in
 functional mode, at least 3,965.0 ps of setup and 8.8 ps of hold in shift mode.
 
