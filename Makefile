@@ -6,43 +6,49 @@ include tools/flow.mk
 include flow/bank.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/eco_bank.mk
 -include model/model.mk
 include $(wildcard scripts/*.mk)
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
+BANK_SIGNOFF_CONFIG ?= signoff/l1d_bank.toml
 
 .PHONY: ci lock bench bench-sim bench-bank bench-top mutants mutants-bank mutants-top early early-bank early-top early-top-synth \
   floorplan-check pytest signoff signoff-bank signoff-top own-checks handoff
 
 # SPECIFICATION TESTS
-# Coverage is judged with the bench from RTL freeze on.
+# Coverage is judged with the bench from RTL freeze on. The bench and mutants run on the
+# design of the release, release 1.2's patched copy (flow/eco_bank.mk).
 lock:
 	$(SIGNOFF) lock
 
-bench-bank:
-	$(SIGNOFF) run signoff/l1d_bank.toml --only lock,design,bench,coverage
+bench-bank: $(RELEASE_DESIGN)
+	$(SIGNOFF) run $(BANK_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/l1d_bank.bench
 
-bench-top:
-	$(SIGNOFF) run signoff/dingo_l1d.toml --only lock,design,bench,coverage
+bench-top: $(RELEASE_DESIGN)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/dingo_l1d.bench
 
 bench: bench-bank bench-top
 
-mutants-bank:
-	$(SIGNOFF) run signoff/l1d_bank.toml --only mutants -j $(FLOW_THREADS) --out build/signoff/l1d_bank.mutants
+mutants-bank: $(RELEASE_DESIGN)
+	$(SIGNOFF) run $(BANK_SIGNOFF_CONFIG) --only mutants -j $(FLOW_THREADS) --out build/signoff/l1d_bank.mutants
 
-mutants-top:
-	$(SIGNOFF) run signoff/dingo_l1d.toml --only mutants -j $(FLOW_THREADS) --out build/signoff/dingo_l1d.mutants
+mutants-top: $(RELEASE_DESIGN)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only mutants -j $(FLOW_THREADS) --out build/signoff/dingo_l1d.mutants
 
 mutants: mutants-bank mutants-top
 
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-# The bench's runs on the four-state simulator.
-bench-sim:
-	$(BENCH_SIM) design.json build/bench_sim
+# The bench's runs on the four-state simulator, on the design of the release, whose
+# description names its files from the project's root.
+RELEASE_BENCH_DESIGN ?= design.json
+
+bench-sim: $(RELEASE_BENCH_DESIGN)
+	$(BENCH_SIM) $(RELEASE_BENCH_DESIGN) build/bench_sim
 
 # EARLY CHECKS OF THE PLACED LEVELS
 early-bank: $(BANK_RESULTS)/3_place.def
@@ -62,25 +68,29 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 
 # CONTINUOUS INTEGRATION
 ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth \
-  stuck-rtl stuck-mutant
+  stuck-rtl stuck-mutant eco-bank-equiv uncorr-release uncorr-rtl uncorr-mutant
 
 # SIGN-OFF OF EVERY LEVEL
-# Each level is rebuilt to GDS first, the top with its ECO; the top needs the bank's routed
-# views and GDS. A whole run writes its record into runs/signoff.csv.
+# Release 1.2 is release 1.0's bank with its functional ECO and release 1.1's top with
+# that bank (flow/eco_bank.mk). Both earlier releases are rebuilt on the way, since each
+# ECO starts from the routed database of the one before. A whole run writes its record
+# into runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 
-# The top's drc check runs in windows, one a thread, and takes most of its whole run:
-# about 2.5 hours at 12 threads. The layout's own thread count stays pinned apart.
-# A lock keeps two whole runs from running at once, since each may need up to 36 GB.
+# The top's drc check runs in windows, one a thread, and takes most of its whole run.
+# The layout's own thread count stays pinned apart, and the bank's run leaves room for
+# the top's layout beside it. A lock keeps two whole runs from running at once, since
+# each may need up to 36 GB.
 SIGNOFF_THREADS ?= 12
+BANK_SIGNOFF_THREADS ?= 10
 
-# Each run compares the committed hand-off files with those built from its level.
-signoff-bank: bank-final bank-abstract $(HANDOFF_BANK)/l1d_bank.budget.sdc
+# Each run compares the committed hand-off files with those built from its level. The
+# top's levels check reads the bank's report, so the bank is signed off first.
+signoff-bank: eco-bank $(HANDOFF_BANK)/l1d_bank.budget.sdc
 	@mkdir -p build
-	flock build/.signoff.lock $(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
+	flock build/.signoff.lock $(SIGNOFF) run $(BANK_SIGNOFF_CONFIG) -j $(BANK_SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
-# The top is signed off with its ECO of release 1.1 (flow/eco.mk).
-signoff-top: bank-final bank-abstract top-budget $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
+signoff-top: eco-top $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
 	@mkdir -p build
 	flock build/.signoff.lock $(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
@@ -88,16 +98,17 @@ signoff-top: bank-final bank-abstract top-budget $(HANDOFF_TOP)/dingo_l1d.south_
 # routed levels and both sign-off reports, so they follow the two runs.
 OWN_CHECKS := floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
   reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report \
-  stuck-rtl stuck-netlist
+  stuck-rtl stuck-netlist uncorr-rtl uncorr-netlist
 
 own-checks: signoff-bank signoff-top
 	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
 
-# The bank's routed views come first, in runs of their own, since the top's synthesis and
-# layout read them (with the views of an earlier bank stage the top would be built against
-# the wrong bank). The bank's sign-off then runs beside the top's layout.
+# The bank's routed views come first, in runs of their own, since release 1.1's top is
+# built against them. The bank with the ECO is then built and signed off beside that
+# top's layout, and the top of release 1.2 last.
 signoff:
 	$(MAKE) --no-print-directory bank-final
 	$(MAKE) --no-print-directory bank-abstract
-	$(MAKE) --no-print-directory -j2 signoff-bank signoff-top
+	$(MAKE) --no-print-directory -j2 top-budget signoff-bank
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)

@@ -8,7 +8,10 @@ fixed. DR-01 to DR-14 are from that review. R2-1 to R2-6 are from a second revie
 architecture as changed afterwards, and most of their fixes are rules of the *Interface
 specification*. R3-1 to R3-7 are from a third review, of the request register stage in
 front of each bank, made from the requirements and both documents alone. R4-1 was found
-while R3-1 was run as a fault-injection simulation for release 1.1.
+while R3-1 was run as a fault-injection simulation for release 1.1. R5-1 to R5-7 are
+from a fifth review, of the specification of the fix for R4-1 in release 1.2, made from
+the requirements, the plan and the *Interface specification* alone before the change
+was written into the RTL.
 
 Severity is high for wrong data, a lost transfer, a hang or a failed budget, medium for
 a fault that costs area, margin or a check, and low for an error in the plan's text.
@@ -353,14 +356,91 @@ those of ``make model`` in the *Protocol models*, section Results.
    * - R4-1
      - Two bits of one tag word stuck give an uncorrectable error on every read. If the
        word is that of an S line, the sequencer invalidates the way without an alert
-       (*Interface specification*, section Load), so the context's commit can still be
-       answered done with its S data gone.
+       (*Interface specification*, section Load, as of release 1.1), so the context's
+       commit can still be answered done with its S data gone.
+     - high
+     - Fixed in release 1.2 by a functional ECO of the bank (``eco/r4_1-rtl.patch``,
+       record l1d_bank-09). The set is read a second time, and a way still S or C at
+       that read alerts its owner, whose other pairs in the set end as a restore; the
+       busy wait holds off the command register until the alert has been taken. Readers
+       of a lost way are alerted too. First rated medium; wrong data makes it high.
+     - fault sweep with two stuck bits of one word (``make uncorr-release``,
+       ``uncorr-release-netlist``, ``uncorr-rtl``, ``uncorr-netlist``); test=uncorr
+     - on release 1.0, 119 of 212 points fail, 77 of them R4-1, on the RTL and on the
+       routed netlists; with the ECO all 212 pass on the patched RTL and on the routed
+       bank inside the top (record bench-06)
+   * - R5-1
+     - The fix first invalidated only the failing way. Its partner stays: with the C
+       word lost, the S line is left alone in the set, a fill of the line is dropped
+       because the line is present in an S way, and another context's loads of it miss
+       until the owner's gang operation. With the S word lost, the owner's own loads
+       miss on its C line in the same way. With ``CTRL.ALERT_EN`` = 0 the owner has no
+       reason to end its transaction.
+     - high
+     - Fixed in the specification and the RTL patch. The failing tag, and with it the
+       partner, can't be read, so every other S or C way of the owner in the set ends
+       its pair as a restore in the same write (S to I, C to N with its dirty flop and
+       read bits), which the owner's failed commit would do later anyway.
+     - test=uncorr (S and C word, loads of every context afterwards); make uncorr-rtl,
+       uncorr-netlist
+     - see R4-1
+   * - R5-2
+     - The text said that a stuck correctable word has its line written back if dirty.
+       Under a dirty S line that would send speculative data to the L2 without an
+       alert.
+     - low
+     - Text only. The sequencer already takes such a line as a victim: an S or C line
+       ends its pair as a restore, alerts its context and is not written back (section
+       Victims). The text of section Load now says so.
+     - test=stuck_commit, stuck_restore, stuck_c_line with one bit held (make stuck-rtl,
+       stuck-netlist)
+     - pass on release 1.0 (record bench-04) and on release 1.2 (record release-03)
+   * - R5-3
+     - The boundary between a load whose sequence holds off the gang operation and one
+       that does not was given in bank stages and relative to G, which a bench at the
+       ports cannot place, and the distance from the error to the second read was only
+       implied.
      - medium
-     - Open. The error is reported on the response and in ``STATUS.UNCORR`` with the
-       line's address, as for every uncorrectable error, so software sees that data was
-       lost, but the commit itself does not fail. Alerting the owner of an S or C way
-       that an uncorrectable error invalidates would make the commit fail; it is a
-       change of the specification and of the bank's sequencer, not made in release 1.1
+     - Stated in port edges: a load accepted at G-7 or earlier is seen by the busy
+       wait, one accepted at G-6 or later is not, and the second read takes the version
+       state at least seven edges after the load's stage 3 (G+5 at the earliest for a
+       load at G-6), after the gang operation has landed at G+3. G is the edge after
+       the store port accepts the gang operation when nothing else waits.
+     - fault sweep of the two-bit word from G-16 to G+2 (make uncorr-rtl,
+       uncorr-netlist)
+     - the boundary falls between G-7 and G-6 as stated (record bench-06)
+   * - R5-4
+     - Errors in ways whose version state is I were not excluded, so after a core reset
+       (every way I, tag words unchanged) a load could be answered with an error
+       instead of a miss, and a stuck word left in an I way would retry its set
+       forever.
+     - medium
+     - Text only. The bank masks the syndromes with the version state (only valid ways
+       are checked), and the text of section Load now says so.
+     - test=ecc (a load after the failing way was invalidated is answered miss with
+       the bad word still in the macro); test=uncorr (core reset in the sequence)
+     - test=ecc passes at both levels (record release-02)
+   * - R5-5
+     - Clearing ``CTRL.ALERT_EN`` while alerts are pending and ``spec_alert_ready`` is
+       low leaves the outcome at the ``spec_`` port undefined: "keeps the mask at zero"
+       lets valid fall without a transfer.
+     - medium
+     - Text only, for the design as built: clearing the enable drops pending alerts
+       and valid falls without a transfer. The conflict flags keep every alert, so no
+       commit is affected.
+     - no case. test=uncorr runs ``CTRL.ALERT_EN`` = 0 from before the error, not
+       cleared with an alert pending
+     - not run
+   * - R5-6
+     - A core reset can cut an error report on its way to ``STATUS``.
+     - low
+     - Text only: a core reset drops an error report that has not yet reached the APB
+       domain, since either reset clears both ends of the handshake.
      - no case
-     - not run. Found by reading the sequencer during the stuck-word runs (record
-       bench-04); the fault harness holds one bit only
+     - not run
+   * - R5-7
+     - For an uncorrectable word, ``ERR_ADDR`` holds tag bits that can be wrong.
+     - low
+     - Text only: the bank and set bits are exact and the tag bits are as read.
+     - no case
+     - not run

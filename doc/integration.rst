@@ -7,10 +7,32 @@ and 128 SRAM macros. The load-store unit and the L2 connect on the south edge an
 the west edge. The ports, registers and ordering rules are in the *Interface
 specification*, and the structure and budgets in the *Design plan*.
 
-The figures below come from release 1.1, unless a figure names another run: ``make
-signoff`` from a clean checkout rebuilt release 1.0's levels and the top's budget ECO
-of release 1.1 (record release-02). Release 1.1 changes only the top's layout, so the
-bank and every figure of the bank are release 1.0's (record release-01).
+The figures below come from release 1.2, unless a figure names another run: ``make
+signoff`` from a clean checkout rebuilt releases 1.0 and 1.1, applied the bank's
+functional ECO and signed off both levels of release 1.2 (record release-03). Release
+1.2 keeps release 1.1's top layout as it is, so the top's own figures are release
+1.1's (record release-02) wherever they do not depend on the bank.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the bank's function for review finding R4-1 (*Design review*) by
+an ECO on release 1.0's routed bank (record l1d_bank-09):
+
+* An uncorrectable tag word now alerts the context that owns a lost S or C way, and the
+  context's other pairs in that set end as a restore, so its next commit fails; readers
+  of a lost way are alerted too (*Interface specification*, section Load). Software sees
+  the error in ``STATUS.UNCORR`` and ``ERR_ADDR`` as before, and now also a failed commit
+  or an alert on ``spec_``. An uncorrectable set is read twice, so a request that meets
+  the bank during that sequence is retried for three cycles longer than in release 1.0.
+* The bank's LEF abstract is unchanged byte for byte: pins, outline, obstructions and
+  supply pins. The Liberty views are written again from the ECO's layout, one corner a
+  session. The bank budget SDC is unchanged and equals the committed one.
+* The bank's GDS and netlist hold 339 new cells (``eco_r4_1.*``: the ECO logic and three
+  buffers); no other cell moved, was resized or went, and the clock tree and scan
+  chains are release 1.0's.
+* The top's DEF is release 1.1's byte for byte. Its GDS is streamed again with the new
+  bank in all eight placements, and its views are built again from that database.
 
 Pins
 ----
@@ -348,10 +370,6 @@ signoff`` from a clean checkout, and from ``signoff run --release`` at each leve
 
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
   nothing beyond the rules that stock blocks break.
-* Review finding R4-1 (*Design review*) is open: an uncorrectable stuck word in the tag
-  of a committing context's S line invalidates it without an alert, so the commit can be
-  answered done with its data gone. The error itself is reported on the response and in
-  ``STATUS.UNCORR``.
 * The layout flow's own clock report, on its own extraction, puts banks 1 and 3 at 8.6
   and 8.5 ps behind the top's registers at FF, over the target of 8 ps; flat timing on
   the sign-off command's parasitics puts every bank within 4.5 ps (section Clocking).

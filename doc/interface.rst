@@ -105,7 +105,9 @@ Port                   Dir  W    Meaning
 Alerts are collected in a pending mask. ``spec_alert_valid`` is high while the mask
 is not zero, and the transfer clears the bits that it carried. An alert that arrives
 in the cycle of the transfer stays pending. The alert causes are listed under
-*Conflicts and alerts*. ``CTRL.ALERT_EN`` = 0 keeps the mask at zero.
+*Conflicts and alerts*. ``CTRL.ALERT_EN`` = 0 keeps the mask at zero. Clearing it
+while alerts are pending drops them, and ``spec_alert_valid`` then falls without a
+transfer. The conflict flags keep every alert whatever the enable.
 
 L2 fill ``fill_``
 ~~~~~~~~~~~~~~~~~
@@ -218,6 +220,10 @@ STATUS.UNCORR and STATUS.CORR are set, and ERR_ADDR is written, from events in t
 ``clk`` domain that cross back through a second handshake. They appear within 40
 ``apb_pclk`` cycles of the response that reports the error.
 
+For an uncorrectable word, ERR_ADDR holds the tag bits as they were read, which can be
+wrong. Its bank and set bits are exact. A core reset drops an error report that has
+not yet reached the APB domain.
+
 Tag word and ECC
 ----------------
 
@@ -253,20 +259,47 @@ Load
 ====================================  ============  =============================
 Lookup                                Status        Effect
 ====================================  ============  =============================
-uncorrectable tag error in the set    error         the failing way is invalidated
+uncorrectable tag error in the set    error         the failing way is invalidated, its
+                                                    context alerted if it is S or C
 correctable tag error in the set      retry         the word is scrubbed and read back
 match                                 hit           ``spec`` = 1 sets read bit ``c``
 no match                              miss          none
 ====================================  ============  =============================
 
 After a scrub the sequencer reads the word back. A word that still fails (a stuck bit)
-has its line written back if dirty and invalidated in the same sequence, so an access is
-retried at most once for one error. A probe that meets a correctable error starts the
+makes its line leave in the same sequence as a victim does (section Victims), so an
+access is retried at most once for one error. An N line is then written back if dirty,
+and an S or C line ends its pair as a restore and alerts its context. A probe that meets a correctable error starts the
 same sequence and is retried once.
 
+An uncorrectable word can be neither corrected nor written back. The sequencer reads the
+set's tag words a second time and then invalidates every valid way whose word is still
+uncorrectable. A lost way that is S or C at that second read alerts the context that
+owns it (SWAR for an S way, CWAR for a C way), so that its next commit fails. The
+failing word's tag can't be read, so the lost way's partner is not known: every other
+S or C way of that context in the set ends its pair as a restore in the same write (S
+to I, C to N with its dirty flop and read bits kept), as the failed commit would do
+later. Contexts with a read bit on a lost way are alerted too, because the line leaves
+without an entry in their read signatures. A way that a gang operation has already
+turned to N or I is lost without an owner alert. The error is reported on the
+response and in ``STATUS.UNCORR`` in every case.
+
+The version state is taken at the second read, not from the request that met the
+error, because loads keep flowing while a gang operation waits. The bank shows busy
+from the edge after the request's stage 3 (edge 5 of a load accepted at edge 0), and
+the top's gang control reads that one edge later. A load accepted at G-7 or earlier is
+therefore seen, and the command register waits for its sequence. A load accepted at
+G-6 is not seen, but its second read takes the version state at edge G+5 at the
+earliest, seven edges after its stage 3 and after the gang operation has reached the
+state flops at G+3. The bank stays busy until the alert has left it, so a gang
+operation that waits for the sequence reads the alert in its failed-commit decision.
+With the store port, the banks and the L2 channel idle, G is the edge after the store
+port accepts the gang operation.
+
 A hit returns the matched line's 32 bytes, with ``ldN_rsp_conflict`` from the table
-above. ECC is taken first: a request that meets an error in any way of its set is
-answered only as the first two rows say.
+above. ECC is taken first: a request that meets an error in any valid way of its set
+is answered only as the first two rows say. Errors in ways whose version state is I are
+ignored, here and in the sequencer.
 
 Store
 ~~~~~
@@ -301,7 +334,8 @@ Fill
 ~~~~
 
 A fill of a line that is present as N updates that way's MESI state and data, and
-clears its dirty flop. A fill of a line that is present only as C and S is dropped.
+clears its dirty flop. A fill of a line that is present in a C or S way and in no N
+way is dropped.
 Otherwise the fill takes an invalid way if the set has one, else the least recently
 used way in N state by the set's tree-PLRU, else the least recently used way. The
 new line is N with no read bits and a clear dirty flop, in MESI ``fill_state``
@@ -378,6 +412,7 @@ A context is alerted on ``spec_`` when:
   signature;
 * an invalidate probe meets its read bit, or any probe meets its S or C line;
 * a victim ends one of its S and C pairs (resource conflict);
+* an uncorrectable tag error invalidates its S or C way, or a way with its read bit;
 * version creation for a store of another context copies a line with its read bit.
 
 A speculative load answered with conflict sets its own context's conflict flag but
@@ -449,6 +484,25 @@ way-allocation write with loads in the stages          each load uses the old or
                                                        entirely
 load or store issued as its line's eviction            retry
 sequence ends
+uncorrectable word under an S or C way of context A,   the command register waits for the sequence;
+met by a load accepted at G-7 or earlier               A is alerted and its pairs in the set end as
+                                                       a restore; a commit fails (executed as a
+                                                       restore), a restore or clear is done
+the same, met by a load accepted at G-6 or later       the gang operation lands first (S to N or I,
+                                                       C to I or N); the way is then lost without
+                                                       an owner alert, and a commit is done
+uncorrectable word under A's C way                     as under its S way: the S partner ends as
+                                                       I, a commit fails, and the line is absent
+probe that meets an uncorrectable word                 the way is invalidated at the second read, its
+                                                       owner alerted, and the probe answered with
+                                                       error = 1 after the probe's own effects
+uncorrectable words under S lines of contexts A and    each alert goes to its own context, and each
+B, met by loads, A and B committing in consecutive     commit reads only its own flag
+cycles
+uncorrectable word under an S or C way with            the flag is set and the commit fails; the
+``CTRL.ALERT_EN`` = 0                                  ``spec_`` port stays low
+core reset while the error's sequence runs             the sequence ends with the reset and no alert
+                                                       follows; the version states are reset
 =====================================================  ==============================================
 
 Resets

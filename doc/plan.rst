@@ -85,7 +85,14 @@ edge 5 are gated by them. A correctable error is answered with retry while the s
 writes the corrected word back. If the same word fails again, the line is invalidated
 (written back first if dirty), so no request is retried twice for one error. An
 uncorrectable error is reported on the response, the probe answer included, and in the
-status registers.
+status registers. The sequencer reads an uncorrectable set a second time before it
+invalidates the failing way. A way still S or C at that read alerts its owner, and the
+owner's other pairs in the set end as a restore in the same write, because the failing
+tag, and with it the way's partner, can't be read. Contexts with a read bit on the way
+are alerted as well. The second read comes after the state flops of any gang operation
+that the top loaded before it could see the bank busy (*Interface specification*,
+section Load), and the busy wait makes the alert reach the failed-commit decision of any
+later one.
 
 Sequencer
 ~~~~~~~~~
@@ -670,7 +677,13 @@ holds one read bit of one tag macro word by force, on the RTL and on the routed 
 (``make stuck-rtl`` in CI, ``make stuck-netlist`` with the other checks of the routed
 levels, record bench-04). Its cases are the bench's runs ``test=stuck_commit``,
 ``stuck_restore``, ``stuck_clear``, ``stuck_c_line``, ``stuck_two`` and ``stuck_reset``,
-which without the force are ordinary version traffic. ECC_INJECT, on the write path,
+which without the force are ordinary version traffic. The same harness holds two bits of
+one word, which makes the word uncorrectable, for the outcome of review finding R4-1
+(``make uncorr-rtl`` and ``uncorr-netlist`` on the release, ``uncorr-release`` and
+``uncorr-release-netlist`` on release 1.0, where they must fail; record bench-06). Its
+cases add ``test=stuck_c_restore``, ``stuck_c_clear`` and ``stuck_probe``. The pipeline
+model leaves the sequencer's ECC steps and the top's busy wait out, so these sweeps are
+the cover of that sequence. ECC_INJECT, on the write path,
 stays the design's only error injection, as is usual in a production RAS design. A
 read-path mode would put logic on the tag compare path, which must give the registered
 way select in one cycle, and stuck cells are a concern of fault simulation.

@@ -11,6 +11,15 @@ HANDOFF_THREADS ?= 1
 # compares them with the files built here ([[rebuilt]]).
 HANDOFF_COMMITTED := handoff
 
+# The levels of the release: the bank's views, final folder and routed database, and
+# the bank views that the top's views read.
+HANDOFF_BANK_VIEW_DIR ?= $(BANK_VIEWS)
+HANDOFF_BANK_FINAL ?= $(BANK_FINAL)
+HANDOFF_BANK_RESULTS ?= $(BANK_RESULTS)
+HANDOFF_TOP_BANK_LEF ?= $(TOP_BANK_LEF)
+HANDOFF_TOP_BANK_SLOW ?= $(TOP_BANK_SLOW)
+HANDOFF_TOP_BANK_FAST ?= $(TOP_BANK_FAST)
+
 .PHONY: handoff handoff-bank handoff-top handoff-flat handoff-update
 
 $(HANDOFF_BUILD)/%: private FLOW_THREADS = $(HANDOFF_THREADS)
@@ -20,11 +29,11 @@ $(HANDOFF_BUILD)/%: private FLOW_THREADS = $(HANDOFF_THREADS)
 # its own. The hand-off takes them only from the routed bank.
 HANDOFF_BANK_VIEWS := $(addprefix $(HANDOFF_BANK)/,l1d_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),l1d_bank_$(corner).lib))
 
-$(HANDOFF_BANK_VIEWS): $(HANDOFF_BANK)/%: $(BANK_VIEWS)/l1d_bank.lef $(BANK_FINAL)/l1d_bank.gds
+$(HANDOFF_BANK_VIEWS): $(HANDOFF_BANK)/%: $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef $(HANDOFF_BANK_FINAL)/l1d_bank.gds
 	@mkdir -p $(dir $@)
-	@grep -qx 6_final.odb $(BANK_VIEWS)/source.txt \
-	  || { echo "the bank's views come from $$(cat $(BANK_VIEWS)/source.txt), not from its routed database"; exit 1; }
-	cp $(BANK_VIEWS)/$* $@
+	@grep -qx 6_final.odb $(HANDOFF_BANK_VIEW_DIR)/source.txt \
+	  || { echo "the bank's views come from $$(cat $(HANDOFF_BANK_VIEW_DIR)/source.txt), not from its routed database"; exit 1; }
+	cp $(HANDOFF_BANK_VIEW_DIR)/$* $@
 
 # BANK BUDGET
 # The delays live in constraints/l1d_bank.common.tcl. The timer reads the functional
@@ -32,26 +41,26 @@ $(HANDOFF_BANK_VIEWS): $(HANDOFF_BANK)/%: $(BANK_VIEWS)/l1d_bank.lef $(BANK_FINA
 # the clock, port delays, drivers and loads of that file.
 HANDOFF_BUDGET_SOURCE := constraints/l1d_bank.common.tcl
 
-$(HANDOFF_BANK)/l1d_bank.budget.sdc: $(BANK_VIEWS)/l1d_bank.lef $(BANK_FINAL)/l1d_bank.gds constraints/l1d_bank.func.sdc \
+$(HANDOFF_BANK)/l1d_bank.budget.sdc: $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef $(HANDOFF_BANK_FINAL)/l1d_bank.gds constraints/l1d_bank.func.sdc \
   $(HANDOFF_BUDGET_SOURCE) flow/scripts/write_bank_budget.tcl scripts/bank_budget.py
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUDGET_SRAM_LIBS="$(FLAT_SRAM_LIBS)" BUDGET_NETLIST=$(BANK_RESULTS)/6_final.v \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUDGET_SRAM_LIBS="$(FLAT_SRAM_LIBS)" BUDGET_NETLIST=$(HANDOFF_BANK_RESULTS)/6_final.v \
 	BUDGET_SDC=constraints/l1d_bank.func.sdc BUDGET_OUT=$(HANDOFF_WORK)/l1d_bank.func.sdc \
 	$(PNR_RUN) flow/scripts/write_bank_budget.tcl > $(HANDOFF_WORK)/bank_budget.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/bank_budget.log; exit 1; }
-	$(PYTHON) scripts/bank_budget.py --sdc $(HANDOFF_WORK)/l1d_bank.func.sdc --lef $(BANK_VIEWS)/l1d_bank.lef \
+	$(PYTHON) scripts/bank_budget.py --sdc $(HANDOFF_WORK)/l1d_bank.func.sdc --lef $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef \
 	  --source $(HANDOFF_BUDGET_SOURCE) --out $@
 
 # BANK NETLIST AND PARASITICS
 # The routed netlist that the top's netlist binds, and the sign-off command's extraction
 # of the bank at each corner, which the flat timing reads once per instance.
-$(HANDOFF_BANK)/l1d_bank.v: $(BANK_FINAL)/l1d_bank.gds
+$(HANDOFF_BANK)/l1d_bank.v: $(HANDOFF_BANK_FINAL)/l1d_bank.gds
 	@mkdir -p $(dir $@)
-	cp $(BANK_RESULTS)/6_final.v $@
+	cp $(HANDOFF_BANK_RESULTS)/6_final.v $@
 
-$(HANDOFF_BANK)/l1d_bank_%.spef: $(FLAT_BANK_SPEF) $(BANK_FINAL)/l1d_bank.gds
+$(HANDOFF_BANK)/l1d_bank_%.spef: $(FLAT_BANK_SPEF) $(HANDOFF_BANK_FINAL)/l1d_bank.gds
 	@mkdir -p $(dir $@)
-	@test $< -nt $(BANK_RESULTS)/6_final.odb || { echo "$< is older than $(BANK_RESULTS)/6_final.odb"; exit 1; }
+	@test $< -nt $(HANDOFF_BANK_RESULTS)/6_final.odb || { echo "$< is older than $(HANDOFF_BANK_RESULTS)/6_final.odb"; exit 1; }
 	cp $< $@
 
 handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK)/l1d_bank.budget.sdc $(HANDOFF_BANK)/l1d_bank.v \
@@ -64,7 +73,7 @@ HANDOFF_TOP_DONE := $(TOP_HANDOFF)/6_final.gds
 HANDOFF_TOP_SPEF ?= $(FLAT_SIGNOFF)/dingo_l1d/parasitics/%.spef
 HANDOFF_SPEF_SS = $(subst %,SS,$(HANDOFF_TOP_SPEF))
 HANDOFF_SPEF_FF = $(subst %,FF,$(HANDOFF_TOP_SPEF))
-HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DONE) $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) \
+HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_DONE) $(HANDOFF_TOP_BANK_LEF) $(HANDOFF_TOP_BANK_SLOW) $(HANDOFF_TOP_BANK_FAST) \
   $(HANDOFF_WORK)/top_spef.checked flow/scripts/write_top_views.tcl
 
 # A top routed again keeps its net names, so an older extraction would still annotate
@@ -76,8 +85,8 @@ $(HANDOFF_WORK)/top_spef.checked: $(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF) $(HANDOF
 	done
 	touch $@
 
-HANDOFF_TOP_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) \
-  BANK_FAST=$(TOP_BANK_FAST) VIEW_DB=$(TOP_HANDOFF)/6_final.odb VIEW_SPEF_SS=$(HANDOFF_SPEF_SS) \
+HANDOFF_TOP_VARS = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(HANDOFF_TOP_BANK_LEF) BANK_SLOW=$(HANDOFF_TOP_BANK_SLOW) \
+  BANK_FAST=$(HANDOFF_TOP_BANK_FAST) VIEW_DB=$(TOP_HANDOFF)/6_final.odb VIEW_SPEF_SS=$(HANDOFF_SPEF_SS) \
   VIEW_SPEF_FF=$(HANDOFF_SPEF_FF)
 
 # CONSTRAINTS BY MODE

@@ -484,3 +484,57 @@ failing test.
      - 0
      - 73,731 placed cells
      - the same run rebuilt release 1.0's top and the budget ECO cell for cell; its sign-off failed only the ECO's own goal of rerouted nets (16,164 against 12,000); with the goal on the check's count, SIGNOFF PASS, 31 checks recorded; SIGNOFF PASS with ``--release``, 32 checks; own checks, flat timing and hand-off pass
+   * - bench-06
+     - fault simulation, RTL and routed netlists
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - two stuck bits of one tag word (uncorrectable) under a committing context's S or C line: on release 1.0, 119 of 212 points fail, 77 of them R4-1, on the RTL and on the routed netlists; with the ECO, 212 of 212 pass on the patched RTL and on the ECO bank inside the top
+   * - l1d_bank-09, attempts 1 to 8
+     - ECO, placed and routed
+     - -137.8 to +17.5 (flow)
+     - not read
+     - +9.3 (flow)
+     - none
+     - 0
+     - up to 4,642 cells resized
+     - ECO logic synthesized for area, repair of the whole bank, cell moves, threshold swaps and sizing of start cells each missed or broke the frozen placement (record l1d_bank-09)
+   * - l1d_bank-09, ECO
+     - ECO, routed, partial sign-off
+     - +24.9 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - none
+     - 0
+     - 339 cells added
+     - the ECO logic in front of 39 registers, proved equal with release 1.0's netlist to the patched RTL; no start cell moved, was resized or went; 823 nets rerouted
+   * - dingo_l1d-21, trial
+     - release 1.1's top with the ECO bank, partial sign-off
+     - +6.0 (sign-off), +5.7 (flat)
+     - 0
+     - +8.7 (sign-off), +8.6 (flat)
+     - none
+     - 0
+     - no cell added
+     - the top needs no repair: its DEF is release 1.1's, its GDS is streamed again with the new bank; flat timing and the top's side of the budget hold in all eight placements
+   * - ci-03
+     - continuous integration, clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ``bash .ci/run`` on a fresh clone of commit 5e1379b with an empty HOME: 17 of 17 steps pass in 928 s, the patched copy's bench, coverage and mutants included
+   * - release-03
+     - ``make signoff`` from a clean checkout, three attempts
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - not ended: two attempts stopped by machine restarts (the bank's recorded sign-off passed in both), the third failed at the negative equivalence check of the bank's ECO, whose diagnosis left 986 points undecided on this machine (0 before); release 1.2 not signed off

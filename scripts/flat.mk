@@ -23,6 +23,9 @@ FLAT_TOP_SPEF ?= $(if $(FLAT_ROUTED),$(FLAT_SIGNOFF)/dingo_l1d/parasitics/%.spef
 FLAT_TOP_DB_SPEF ?= $(if $(FLAT_ROUTED),$(FLAT_TOP_SPEF))
 FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 FLAT_BANK_SPEF ?= $(FLAT_SIGNOFF)/l1d_bank/parasitics/%.spef
+FLAT_BANK_LEF ?= $(TOP_BANK_LEF)
+FLAT_BANK_SLOW ?= $(TOP_BANK_SLOW)
+FLAT_BANK_FAST ?= $(TOP_BANK_FAST)
 FLAT_MARGIN ?= 20
 
 # A SPEF path may hold % for the corner (SS or FF), as the sign-off command's
@@ -42,7 +45,7 @@ FLAT_VARS = PLATFORM_DIR=$(FLAT_PLATFORM) FLAT_SRAM_LIBS="$(FLAT_SRAM_LIBS)" BAN
 # A session per level, mode and corner: $(call flat_session,LEVEL,DESIGN,MODE,CORNER)
 define flat_session
 	$(FLAT_VARS) FLAT_LEVEL=$(1) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=constraints/$(2).$(3).sdc \
-	BANK_VIEW=$(if $(filter ss,$(4)),$(TOP_BANK_SLOW),$(TOP_BANK_FAST)) \
+	BANK_VIEW=$(if $(filter ss,$(4)),$(FLAT_BANK_SLOW),$(FLAT_BANK_FAST)) \
 	TOP_SPEF=$(call flat_corner_file,$(FLAT_TOP_SPEF),$(4)) BANK_SPEF=$(call flat_corner_file,$(FLAT_BANK_SPEF),$(4)) \
 	FLAT_REPORT=$(FLAT_DIR)/$(1)_$(3)_$(4).rpt \
 	$(PNR_RUN) flow/scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(3)_$(4).log 2>&1 \
@@ -54,7 +57,7 @@ endef
 # $(call flat_pins_session,MODE,CORNER)
 define flat_pins_session
 	$(FLAT_VARS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/dingo_l1d.$(1).sdc \
-	BANK_VIEW=$(if $(filter ss,$(2)),$(TOP_BANK_SLOW),$(TOP_BANK_FAST)) TOP_SPEF=$(call flat_corner_file,$(FLAT_TOP_SPEF),$(2)) \
+	BANK_VIEW=$(if $(filter ss,$(2)),$(FLAT_BANK_SLOW),$(FLAT_BANK_FAST)) TOP_SPEF=$(call flat_corner_file,$(FLAT_TOP_SPEF),$(2)) \
 	FLAT_REPORT=$(FLAT_DIR)/pins_$(1)_$(2).rpt \
 	$(PNR_RUN) flow/scripts/flat_pins.tcl > $(FLAT_DIR)/pins_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(FLAT_DIR)/pins_$(1)_$(2).log; exit 1; }
@@ -64,7 +67,7 @@ endef
 define flat_top_clock
 	PLATFORM_DIR=$(FLAT_PLATFORM) FLAT_CORNER=$(1) LEVEL_DB=$(FLAT_TOP_DB) \
 	LEVEL_SPEF=$(call flat_corner_file,$(FLAT_TOP_DB_SPEF),$(1)) \
-	LEVEL_SDC=constraints/dingo_l1d.func.sdc BANK_LEF=$(TOP_BANK_LEF) BANK_SLOW=$(TOP_BANK_SLOW) BANK_FAST=$(TOP_BANK_FAST) \
+	LEVEL_SDC=constraints/dingo_l1d.func.sdc BANK_LEF=$(FLAT_BANK_LEF) BANK_SLOW=$(FLAT_BANK_SLOW) BANK_FAST=$(FLAT_BANK_FAST) \
 	FLAT_REPORT=$(FLAT_DIR)/top_clock_$(1).rpt $(2) \
 	$(PNR_RUN) flow/scripts/flat_clock.tcl > $(FLAT_DIR)/top_clock_$(1).log 2>&1 \
 	  || { tail -5 $(FLAT_DIR)/top_clock_$(1).log; exit 1; }
@@ -83,7 +86,7 @@ flat-trial-top:
 # pins, and the top's own clock.
 flat-timing: $(if $(FLAT_ROUTED),,flat-trial-top)
 	@mkdir -p $(FLAT_DIR)
-	@for file in $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_DB) $(TOP_BANK_SLOW) $(TOP_BANK_FAST) \
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_TOP_DB) $(FLAT_BANK_SLOW) $(FLAT_BANK_FAST) \
 	  $(foreach corner,ss ff,$(call flat_corner_file,$(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF),$(corner))); do \
 	  test -f $$file || { echo "missing $$file"; exit 1; }; done
 	$(foreach mode,func shift,$(foreach corner,ss ff,$(call flat_session,bank,l1d_bank,$(mode),$(corner))))

@@ -44,10 +44,13 @@ RESET_X_DOMAINS_CORE_FIRST := --domain clk:1.111:rst_n:8 --domain apb_pclk:10:ap
 RESET_X_TOP = --top dingo_l1d --models $(SIM_MACRO_MODELS) --latency 2 --inner-latency 3 --low-in-reset \
   --sim "$(RESET_SIM)"
 
-reset-x:
-	python3 scripts/reset_x.py --design design.json $(RESET_X_TOP) $(RESET_X_DOMAINS_APB_FIRST) \
+# The design of the release, which the ECO's rules replace with its patched copy.
+RELEASE_DESIGN ?= design.json
+
+reset-x: $(RELEASE_DESIGN)
+	python3 scripts/reset_x.py --design $(RELEASE_DESIGN) $(RESET_X_TOP) $(RESET_X_DOMAINS_APB_FIRST) \
 	  $(foreach k,$(BANK_INSTANCES),--inner 'l1d_bank:g_bank[$(k)].u_bank') --out $(SIMCHECKS_BUILD)/reset_x/apb_first
-	python3 scripts/reset_x.py --design design.json $(RESET_X_TOP) $(RESET_X_DOMAINS_CORE_FIRST) \
+	python3 scripts/reset_x.py --design $(RELEASE_DESIGN) $(RESET_X_TOP) $(RESET_X_DOMAINS_CORE_FIRST) \
 	  $(foreach k,$(BANK_INSTANCES),--inner 'l1d_bank:g_bank[$(k)].u_bank') --out $(SIMCHECKS_BUILD)/reset_x/core_first
 
 reset-x-bank:

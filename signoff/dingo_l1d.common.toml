@@ -7,13 +7,6 @@ name = "shift"
 sdc = ["constraints/dingo_l1d.shift.sdc"]
 
 [[macro]]
-name = "l1d_bank"
-lef = "build/l1d_bank/abstract/l1d_bank.lef"
-gds = "build/l1d_bank/final/l1d_bank.gds"
-lib = { slow = "build/l1d_bank/abstract/l1d_bank_slow.lib", fast = "build/l1d_bank/abstract/l1d_bank_fast.lib", typical = "build/l1d_bank/abstract/l1d_bank_typical.lib" }
-report = "build/signoff/l1d_bank/report.json"
-
-[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 

@@ -38,3 +38,12 @@ max = 17000
 [[goal]]
 figure = "cells_moved"
 max = 1200
+
+# BANK
+# Release 1.0's routed bank in all eight placements.
+[[macro]]
+name = "l1d_bank"
+lef = "build/l1d_bank/abstract/l1d_bank.lef"
+gds = "build/l1d_bank/final/l1d_bank.gds"
+lib = { slow = "build/l1d_bank/abstract/l1d_bank_slow.lib", fast = "build/l1d_bank/abstract/l1d_bank_fast.lib", typical = "build/l1d_bank/abstract/l1d_bank_typical.lib" }
+report = "build/signoff/l1d_bank/report.json"

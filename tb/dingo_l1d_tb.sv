@@ -5683,6 +5683,75 @@ module dingo_l1d_tb;
     end
   endtask
 
+  // PROBE OF A NEIGHBOUR LINE AROUND A COMMIT
+  // Context 0 holds a pair on X, and the tag word of its S or C copy may be stuck. The L2
+  // sends a share probe of Y, a line of the same set that is not in the cache, timed as
+  // the load of stuck_round. The probe reads every tag word of the set, so it meets the
+  // word as a load would, and without the harness it is answered without hit.
+  task automatic stuck_probe_round(input bit s_copy, input int offset);
+    logic [43:0] x;
+    logic [43:0] y;
+    int errors_before;
+    int id_gang;
+    int id_probe;
+    int count;
+    longint t0;
+    longint since;
+    string what;
+    result_t rg;
+    result_t rp;
+    probe_answer_t answer;
+
+    what = $sformatf("probe, %s word offset %0d", s_copy ? "S" : "C", offset);
+    errors_before = errors;
+    x = stuck_address();
+    y = x | (44'd1 << 43);
+    stuck_pair(x, 2'd0, what);
+    wait_quiet();
+    stuck_point++;
+    stuck_arm(0, x, 2'd0, s_copy);
+    tick(4);
+
+    since = epoch_start[0];
+    t0 = cycle + 16;
+    id_gang = post_gang(OP_COMMIT, 2'd0, t0);
+    id_probe = post_probe(y, 1'b1, 0, t0 + 1 + offset);
+    rp.first_accept = -1;
+    count = 0;
+    while (rp.first_accept < 0) begin
+      @(posedge clk);
+      if (probe_out.exists(line_of(y))) begin
+        rp.first_accept = probe_out[line_of(y)][0].accept;
+      end
+      count++;
+      if (count > 2000) begin
+        give_up($sformatf("%s: probe never accepted", what));
+      end
+    end
+    wait_probe(id_probe, answer);
+    wait_done(id_gang, rg);
+    wait_quiet();
+    stuck_on[0] = 0;
+    tick(4);
+
+    rp.first_status = answer.error ? ST_ERROR : (answer.hit ? ST_DONE : ST_MISS);
+    rp.status = rp.first_status;
+    expect_true($sformatf("%s: probe of %h answered hit %0d error %0d", what, y, answer.hit, answer.error),
+      !answer.hit && !answer.error);
+    expect_commit(what, 2'd0, since, rg);
+    stuck_owner_view(x, 2'd0, what);
+    wait_quiet();
+    stuck_report(what, errors_before, rg, rp);
+  endtask
+
+  task automatic test_stuck_probe();
+    for (int s_copy = 1; s_copy >= 0; s_copy--) begin
+      for (int offset = STUCK_FIRST; offset <= STUCK_LAST; offset++) begin
+        stuck_probe_round(s_copy[0], offset);
+      end
+    end
+  endtask
+
   // START-UP
   task automatic init_bench();
     rst_n = 1'b0;
@@ -5858,6 +5927,9 @@ module dingo_l1d_tb;
       "stuck_two": test_stuck_two();
       "stuck_reset": test_stuck_reset();
       "victim_gang": test_victim_gang();
+      "stuck_c_restore": test_stuck_sweep("restore, C word", OP_RESTORE, 0);
+      "stuck_c_clear": test_stuck_sweep("clear, C word", OP_CLEAR, 0);
+      "stuck_probe": test_stuck_probe();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
 

@@ -7,14 +7,26 @@ module stuck_tag_fault;
   // SETTINGS
   // Bit 45 is one of the seven zero bits of the code word, so held at 1 it gives a
   // correctable error in any word. A value of -1 takes the inverse of the stored bit.
+  // A second bit (stuck_bit2, off at -1) makes the word uncorrectable when both differ
+  // from the stored ones, as bits 45 and 44 held at 1 always do.
   int stuck_bit;
   int stuck_value;
+  int second_bit;
+  int second_value;
 
   initial begin
     stuck_bit = 45;
     stuck_value = 1;
+    second_bit = -1;
     void'($value$plusargs("stuck_bit=%d", stuck_bit));
     void'($value$plusargs("stuck_value=%d", stuck_value));
+    second_value = stuck_value;
+    void'($value$plusargs("stuck_bit2=%d", second_bit));
+    void'($value$plusargs("stuck_value2=%d", second_value));
+    if (second_bit == stuck_bit) begin
+      $display("FAULT ERROR: the second stuck bit is the first one, %0d", stuck_bit);
+      second_bit = -1;
+    end
   end
 
   // HELD WORDS, ONE PER MACRO
@@ -53,6 +65,10 @@ module stuck_tag_fault;
   stuck_trace trace ();
 `endif
 
+`ifdef STUCK_EVENTS
+  stuck_events monitor ();
+`endif
+
   function automatic void arm(int slot);
     logic [43:0] line;
     logic [45:0] word;
@@ -62,6 +78,7 @@ module stuck_tag_fault;
     int way;
     int holders;
     logic value;
+    logic second;
 
     line = bench.stuck_line[slot];
     bank = line[8:6];
@@ -96,9 +113,20 @@ module stuck_tag_fault;
     held_set[bank][way] = 5'(set);
     held_mask[bank][way] = 46'b1 << stuck_bit;
     held_bits[bank][way] = 46'(value) << stuck_bit;
+    if (second_bit >= 0) begin
+      second = (second_value < 0) ? !found[second_bit] : second_value[0];
+      held_mask[bank][way] |= 46'b1 << second_bit;
+      held_bits[bank][way] |= 46'(second) << second_bit;
+    end
     held[bank][way] = 1;
-    $display("FAULT ARM point %0d slot %0d cycle %0d: bank %0d way %0d set %0d bit %0d stuck at %0d, stored %0d",
-      bench.stuck_point, slot, bench.cycle, bank, way, set, stuck_bit, value, found[stuck_bit]);
+    if (second_bit < 0) begin
+      $display("FAULT ARM point %0d slot %0d cycle %0d: bank %0d way %0d set %0d bit %0d stuck at %0d, stored %0d",
+        bench.stuck_point, slot, bench.cycle, bank, way, set, stuck_bit, value, found[stuck_bit]);
+    end else begin
+      $display("FAULT ARM point %0d slot %0d cycle %0d: bank %0d way %0d set %0d bit %0d stuck at %0d, stored %0d, bit %0d stuck at %0d, stored %0d",
+        bench.stuck_point, slot, bench.cycle, bank, way, set, stuck_bit, value, found[stuck_bit],
+        second_bit, second, found[second_bit]);
+    end
   endfunction
 
   function automatic void disarm(int slot);
