@@ -64,7 +64,7 @@ early-top-synth: $(TOP_NETLIST)
 early: early-bank early-top
 
 floorplan-check: $(BANK_RESULTS)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --level l1d_bank --def $< --config flow/l1d_bank/config.mk --ci
+	$(PYTHON) scripts/check_floorplan.py --level l1d_bank --def $< --config flow/l1d_bank/config.mk --ci --pending signoff/pending
 
 # CONTINUOUS INTEGRATION
 ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth \

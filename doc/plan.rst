@@ -478,9 +478,10 @@ each 10,000 cells more adds about 1,300 um2 of cells, 2,450 um2 of outline and 1
 of height. The outline is fixed from the first synthesis count.
 
 The outline is frozen with the RTL. The bank's copy register of record l1d_bank-06 added
-143 um2 of cells to it, which took the bank to 56.1% at the start, and it still routes
-with no violation and meets timing (record l1d_bank-07). The floorplan check therefore
-holds the bank at 56%, with the same 3 points of tolerance.
+143 um2 of cells to it, which took the bank to 56.2% at the start, outside the
+specification's 53% +- 3. It still routes with no violation and meets timing (record
+l1d_bank-07), but the figure is a miss: the floorplan check holds the bank to 53% and
+lists it as open in the pending list.
 
 Top
 ~~~

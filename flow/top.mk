@@ -192,7 +192,7 @@ top-final: $(TOP_FINAL)/dingo_l1d.gds
 # FLOORPLAN AND SCAN TARGETS
 top-floorplan-check: $(TOP_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --level dingo_l1d --def $< --config flow/dingo_l1d/config.mk \
-	  --pin-order flow/dingo_l1d/pin_order.txt --lef $(TOP_BANK_LEF)
+	  --pin-order flow/dingo_l1d/pin_order.txt --lef $(TOP_BANK_LEF) --pending signoff/pending
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -11,7 +11,7 @@ from pathlib import Path
 LEVELS = {
     "l1d_bank": {
         "design": "l1d_bank",
-        "utilization": (0.56, 0.03),  # starting utilization and tolerance
+        "utilization": (0.53, 0.03),  # starting utilization and tolerance
         "top_layer": "M6",
         "supply_layer": "M6",
         "chains": 4,
@@ -39,10 +39,21 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL)")
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failed = 0
+        self.open = set()
 
+    def key(self, name):
+        return f"floorplan.{self.level}.{name.replace(' ', '_')}"
+
+    # A miss listed in the pending list is printed as open and does not fail the run.
     def line(self, status, name, detail):
+        if status == "FAIL" and self.key(name) in self.pending:
+            status = "OPEN"
+            self.open.add(self.key(name))
+            detail = f"{detail} (pending: {self.pending[self.key(name)]})"
         print(f"{status} {name}: {detail}")
         if status == "FAIL":
             self.failed += 1
@@ -52,6 +63,19 @@ class Report:
 
 
 # READERS
+# Rows of the pending list are KEY REASON. Only keys of this check and level are read.
+def read_pending(path, level):
+    pending = {}
+    if path is None:
+        return pending
+    prefix = f"floorplan.{level}."
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(prefix):
+            pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return pending
+
+
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -479,6 +503,7 @@ def main():
                         help="platform folder whose lef/ is read first")
     parser.add_argument("--no-platform", action="store_true", help="read only the LEF files given")
     parser.add_argument("--pin-order", help="pin order of the top")
+    parser.add_argument("--pending", help="pending list whose floorplan rows are open misses")
     parser.add_argument("--ci", action="store_true", default=os.environ.get("CI") == "true",
                         help="a missing stitch fails (default when CI=true)")
     args = parser.parse_args()
@@ -488,7 +513,7 @@ def main():
     lefs = [] if args.no_platform else sorted(str(path) for path in (args.platform / "lef").glob("*.lef"))
     masters = read_lefs(lefs + args.lef)
     design = read_def(args.def_file)
-    report = Report()
+    report = Report(args.level, read_pending(args.pending, args.level))
 
     missing = sorted({component["master"] for component in design["components"].values()} - set(masters))
     report.check(not missing, "views", f"{len(masters)} masters read, {len(missing)} unknown {missing[:5]}")
@@ -509,7 +534,12 @@ def main():
     check_layers(report, design, settings, level)
     check_chains(report, design, masters, level, args.ci)
 
-    print(f"{'FAIL' if report.failed else 'PASS'} {args.level}: {report.failed} checks failed")
+    # A pending row under which nothing fails must be removed.
+    for key in sorted(set(report.pending) - report.open):
+        report.line("FAIL", "pending", f"{key} is listed but does not fail; remove the row")
+
+    verdict = "FAIL" if report.failed else ("OPEN" if report.open else "PASS")
+    print(f"{verdict} {args.level}: {report.failed} checks failed, {len(report.open)} open")
     return 1 if report.failed else 0
 
 

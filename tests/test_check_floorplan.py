@@ -74,3 +74,36 @@ def test_settings_that_name_each_other_in_a_loop_fail(tmp_path):
 
     config.write_text("export BANK_ROW_GAP = 1\nexport MACRO_ROWS_HALO_Y = $(BANK_ROW_GAP)\n")
     assert check_floorplan.read_settings(config)["MACRO_ROWS_HALO_Y"] == "1"
+
+
+BAD_CHECKS = ("keep-outs", "pin_sides", "macro_orientation", "channels", "scan_chains")
+
+
+def write_pending(path, keys):
+    rows = [f"floorplan.dingo_l1d.{key}    listed miss" for key in keys]
+    rows.append("floorplan.l1d_bank.utilization    a row of the other level")
+    path.write_text("\n".join(rows) + "\n")
+    return path
+
+
+def test_listed_misses_are_open(tmp_path):
+    pending = write_pending(tmp_path / "pending", BAD_CHECKS)
+    code, output = run_check(CASES / "top_bad.def", "--pending", str(pending))
+    assert code == 0, output
+    assert "OPEN keep-outs:" in output
+    assert "(pending: listed miss)" in output
+    assert "OPEN dingo_l1d: 0 checks failed, 5 open" in output
+
+
+def test_unlisted_miss_still_fails(tmp_path):
+    pending = write_pending(tmp_path / "pending", BAD_CHECKS[1:])
+    code, output = run_check(CASES / "top_bad.def", "--pending", str(pending))
+    assert code == 1, output
+    assert "FAIL keep-outs:" in output
+
+
+def test_pending_row_that_does_not_fail_fails(tmp_path):
+    pending = write_pending(tmp_path / "pending", ("keep-outs",))
+    code, output = run_check(CASES / "top_good.def", "--pending", str(pending))
+    assert code == 1, output
+    assert "floorplan.dingo_l1d.keep-outs is listed but does not fail" in output
