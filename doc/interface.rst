@@ -119,14 +119,15 @@ Port               Dir  W    Meaning
 ``fill_ready``     out  1
 ``fill_addr``      in   44   line address
 ``fill_state``     in   2    MESI state granted: 1 S, 2 E, 3 M (0 is illegal)
-``fill_data``      in   256  beat data
+``fill_data``      in   256  beat data, byte 0 of the beat in bits 7:0
 ``fill_beat``      in   1    0 for bytes 0 to 31 of the line, 1 for bytes 32 to 63
 =================  ===  ===  =======================================================
 
 A line is two beats, beat 0 first, with the same address and state. Other traffic
 may be interleaved with nothing else on this port, so beat 1 follows beat 0 as the
 next transfer, but any number of idle cycles may separate them. The cache collects
-both beats before it starts the fill in the bank.
+both beats before it starts the fill in the bank. The port holds one line; its ready is
+low from the transfer that completes it until its bank has taken it.
 
 L2 eviction ``evict_``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +139,7 @@ Port               Dir  W    Meaning
 ``evict_ready``    in   1
 ``evict_addr``     out  44   line address
 ``evict_dirty``    out  1    1: the data is newer than the L2's copy
-``evict_data``     out  256  beat data
+``evict_data``     out  256  beat data, byte 0 of the beat in bits 7:0
 ``evict_beat``     out  1    beat 0 then beat 1, back to back in port order
 =================  ===  ===  =================================================
 
@@ -165,12 +166,13 @@ Port                    Dir  W    Meaning
 ``probe_rsp_hit``       out  1    the line was present in N or C state
 ``probe_rsp_state``     out  2    MESI state before the probe (3 for a dirty line)
 ``probe_rsp_error``     out  1    an uncorrectable tag error was met in the set
-``probe_rsp_data``      out  256  line data when hit, else 0
+``probe_rsp_data``      out  256  line data when hit, else 0, byte 0 of the beat in bits 7:0
 ``probe_rsp_beat``      out  1    every answer is two beats, beat 0 then beat 1
 ======================  ===  ===  ======================================================
 
-Answers to probes of different lines can return in any order. Answers to probes of
-one line return in request order.
+The port holds one probe; its ready is low from the transfer that completes it until
+its bank has taken it. Answers to probes of different lines can return in any order.
+Answers to probes of one line return in request order.
 
 APB ``apb_``
 ~~~~~~~~~~~~
@@ -194,7 +196,7 @@ Offset   Name             Access  Reset         Fields
 0x008    ``SWAR``         RW      0x0000A50F    2 bits per way: the context whose s-way it is (way 0 in bits 1:0)
 0x00C    ``CWAR``         RW      0x0000FA50    2 bits per way: the context whose c-way it is
 0x010    ``STATUS``       RO/W1C  0x00000000    bit 0 UNCORR, bit 1 CORR (W1C); bit 8 CFG_BUSY (RO)
-0x014    ``ERR_ADDR_LO``  RO      0x00000000    PA[31:6] of the last uncorrectable error, in bits 31:6
+0x014    ``ERR_ADDR_LO``  RO      0x00000000    PA[31:6] of the last uncorrectable error, in bits 31:6, with the failing word's tag as read
 0x018    ``ERR_ADDR_HI``  RO      0x00000000    PA[43:32] in bits 11:0
 0x01C    ``ECC_INJECT``   RW      0x00000000    bits 5:0 first bit, bit 6 first enable, bits 13:8 second bit, bit 14 second enable
 =======  ===============  ======  ============  =====================================================
@@ -206,7 +208,9 @@ context 3 c-ways 6, 7 and s-ways 0, 1.
 
 CTRL, SWAR, CWAR and ECC_INJECT are held in the APB domain and copied to ``clk``
 through a request/acknowledge handshake. ``STATUS.CFG_BUSY`` is 1 from the APB write
-until the new copy is in use in every bank. Software waits for it to fall. A new
+until the new copy is in use in every bank. Software waits for it to fall. A write
+while CFG_BUSY is 1 is allowed; the core copies take the latest value of each register
+written, and CFG_BUSY falls when they are in use. A new
 SWAR or CWAR is applied in all banks at one edge, while no bank sequence runs.
 Software changes a context's ways only while that context holds no S or C line.
 The cache does not check this rule.
@@ -214,14 +218,15 @@ The cache does not check this rule.
 With a first or second enable set in the ``clk`` copy of ECC_INJECT, every tag macro
 write in every bank inverts the named bit (0 to 45) of the stored word. One enabled
 bit gives a correctable error on the next read, two give an uncorrectable one.
-Left enabled while the sequencer scrubs, it also stands in for a stuck bit.
+Left enabled while the sequencer scrubs, it also stands in for a stuck bit. Bit numbers
+46 to 63 invert nothing, and two enables that name one bit cancel.
 
 STATUS.UNCORR and STATUS.CORR are set, and ERR_ADDR is written, from events in the
 ``clk`` domain that cross back through a second handshake. They appear within 40
 ``apb_pclk`` cycles of the response that reports the error.
 
-For an uncorrectable word, ERR_ADDR holds the tag bits as they were read, which can be
-wrong. Its bank and set bits are exact. A core reset drops an error report that has
+For an uncorrectable word the tag bits of ERR_ADDR can be wrong. Its bank and set bits
+are exact. A core reset drops an error report that has
 not yet reached the APB domain.
 
 Tag word and ECC
@@ -267,9 +272,15 @@ no match                              miss          none
 ====================================  ============  =============================
 
 After a scrub the sequencer reads the word back. A word that still fails (a stuck bit)
-makes its line leave in the same sequence as a victim does (section Victims), so an
-access is retried at most once for one error. An N line is then written back if dirty,
-and an S or C line ends its pair as a restore and alerts its context. A probe that meets a correctable error starts the
+makes its line leave in the same sequence, so an access is retried at most once for one
+error. A stuck word's line leaves as a victim in that way does (section Victims): a
+member of a pair ends the pair as a restore with an alert to its context, an S line
+leaves without a write-back, and any other line is written back if dirty. A read-back
+that is uncorrectable makes a stuck word too: the sequencer still holds the corrected
+tag that it wrote, and the line leaves with that tag. Such a read-back is reported as an
+uncorrectable error, with ``STATUS.UNCORR`` set and ERR_ADDR naming the word as read.
+Only the read-back in the sequence of its own scrub can make a word stuck, so a later
+correctable error in the same way is scrubbed again. A probe that meets a correctable error starts the
 same sequence and is retried once.
 
 An uncorrectable word can be neither corrected nor written back. The sequencer reads the
@@ -297,9 +308,9 @@ With the store port, the banks and the L2 channel idle, G is the edge after the 
 port accepts the gang operation.
 
 A hit returns the matched line's 32 bytes, with ``ldN_rsp_conflict`` from the table
-above. ECC is taken first: a request that meets an error in any valid way of its set
-is answered only as the first two rows say. Errors in ways whose version state is I are
-ignored, here and in the sequencer.
+above. ECC is taken first: a request that meets an error in any way of its set whose
+version state is not I is answered only as the first two rows say. The sequencer also
+ignores errors in ways whose version state is I.
 
 Store
 ~~~~~
@@ -327,8 +338,14 @@ s-way of ``c`` is copied to a c-way of ``c`` (the copy becomes C, the original S
 One in any other way is copied to a c-way (C) and an s-way (S) of ``c`` and then
 invalidated. The copies keep the line's MESI state, dirty flop and read bits. The
 way to fill among the context's two is chosen by the set's replacement state, and its
-old line leaves as a victim. The load-store unit sends the store again, which then
-matches the S line.
+old line leaves as a victim. An invalid way of the two is taken first. For a line in
+another way both ways are chosen from the set as it stands before either victim leaves,
+and the c-way's victim leaves first. The load-store unit sends the store again, which
+then matches the S line.
+
+A retired way (section Fill) is never chosen. A store whose version creation needs a
+copy of a kind whose two ways are both retired in the set is answered error at its
+lookup, and nothing changes.
 
 Fill
 ~~~~
@@ -337,9 +354,20 @@ A fill of a line that is present as N updates that way's MESI state and data, an
 clears its dirty flop. A fill of a line that is present in a C or S way and in no N
 way is dropped.
 Otherwise the fill takes an invalid way if the set has one, else the least recently
-used way in N state by the set's tree-PLRU, else the least recently used way. The
-new line is N with no read bits and a clear dirty flop, in MESI ``fill_state``
-(M is taken as E with the dirty flop set).
+used way in N state by the set's tree-PLRU, else the least recently used way. A choice
+among several ways, invalid ones included, is the tree-PLRU walk, which follows each
+node's bit unless that half holds no candidate. The tree points to way 0 after reset
+and is updated by load hits, done stores and fills, not by version creation or probes.
+The new line is N with no read bits and a clear dirty flop, in MESI ``fill_state``
+(M is taken as E with the dirty flop set). A fill of a line present as N keeps its read
+bits. A fill that meets a tag error in its set starts the same sequence as a load, is
+answered retry, and is sent again by the top.
+
+A way whose word is stuck is retired until the next core reset. It stays I, and neither
+a fill nor a version creation takes it, as an invalid way or as the least recently used
+one; the tree-PLRU walk treats it as a half with no candidate. A fill whose set has no
+way left that is not retired is dropped, and its line stays in the L2. A word that is
+uncorrectable at its first read is not scrubbed, so its way is not retired.
 
 Victims
 ~~~~~~~
@@ -347,7 +375,11 @@ Victims
 A victim in N leaves on the eviction port as above. A victim in S or C ends its pair
 as a restore (S to I, C to N), its own way is then taken, and the pair's context is
 alerted (a resource conflict). A C victim is written back when dirty. A victim whose
-line has read bits is reported to the read signatures of those contexts.
+line has read bits is reported to the read signatures of those contexts. A victim's
+read bits reach the signatures before its eviction is sent; a check made while its
+sequence runs may or may not see them. When a pair ends outside a gang operation, the S
+version's read bits go to the signatures if the S way is the victim and are dropped
+otherwise.
 
 Probe
 ~~~~~
@@ -357,7 +389,8 @@ state and data. An invalidate probe turns every version of the line to I and ale
 each context that had an S or C version or a read bit on it. A share probe turns the
 line to S (clean) and, if the line has an S and C pair, ends the pair as a restore
 and alerts its context. With SIG_EN set, an invalidate probe is also checked against
-every context's read signature.
+every context's read signature. A probe that meets an uncorrectable word invalidates
+the failing way and then acts on its line as usual, with ``probe_rsp_error`` = 1.
 
 While a line is in the eviction queue and the L2 has not taken both its beats, a
 probe of that line is answered only after the eviction has left, with
@@ -416,7 +449,9 @@ A context is alerted on ``spec_`` when:
 * version creation for a store of another context copies a line with its read bit.
 
 A speculative load answered with conflict sets its own context's conflict flag but
-does not use the ``spec_`` port.
+does not use the ``spec_`` port. An alert is pending on ``spec_`` two edges after it
+leaves the bank's pins (edge 7 for a store's alert), and a sequence raises its alerts
+before it ends.
 
 The read signature of a context is 128 bits. A line with that context's read bit sets
 bit ``h`` when it leaves the cache, and a store or probe checks bit ``h``, with
@@ -440,10 +475,16 @@ Cycle 0 is the edge at which a port's request is accepted.
 * A request that meets a running bank sequence, that waits in its bank's request stage
   while the bank's ready is low, or whose data macro access would meet an earlier
   store's write, is answered with retry. The load-store unit sends a retried request
-  again.
+  again. A request answered retry has no effect, except the sequence that its own
+  lookup starts.
+* While the L2 takes every eviction and probe answer at once, a sequence keeps its
+  bank's ``req_ready`` low for at most 168 cycles. The longest is a version creation
+  with two dirty victims, each behind one line of each of the other seven banks on the
+  eviction channel, whose grants go round robin at one line per 9 cycles.
 * A gang operation takes effect in every bank within 4 cycles of its command
   register. The command register loads at edge G, the request stages at G+1, each
-  bank's gang register at G+2 and the state flops at G+3.
+  bank's gang register at G+2 and the state flops at G+3. With no store, L2 request or
+  sequence outstanding, the command register loads at edge 1 of the gang operation.
 * ``CTRL.ALERT_EN`` gates only the ``spec_`` port. The conflict flags are set by every
   alert whatever its value.
 
@@ -476,6 +517,8 @@ fill whose beat 0 meets a low ready in the stage       both beats dropped, the f
 fill then probe of one line, or two probes of it,      in the order accepted: the second is sent
 the first dropped in its stage or retried              only after the first has been answered
 fill beat 1 and a probe for one bank in one cycle      cannot occur; beat 1 always goes first
+fill beat 1 and a probe of the same line accepted at   the probe acts first
+one edge
 gang operation of one context while another            the load is entirely before or after it
 context's load to the same set is in the stage
 store in the stage when a gang operation reaches       the gang waits until the store is answered
@@ -515,8 +558,8 @@ asserted and leaves it at the second edge after the input is released.
 * A reset is held for at least 4 cycles of its own clock, with that clock running,
   because the flops have synchronous resets.
 * ``rst_n`` alone resets the core domain: every version state becomes I, so the cache
-  is empty, read bits, dirty flops, signatures, conflict flags, queues and the port
-  registers clear, and the L2 interface drops its partial fills, evictions and probe
+  is empty, read bits, dirty flops, retired ways, signatures, conflict flags, queues and
+  the port registers clear, and the L2 interface drops its partial fills, evictions and probe
   answers. The APB registers keep their values. At the end of the reset the core
   copies of CTRL, SWAR, CWAR and ECC_INJECT are reloaded from the APB registers, and
   ``STATUS.CFG_BUSY`` is 1 until that completes.
@@ -534,7 +577,8 @@ asserted and leaves it at the second edge after the input is released.
   probes accepted after a core reset are therefore not sent to any bank until the
   reload's configuration command has been applied in every bank, a few cycles before
   ``STATUS.CFG_BUSY`` falls. Loads are sent at once and miss, because the cache is empty
-  and nothing can be filled before then. The ports keep accepting as their queues allow,
+  and nothing can be filled before then. A store held in this way does not hold back a
+  later load to its bank. The ports keep accepting as their queues allow,
   so the store port takes two requests and the fill port one line before its ready falls.
   With ``apb_pclk`` running at 100 MHz and the APB domain out of reset, the wait ends
   within 50 core cycles of the release of ``rst_n``.
