@@ -7,7 +7,12 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
 # The netlist must come from the sources under proof. Synthesis keeps a copy of what it
 # read beside the netlist, and a source that differs from its copy stops the check here.
-sources=${netlist%.v}.sources
+# A netlist of a later stage names the synthesized netlist's copy in EQUIV_SOURCES.
+sources=${EQUIV_SOURCES:-${netlist%.v}.sources}
+if [ -n "${EQUIV_SOURCES:-}" ] && [ ! -d "$sources" ]; then
+  echo "equiv.sh: no record of the synthesized sources in $sources" >&2
+  exit 4
+fi
 if [ -d "$sources" ]; then
   for source in "$@"; do
     [ -f "$source" ] || continue
@@ -47,8 +52,15 @@ for box in ${EQUIV_BLACKBOXES:-}; do
   box_args="$box_args --blackbox $box"
 done
 
-${GATESYN:-gatesyn} ref --top "$top" $lib_args $box_args -o "$work/in/ref.v" --findings "$work/ref_findings.txt" "$@" \
-  > "$work/ref.log" 2>&1
+# Outputs that the netlist lacks, such as the scan outputs of a stitched netlist, which
+# has them taken off its copy.
+port_args=""
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+  port_args="$port_args --remove-port $port"
+done
+
+${GATESYN:-gatesyn} ref --top "$top" $lib_args $box_args $port_args -o "$work/in/ref.v" \
+  --findings "$work/ref_findings.txt" "$@" > "$work/ref.log" 2>&1
 
 # An x that the RTL leaves (a read past an end, a case without default) may take any
 # value in the netlist, which golden_x: dont_care allows.

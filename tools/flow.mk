@@ -34,6 +34,11 @@ ECO_SETUP_TCL = $(abspath $(TOOLS_DIR))/hooks/eco_setup.tcl
 # A layout script of our own, run in a fresh session of the router: $(PNR_RUN) script.tcl
 PNR_RUN = env TMPDIR=/tmp $(LAYPNR) -exit -threads $(FLOW_THREADS)
 
+# The netlist of a layout stage for the equivalence check, without cells that have no
+# signal pin: $(PNR_RUN) $(STAGE_NETLIST_TCL) with NETLIST_DB, NETLIST_OUT and
+# NETLIST_REMOVE_PORTS, the outputs left out, in the environment.
+STAGE_NETLIST_TCL = $(abspath $(TOOLS_DIR))/hooks/stage_netlist.tcl
+
 # EQUIVALENCE
 # Run as $(EQUIV_REF) and $(EQUIV_RUN) with the variables of tools/equiv.sh.
 EQUIV_RUN = env TMPDIR=/tmp GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(FLOW_THREADS) \
