@@ -67,7 +67,7 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --level l1d_bank --def $< --config flow/l1d_bank/config.mk --ci --pending signoff/pending
 
 # CONTINUOUS INTEGRATION
-ci: lock pytest bench mutants bank-place-check bank-equiv floorplan-check early-bank bank-abstract early-top-synth \
+ci: lock pytest bench mutants bank-place-check bank-equiv bank-equiv-placed floorplan-check early-bank bank-abstract early-top-synth \
   stuck-rtl stuck-mutant eco-bank-equiv uncorr-release uncorr-rtl uncorr-mutant
 
 # SIGN-OFF OF EVERY LEVEL
@@ -86,7 +86,7 @@ BANK_SIGNOFF_THREADS ?= 10
 
 # Each run compares the committed hand-off files with those built from its level. The
 # top's levels check reads the bank's report, so the bank is signed off first.
-signoff-bank: eco-bank $(HANDOFF_BANK)/l1d_bank.budget.sdc
+signoff-bank: eco-bank $(HANDOFF_BANK_BUDGETS)
 	@mkdir -p build
 	flock build/.signoff.lock $(SIGNOFF) run $(BANK_SIGNOFF_CONFIG) -j $(BANK_SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 

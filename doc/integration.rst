@@ -27,7 +27,8 @@ an ECO on release 1.0's routed bank (record l1d_bank-09):
   the bank during that sequence is retried for three cycles longer than in release 1.0.
 * The bank's LEF abstract is unchanged byte for byte: pins, outline, obstructions and
   supply pins. The Liberty views are written again from the ECO's layout, one corner a
-  session. The bank budget SDC is unchanged and equals the committed one.
+  session. The functional delays of the bank budget are unchanged; the budget is now one
+file for each mode.
 * The bank's GDS and netlist hold 339 new cells (``eco_r4_1.*``: the ECO logic and three
   buffers); no other cell moved, was resized or went, and the clock tree and scan
   chains are release 1.0's.
@@ -168,13 +169,41 @@ This is the rebudget of the *Partition budget*, section The rebudget, made once 
 timing of all eight placements of the top of record dingo_l1d-18 and the bank of record
 l1d_bank-07, on the sign-off command's parasitics. The bank's constraints carry it
 (``constraints/l1d_bank.common.tcl``), as does its sign-off configuration, and the
-hand-off budget (``handoff/l1d_bank.budget.sdc``) is written from them. The bank was
-closed against it (record l1d_bank-08), and flat timing of the top built against that
+hand-off budget below is written from them. The bank was closed against it (record
+l1d_bank-08), and flat timing of the top built against that
 bank (record dingo_l1d-19, and again in the release run, record release-01) passes in
 every placement: +20.1 ps of setup at SS and +8.1 ps of hold at FF at worst. The mean
 arrival at each bank's registers lies within 24.3 ps of the top's at SS and 7.3 ps at
 FF, inside the targets of 33 ps and 8 ps. Both levels have SIGNOFF PASS on the rebudget
 from whole recorded runs (record release-01).
+
+The hand-off budget is one SDC file for each mode, written by ``make handoff`` from the
+constraints of that mode on the bank's routed netlist and committed in ``handoff/``.
+Each file holds the clock of its mode with the specification's uncertainty (33 ps for
+setup, 8 ps for hold), the scan enable held by case analysis, the drivers and loads of
+every port, and the delays of the table above that its mode times.
+
+=====  =======================================  =======================  ===========================
+Mode   File                                     Clock                    Port delays
+=====  =======================================  =======================  ===========================
+func   ``handoff/l1d_bank.func.budget.sdc``     900 MHz, ``scan_en`` 0   every group but the scan
+                                                                         group
+shift  ``handoff/l1d_bank.shift.budget.sdc``    100 MHz, ``scan_en`` 1   ``scan_en``, ``scan_in``,
+                                                                         ``scan_out``
+=====  =======================================  =======================  ===========================
+
+Every delay in these files counts from the mean clock arrival at the bank's registers at
+the corner of the run, and this reference is a rule for the tool that reads them, not a
+latency in the files. With an ideal clock inside the bank the files hold as they are. A
+tool with a propagated clock inside the bank must move the port delays by the bank's own
+insertion at that corner (section Clocking), for example with a virtual clock of the
+same period whose latency is that insertion, one corner a run. The header of each file
+gives the insertion of the layout that wrote it.
+
+The latency is left out of the files because an SDC latency cannot carry it: a latency
+on ``clk`` is dropped once the clock is propagated, and its min and max values act as
+the early and late sides of each check, not as the SS and FF corners, whose insertion
+differs by about 105 ps.
 
 Power
 -----

@@ -30,8 +30,8 @@ define bank_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: bank-synth bank-equiv bank-floorplan bank-place bank-place-check bank-cts bank-grt bank-route \
-  bank-final bank-abstract bank-clean FORCE
+.PHONY: bank-synth bank-equiv bank-equiv-placed bank-equiv-placed-broken bank-floorplan bank-place bank-place-check \
+  bank-cts bank-grt bank-route bank-final bank-abstract bank-clean FORCE
 
 # SYNTHESIS
 $(BANK_STAMPS)/synth.hash: FORCE
@@ -56,6 +56,38 @@ $(BANK_BUILD)/equiv/passed: $(BANK_RESULTS)/1_2_yosys.v
 	grep -h "Verdict" $(BANK_LOGS)/1_3_equiv.log | tee $@
 
 bank-equiv: $(BANK_BUILD)/equiv/passed
+
+# The netlist of the placed database against the RTL. The scan swap, the stitch and the
+# placement repair change the netlist after synthesis. The stitch drives the scan outputs
+# from the chains' last flops where the RTL ties them low, so they come off both sides.
+BANK_SCAN_OUTPUTS := scan_out
+BANK_PLACED_NETLIST := $(BANK_BUILD)/placed_netlist/l1d_bank.v
+BANK_PLACED_EQUIV = EQUIV_REMOVE_PORTS="$(BANK_SCAN_OUTPUTS)" EQUIV_SOURCES=$(BANK_RESULTS)/1_2_yosys.sources $(EQUIV_RUN)
+
+$(BANK_PLACED_NETLIST): $(BANK_RESULTS)/3_place.odb $(STAGE_NETLIST_TCL)
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@.tmp NETLIST_REMOVE_PORTS="$(BANK_SCAN_OUTPUTS)" $(PNR_RUN) $(STAGE_NETLIST_TCL) \
+	  > $(BANK_LOGS)/3_8_place_netlist.log 2>&1 || { tail -5 $(BANK_LOGS)/3_8_place_netlist.log; exit 1; }
+	mv $@.tmp $@
+
+$(BANK_BUILD)/equiv_placed/passed: $(BANK_PLACED_NETLIST)
+	@rm -f $@
+	$(BANK_PLACED_EQUIV) l1d_bank $< $(BANK_BUILD)/synth_stages $(BANK_BUILD)/equiv_placed $(BANK_RTL_FILES) \
+	  > $(BANK_LOGS)/3_9_equiv_placed.log 2>&1 || { tail -5 $(BANK_LOGS)/3_9_equiv_placed.log; exit 1; }
+	grep -h "Verdict" $(BANK_LOGS)/3_9_equiv_placed.log | tee $@
+
+bank-equiv-placed: $(BANK_BUILD)/equiv_placed/passed
+
+# A copy of the placed netlist with its first AND2x2 made an OR2x2 must fail the proof
+# with a difference (exit 1), not with an error or no answer.
+BANK_PLACED_BROKEN := $(BANK_BUILD)/placed_netlist/l1d_bank_broken.v
+
+bank-equiv-placed-broken: $(BANK_PLACED_NETLIST)
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(BANK_PLACED_BROKEN)
+	! cmp -s $< $(BANK_PLACED_BROKEN)
+	$(BANK_PLACED_EQUIV) l1d_bank $(BANK_PLACED_BROKEN) $(BANK_BUILD)/synth_stages $(BANK_BUILD)/equiv_placed_broken \
+	  $(BANK_RTL_FILES) > $(BANK_LOGS)/3_9_equiv_placed_broken.log 2>&1; status=$$?; \
+	  grep -h "Verdict" $(BANK_LOGS)/3_9_equiv_placed_broken.log; test $$status -eq 1
 
 # FLOORPLAN
 BANK_FLOORPLAN_INPUTS := flow/l1d_bank/config.mk flow/scripts/bank_pins.tcl flow/scripts/bank_macros.tcl \

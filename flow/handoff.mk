@@ -20,7 +20,7 @@ HANDOFF_TOP_BANK_LEF ?= $(TOP_BANK_LEF)
 HANDOFF_TOP_BANK_SLOW ?= $(TOP_BANK_SLOW)
 HANDOFF_TOP_BANK_FAST ?= $(TOP_BANK_FAST)
 
-.PHONY: handoff handoff-bank handoff-top handoff-flat handoff-update
+.PHONY: handoff handoff-bank handoff-top handoff-flat handoff-compare handoff-update
 
 $(HANDOFF_BUILD)/%: private FLOW_THREADS = $(HANDOFF_THREADS)
 
@@ -36,20 +36,27 @@ $(HANDOFF_BANK_VIEWS): $(HANDOFF_BANK)/%: $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef 
 	cp $(HANDOFF_BANK_VIEW_DIR)/$* $@
 
 # BANK BUDGET
-# The delays live in constraints/l1d_bank.common.tcl. The timer reads the functional
-# constraints on the bank's routed netlist and writes them out, and the budget keeps
-# the clock, port delays, drivers and loads of that file.
+# The delays live in constraints/l1d_bank.common.tcl. For each mode the timer reads the
+# mode's constraints on the bank's routed netlist and writes them out. The budget keeps
+# the clock, its uncertainty, the scan enable's value, the drivers and loads, and the port
+# delays of the mode: every port but the scan group in func, the scan group alone in
+# shift. Its header gives the mean clock arrival at the registers from the routed clock
+# report, as the rule in the integration notes needs it.
 HANDOFF_BUDGET_SOURCE := constraints/l1d_bank.common.tcl
+HANDOFF_BUDGET_MODES := func shift
+HANDOFF_BANK_BUDGETS := $(foreach mode,$(HANDOFF_BUDGET_MODES),$(HANDOFF_BANK)/l1d_bank.$(mode).budget.sdc)
+HANDOFF_BANK_CLOCK_REPORT ?= $(subst /results/,/reports/,$(HANDOFF_BANK_RESULTS))/final/clock.rpt
 
-$(HANDOFF_BANK)/l1d_bank.budget.sdc: $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef $(HANDOFF_BANK_FINAL)/l1d_bank.gds constraints/l1d_bank.func.sdc \
-  $(HANDOFF_BUDGET_SOURCE) flow/scripts/write_bank_budget.tcl scripts/bank_budget.py
+$(HANDOFF_BANK_BUDGETS): $(HANDOFF_BANK)/l1d_bank.%.budget.sdc: $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef \
+  $(HANDOFF_BANK_FINAL)/l1d_bank.gds constraints/l1d_bank.%.sdc $(HANDOFF_BUDGET_SOURCE) flow/scripts/write_bank_budget.tcl \
+  scripts/bank_budget.py
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BUDGET_SRAM_LIBS="$(FLAT_SRAM_LIBS)" BUDGET_NETLIST=$(HANDOFF_BANK_RESULTS)/6_final.v \
-	BUDGET_SDC=constraints/l1d_bank.func.sdc BUDGET_OUT=$(HANDOFF_WORK)/l1d_bank.func.sdc \
-	$(PNR_RUN) flow/scripts/write_bank_budget.tcl > $(HANDOFF_WORK)/bank_budget.log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/bank_budget.log; exit 1; }
-	$(PYTHON) scripts/bank_budget.py --sdc $(HANDOFF_WORK)/l1d_bank.func.sdc --lef $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef \
-	  --source $(HANDOFF_BUDGET_SOURCE) --out $@
+	BUDGET_SDC=constraints/l1d_bank.$*.sdc BUDGET_OUT=$(HANDOFF_WORK)/l1d_bank.$*.sdc \
+	$(PNR_RUN) flow/scripts/write_bank_budget.tcl > $(HANDOFF_WORK)/bank_budget_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/bank_budget_$*.log; exit 1; }
+	$(PYTHON) scripts/bank_budget.py --sdc $(HANDOFF_WORK)/l1d_bank.$*.sdc --lef $(HANDOFF_BANK_VIEW_DIR)/l1d_bank.lef \
+	  --source $(HANDOFF_BUDGET_SOURCE) --mode $* --clock-report $(HANDOFF_BANK_CLOCK_REPORT) --out $@
 
 # BANK NETLIST AND PARASITICS
 # The routed netlist that the top's netlist binds, and the sign-off command's extraction
@@ -63,7 +70,7 @@ $(HANDOFF_BANK)/l1d_bank_%.spef: $(FLAT_BANK_SPEF) $(HANDOFF_BANK_FINAL)/l1d_ban
 	@test $< -nt $(HANDOFF_BANK_RESULTS)/6_final.odb || { echo "$< is older than $(HANDOFF_BANK_RESULTS)/6_final.odb"; exit 1; }
 	cp $< $@
 
-handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK)/l1d_bank.budget.sdc $(HANDOFF_BANK)/l1d_bank.v \
+handoff-bank: $(HANDOFF_BANK_VIEWS) $(HANDOFF_BANK_BUDGETS) $(HANDOFF_BANK)/l1d_bank.v \
   $(HANDOFF_BANK)/l1d_bank_SS.spef $(HANDOFF_BANK)/l1d_bank_FF.spef
 
 # TOP SOURCES
@@ -147,12 +154,19 @@ handoff-flat: flat-timing
 	@mkdir -p $(HANDOFF_FLAT)
 	$(foreach report,$(HANDOFF_FLAT_REPORTS),cp $(FLAT_DIR)/$(report).rpt $(FLAT_DIR)/$(report).paths $(HANDOFF_FLAT)/ &&) true
 
-handoff: handoff-bank handoff-top handoff-flat
+# COMMITTED FILES
+# The committed pin order and budgets must equal the built ones. After a change to the
+# routed top or to the bank's budget, run handoff-update and commit the result.
+HANDOFF_COMMITTED_FILES := $(HANDOFF_TOP)/dingo_l1d.south_pins.txt $(HANDOFF_BANK_BUDGETS)
+
+handoff-compare: $(HANDOFF_COMMITTED_FILES)
+	@for built in $^; do \
+	  cmp $$built $(HANDOFF_COMMITTED)/$$(basename $$built) || { echo "run make handoff-update"; exit 1; }; \
+	done
+
+handoff: handoff-bank handoff-top handoff-flat handoff-compare
 	@cd $(HANDOFF_BUILD) && ls -l l1d_bank dingo_l1d flat
 
-# COMMITTED FILES
-# Run after a change to the routed top or to the bank's budget, and commit the result.
-handoff-update: $(HANDOFF_TOP)/dingo_l1d.south_pins.txt $(HANDOFF_BANK)/l1d_bank.budget.sdc
+handoff-update: $(HANDOFF_COMMITTED_FILES)
 	@mkdir -p $(HANDOFF_COMMITTED)
-	cp $(HANDOFF_TOP)/dingo_l1d.south_pins.txt $(HANDOFF_COMMITTED)/dingo_l1d.south_pins.txt
-	cp $(HANDOFF_BANK)/l1d_bank.budget.sdc $(HANDOFF_COMMITTED)/l1d_bank.budget.sdc
+	cp $^ $(HANDOFF_COMMITTED)/

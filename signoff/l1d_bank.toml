@@ -8,5 +8,9 @@ gds = "build/l1d_bank/final/l1d_bank.gds"
 
 # HAND-OFF FILES
 [[rebuilt]]
-committed = "handoff/l1d_bank.budget.sdc"
-built = "build/handoff/l1d_bank/l1d_bank.budget.sdc"
+committed = "handoff/l1d_bank.func.budget.sdc"
+built = "build/handoff/l1d_bank/l1d_bank.func.budget.sdc"
+
+[[rebuilt]]
+committed = "handoff/l1d_bank.shift.budget.sdc"
+built = "build/handoff/l1d_bank/l1d_bank.shift.budget.sdc"
