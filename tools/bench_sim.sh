@@ -6,12 +6,14 @@ mkdir -p "$out"
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # SOURCES
-python3 - "$design" "$out/files.f" "$out/runs.txt" <<'PY'
+# BENCH_DEFINES names macros that the runs define, such as the RTL-only probes.
+python3 - "$design" "$out/files.f" "$out/runs.txt" "${BENCH_DEFINES:-}" <<'PY'
 import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 files = ["tb/macros/fakeram7_64x256.sv", "tb/macros/fakeram_32x46.sv"] + design["files"] + bench["files"]
-open(sys.argv[2], "w").write("\n".join(files) + "\n")
+defines = ["+define+" + name for name in sys.argv[4].split()]
+open(sys.argv[2], "w").write("\n".join(defines + files) + "\n")
 open(sys.argv[3], "w").write("\n".join(bench["plusargs"]) + "\n")
 PY
 
