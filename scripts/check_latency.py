@@ -7,12 +7,14 @@ import sys
 from pathlib import Path
 
 # LIMITS
-# Fixed latencies of the specification, in cycles counted from the accepting edge (load
-# hit), the gang command register (gang operation) and the tag read (way select).
+# Fixed latencies of the specification, counted from the accepting edge (load hit) and the
+# gang command register (gang operation). The way select is counted in each bank, from
+# the edge at which the tag macros sample a lookup's read to the edge at which the select
+# register captures its result. Only the bench's runs on the RTL print it.
 LIMITS = {
     "load_hit_latency_cycles": 6,
     "gang_latency_cycles": 4,
-    "way_select_cycles": 1,
+    "way_select_edges": 1,
 }
 
 DEFAULT_LOGS = Path("build/bench_sim")

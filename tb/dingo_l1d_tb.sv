@@ -5888,6 +5888,110 @@ module dingo_l1d_tb;
     give_up("watchdog expired");
   end
 
+`ifdef BANK_PROBES
+  // WAY SELECT PROBE
+  // A lookup is a read of all eight tag macros for the request in stage 1, and its ways
+  // are those whose word carries the request's tag. It is captured at the first edge
+  // after which the select register holds some of its ways and no other. A one-hot value
+  // cannot tell two reads of the same way apart, so a lookup is counted only when no
+  // other read of its bank within the history touched its ways and the register did not
+  // already hold one of them at its read. The block is built only with BANK_PROBES,
+  // because the netlists have none of these names and the sign-off bench may not reach
+  // inside the design.
+  localparam int SELECT_WINDOW = 8;    // edges after the read in which a capture is sought
+  localparam int SELECT_HISTORY = 16;  // edges over which reads of the same ways exclude each other
+
+  typedef struct {
+    longint     read_edge;
+    logic [7:0] ways;
+    bit         open;
+    bit         counted;
+  } lookup_t;
+
+  longint way_select_edges_max = -1;
+  int     way_select_lookups = 0;
+  int     way_select_reads = 0;
+
+  for (genvar k = 0; k < 8; k++) begin : g_select_probe
+    lookup_t     recent [$];
+    logic [7:0]  read_ways;
+    bit          read_lookup;
+    logic [29:0] read_tag;
+
+    always @(negedge clk) begin
+      logic [7:0]  held;
+      logic [45:0] word;
+      logic [7:0]  ways;
+      bit          counted;
+
+      held = dut.g_bank[k].u_bank.u_select.select_q;
+      if (rst_n !== 1'b1) begin
+        recent.delete();
+        read_ways = '0;
+        read_lookup = 0;
+      end else begin
+        // CAPTURE
+        if (!$isunknown(held) && held != 8'b0) begin
+          foreach (recent[i]) begin
+            if (recent[i].open && (held & ~recent[i].ways) == 8'b0) begin
+              recent[i].open = 0;
+              if (recent[i].counted) begin
+                way_select_lookups++;
+                if (cycle - recent[i].read_edge > way_select_edges_max) begin
+                  way_select_edges_max = cycle - recent[i].read_edge;
+                end
+              end
+              break;
+            end
+          end
+        end
+        foreach (recent[i]) begin
+          if (cycle - recent[i].read_edge >= SELECT_WINDOW) begin
+            recent[i].open = 0;
+          end
+        end
+        while (recent.size() > 0 && cycle - recent[0].read_edge >= SELECT_HISTORY) begin
+          recent.delete(0);
+        end
+
+        // READ OF THIS EDGE
+        // The macros now show the words that they read at this edge. The sequencer's reads
+        // compare a tag that the probe does not follow, so they only exclude lookups.
+        ways = read_ways;
+        if (read_lookup) begin
+          for (int w = 0; w < 8; w++) begin
+            word = dut.g_bank[k].u_bank.tag_words[w];
+            ways[w] = word[29:0] === read_tag && !$isunknown(word[31:30]) && word[31:30] != 2'b00;
+          end
+        end
+        if (ways != 8'b0) begin
+          counted = read_lookup && ($isunknown(held) || (held & ways) == 8'b0);
+          foreach (recent[i]) begin
+            if ((recent[i].ways & ways) != 8'b0) begin
+              recent[i].counted = 0;
+              counted = 0;
+            end
+          end
+          recent.push_back('{read_edge: cycle, ways: ways, open: read_lookup, counted: counted});
+          if (read_lookup) begin
+            way_select_reads++;
+          end
+        end
+
+        // READ AT THE NEXT EDGE
+        read_ways = dut.g_bank[k].u_bank.tag_ce & ~dut.g_bank[k].u_bank.tag_we;
+        if ($isunknown(read_ways)) begin
+          read_ways = 8'hFF;
+        end
+        read_lookup = dut.g_bank[k].u_bank.tag_ce === 8'hFF && dut.g_bank[k].u_bank.tag_we === 8'h00
+                      && dut.g_bank[k].u_bank.s1_valid === 1'b1
+                      && dut.g_bank[k].u_bank.tag_addr === dut.g_bank[k].u_bank.s1_set;
+        read_tag = dut.g_bank[k].u_bank.s1_tag;
+      end
+    end
+  end
+`endif
+
   initial begin
     init_bench();
     test_name = "basic";
@@ -5943,13 +6047,20 @@ module dingo_l1d_tb;
         fail($sformatf("failed commit of ctx %0d without any alert to it", c));
       end
     end
-    // Fixed latencies, as edges counted from the accept at the port. The way select is
-    // registered two edges before the response is valid, and the tag read is three edges
-    // after the accept, so its cycle count follows from the hit latency.
+    // Fixed latencies, as edges counted from the accept at the port
     if (hit_valid_edge_max >= 0) begin
       $display("FIGURE load_hit_latency_cycles %0d", hit_valid_edge_max);
-      $display("FIGURE way_select_cycles %0d", hit_valid_edge_max - 5);
     end
+`ifdef BANK_PROBES
+    // Way select, as edges from the tag read
+    if (way_select_lookups > 0) begin
+      $display("FIGURE way_select_edges %0d", way_select_edges_max);
+    end
+    $display("way select: %0d of %0d lookups with a matching tag counted", way_select_lookups, way_select_reads);
+    if (way_select_lookups == 0 && hit_latency_max > 0) begin
+      fail("loads hit, but no lookup was counted at the way select of a bank");
+    end
+`endif
     if (gang_latency_max >= 0) begin
       $display("FIGURE gang_latency_cycles %0d", gang_latency_max);
     end
