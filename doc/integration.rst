@@ -306,9 +306,10 @@ the *Interface specification*, section Resets. For integration:
 * While the core domain is in reset every core-clock ready and valid output is low, and
   while the APB domain is in reset ``apb_pready`` is low. A transfer in the first cycle
   after a domain leaves reset is accepted.
-* After a core reset alone, the cache holds back stores, fills and probes until the APB
-  values are reloaded into the banks. With ``apb_pclk`` running and the APB domain out of
-  reset this ends within 50 core cycles of the release. Loads go at once and miss.
+* After a core reset alone, the cache holds back fills and probes, and keeps
+  ``st_req_ready`` low, until the APB values are reloaded into the banks. With
+  ``apb_pclk`` running and the APB domain out of reset this ends within 50 core cycles of
+  the release. Loads go at once and miss.
 * An APB reset alone resets the APB registers, and the cache goes on working with its
   copies.
 

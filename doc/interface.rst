@@ -344,8 +344,8 @@ and the c-way's victim leaves first. The load-store unit sends the store again, 
 then matches the S line.
 
 A retired way (section Fill) is never chosen. A store whose version creation needs a
-copy of a kind whose two ways are both retired in the set is answered error at its
-lookup, and nothing changes.
+copy of a kind whose ways of context ``c`` are all retired in the set is answered error
+at its lookup, and nothing changes.
 
 Fill
 ~~~~
@@ -568,18 +568,17 @@ asserted and leaves it at the second edge after the input is released.
   working. STATUS bits cleared by the APB reset are set again only by new errors.
 * While the core domain is in reset every core-clock ready and valid output is low, and
   while the APB domain is in reset ``apb_pready`` is low. A request in the first cycle
-  after the domain leaves reset is accepted, and after a core reset the rule below
-  decides when it is sent to its bank.
+  after the domain leaves reset is accepted, on the store port once the reload below has
+  landed, and after a core reset the rule below decides when it is sent to its bank.
 * A core reset empties the request stages without answering what they hold, as it does
   the port registers. The gang commands, grants and retry answers held beside the
   requests clear too, and so do the stages' copies of the banks' ready.
-* The banks leave a core reset with the reset values of SWAR and CWAR. Stores, fills and
-  probes accepted after a core reset are therefore not sent to any bank until the
-  reload's configuration command has been applied in every bank, a few cycles before
-  ``STATUS.CFG_BUSY`` falls. Loads are sent at once and miss, because the cache is empty
-  and nothing can be filled before then. A store held in this way does not hold back a
-  later load to its bank. The ports keep accepting as their queues allow,
-  so the store port takes two requests and the fill port one line before its ready falls.
+* The banks leave a core reset with the reset values of SWAR and CWAR. Fills and probes
+  accepted after a core reset are therefore not sent to any bank until the reload's
+  configuration command has been applied in every bank, a few cycles before
+  ``STATUS.CFG_BUSY`` falls, and ``st_req_ready`` stays low until then. Loads are sent at
+  once and miss, because the cache is empty and nothing can be filled before then. The
+  fill port takes one line before its ready falls.
   With ``apb_pclk`` running at 100 MHz and the APB domain out of reset, the wait ends
   within 50 core cycles of the release of ``rst_n``.
 

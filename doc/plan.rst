@@ -374,8 +374,9 @@ Each domain has a reset synchronizer at the top. The banks take the core reset f
 top's synchronizer as a synchronous input. A reset of one domain alone resets that
 domain's logic and keeps the other's registers, and no port accepts a transfer while the
 logic behind it is in reset. The banks leave a core reset with the reset values of SWAR
-and CWAR, so the top sends no store, fill or probe to a bank until the reload of the APB
-values has been applied by its configuration command. The *Interface specification*,
+and CWAR, so the top sends no fill or probe to a bank, and the store port takes no
+request, until the reload of the APB values has been applied by its configuration
+command. The *Interface specification*,
 section Resets, gives what each reset does to the other domain's copies.
 
 Scan

@@ -17,7 +17,8 @@ define eco_stamp
 	  if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 endef
 
-.PHONY: eco-src eco-bank-synth eco-bank-equiv eco-bank-layout eco-bank eco-bank-abstract eco-top
+.PHONY: eco-src eco-bank-synth eco-bank-equiv eco-bank-splice-equiv eco-bank-layout eco-bank eco-bank-abstract eco-top eco-top-synth \
+  eco-top-equiv
 
 # PATCHED SOURCES
 # The copy holds the RTL, the bench, the reference model with its tests and the design
@@ -112,7 +113,10 @@ $(ECO_BANK_BUILD)/equiv_spliced/passed: $(ECO_BANK_BUILD)/spliced/l1d_bank.v $(E
 	  > $(ECO_BANK_BUILD)/logs/equiv_spliced.log 2>&1 || { tail -5 $(ECO_BANK_BUILD)/logs/equiv_spliced.log; exit 1; }
 	grep -h "Verdict" $(ECO_BANK_BUILD)/logs/equiv_spliced.log | tee $@
 
-eco-bank-equiv: $(ECO_BANK_BUILD)/equiv/passed $(ECO_BANK_BUILD)/equiv_spliced/passed
+eco-bank-equiv: $(ECO_BANK_BUILD)/equiv/passed
+
+# The layout stage below takes the spliced netlist, so its proof comes first there.
+eco-bank-splice-equiv: $(ECO_BANK_BUILD)/equiv_spliced/passed
 
 # LAYOUT
 # A stage of its own on release 1.0's final bank, in the flow's variant "eco": the ECO
@@ -124,7 +128,7 @@ ECO_BANK_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/eco
 ECO_BANK_LOGS := $(BANK_BUILD)/logs/asap7/l1d_bank/eco
 ECO_BANK_SETUP_MARGIN := 60
 
-$(ECO_BANK_BUILD)/layout/splice.tcl: $(BANK_RESULTS)/6_final.gds $(ECO_SPLICE_INPUTS)
+$(ECO_BANK_BUILD)/layout/splice.tcl: $(BANK_RESULTS)/6_final.gds $(ECO_SPLICE_INPUTS) $(ECO_BANK_BUILD)/equiv_spliced/passed
 	@mkdir -p $(dir $@)
 	$(call eco_splice,$(BANK_RESULTS)/6_final.v,--out-tcl $@ --report $(ECO_BANK_BUILD)/layout/splice.txt)
 
@@ -183,21 +187,32 @@ eco-bank-abstract: $(ECO_BANK_VIEWS)/l1d_bank.lef
 eco-bank: eco-bank-equiv eco-bank-layout eco-bank-abstract
 
 # TOP WITH THE NEW BANK
-# Release 1.1's routed top is unchanged: its DEF is streamed again with the new bank's
-# GDS in every placement, in a flow folder of its own. It stays outside the top's build
-# folder, whose rules pin the top's thread count for everything that they depend on,
-# and with it the bank's stamps.
+# Release 1.1's routed top takes the ECO of the store port (flow/dingo_l1d/eco_store_open.tcl)
+# and is streamed with the new bank's GDS in every placement, in a flow folder of its own.
+# It stays outside the top's build folder, whose rules pin the top's thread count for
+# everything that they depend on, and with it the bank's stamps.
 ECO_TOP_WORK := $(ECO_BUILD)/dingo_l1d
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/dingo_l1d/bank_eco
+ECO_TOP_REPORTS := $(ECO_TOP_WORK)/reports/asap7/dingo_l1d/bank_eco
+ECO_TOP_LOGS := $(ECO_TOP_WORK)/logs/asap7/dingo_l1d/bank_eco
 ECO_TOP_FINAL := $(ECO_TOP_WORK)/final
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(TOP_BUDGET_FINAL)/dingo_l1d.gds $(ECO_BANK_FINAL)/l1d_bank.gds $(ECO_BANK_VIEWS)/l1d_bank.lef
-	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/logs/asap7/dingo_l1d/bank_eco
-	for file in 6_final.def 6_final.odb 6_final.v 6_final.spef 6_1_fill.sdc; do \
-	  cp $(TOP_BUDGET_RESULTS)/$$file $(ECO_TOP_RESULTS)/$$file || exit 1; \
-	done
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_BUDGET_FINAL)/dingo_l1d.gds $(ECO_BANK_VIEWS)/l1d_bank.lef flow/dingo_l1d/eco_store_open.tcl
+	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS) $(ECO_TOP_LOGS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(ECO_BANK_VIEWS)/l1d_bank.lef \
+	BANK_SLOW=$(ECO_BANK_VIEWS)/l1d_bank_slow.lib DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	ECO_SOURCE_DB=$(TOP_BUDGET_RESULTS)/6_1_fill.odb ECO_SDC=constraints/dingo_l1d.func.sdc \
+	ECO_RESULTS=$(ECO_TOP_RESULTS) ECO_REPORTS=$(ECO_TOP_REPORTS) \
+	$(PNR_RUN) flow/dingo_l1d/eco_store_open.tcl > $(ECO_TOP_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -5 $(ECO_TOP_LOGS)/6_0_eco.log; exit 1; }
+	grep -h "FLW-024[0-5]\|Number of violations" $(ECO_TOP_LOGS)/6_0_eco.log | tail -8
+	cp $(TOP_BUDGET_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_BANK_FINAL)/l1d_bank.gds flow/dingo_l1d/pre_final.tcl
 	$(TOP_FLOW) DESIGN_CONFIG=$(abspath $(TOP_CLOSURE)) WORK_HOME=$(abspath $(ECO_TOP_WORK)) \
-	  BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS)) BANK_GDS=$(abspath $(ECO_BANK_FINAL)/l1d_bank.gds) FLOW_VARIANT=bank_eco do-gds
+	  BANK_VIEWS=$(abspath $(ECO_BANK_VIEWS)) BANK_GDS=$(abspath $(ECO_BANK_FINAL)/l1d_bank.gds) FLOW_VARIANT=bank_eco \
+	  do-6_report do-gds
 
 $(ECO_TOP_FINAL)/dingo_l1d.gds: $(ECO_TOP_RESULTS)/6_final.gds
 	@mkdir -p $(ECO_TOP_FINAL)
@@ -205,6 +220,34 @@ $(ECO_TOP_FINAL)/dingo_l1d.gds: $(ECO_TOP_RESULTS)/6_final.gds
 	cp $< $@
 
 eco-top: $(ECO_TOP_FINAL)/dingo_l1d.gds
+
+# EQUIVALENCE OF THE TOP
+# The patched top is synthesized as release 1.0's was, in a build folder of its own. The
+# routed top with the ECO is then proved equal to the patched RTL, with the banks as black
+# boxes, the scan enable held at 0 and the scan outputs taken off both sides.
+ECO_TOP_SYNTH := $(ECO_BUILD)/dingo_l1d_synth
+ECO_TOP_RTL_FILES := $(ECO_SRC)/rtl/l1d_pkg.sv \
+  $(filter-out $(ECO_SRC)/rtl/l1d_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))))
+ECO_TOP_NETLIST := $(ECO_TOP_WORK)/netlist/dingo_l1d.v
+
+eco-top-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory top-synth top-equiv TOP_BUILD=$(ECO_TOP_SYNTH) TOP_RTL_FILES="$(ECO_TOP_RTL_FILES)"
+
+$(ECO_TOP_NETLIST): $(ECO_TOP_RESULTS)/6_final.gds $(STAGE_NETLIST_TCL)
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$(ECO_TOP_RESULTS)/6_final.odb NETLIST_OUT=$@.tmp NETLIST_REMOVE_PORTS=scan_out \
+	  $(PNR_RUN) $(STAGE_NETLIST_TCL) > $(ECO_TOP_LOGS)/6_5_netlist.log 2>&1 || { tail -5 $(ECO_TOP_LOGS)/6_5_netlist.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_TOP_WORK)/equiv/passed: $(ECO_TOP_NETLIST) eco-top-synth
+	@rm -f $@
+	EQUIV_CLOCKS="clk apb_pclk" EQUIV_BLACKBOXES=l1d_bank EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_SOURCES=$(ECO_TOP_SYNTH)/synth/dingo_l1d.sources \
+	$(EQUIV_RUN) dingo_l1d $< $(ECO_TOP_SYNTH)/synth_stages $(ECO_TOP_WORK)/equiv $(ECO_TOP_RTL_FILES) \
+	  > $(ECO_TOP_LOGS)/6_6_equiv.log 2>&1 || { tail -5 $(ECO_TOP_LOGS)/6_6_equiv.log; exit 1; }
+	grep -h "Verdict" $(ECO_TOP_LOGS)/6_6_equiv.log | tee $@
+
+eco-top-equiv: $(ECO_TOP_WORK)/equiv/passed
 
 # RELEASE 1.2
 # Sign-off, the project's own checks and the hand-off read the levels of release 1.2:
@@ -230,6 +273,7 @@ SLVT_BANK := $(ECO_BANK_RESULTS)/6_final.v
 STUCK_BANK_NETLIST := $(ECO_BANK_RESULTS)/6_final.v
 RELEASE_DESIGN := $(ECO_SRC)/design.json
 RELEASE_BENCH_DESIGN := $(ECO_BUILD)/dingo_l1d.json
+RELEASE_TB := $(ECO_SRC)/tb/dingo_l1d_tb.sv
 
 HANDOFF_BANK_VIEW_DIR := $(ECO_BANK_VIEWS)
 HANDOFF_BANK_FINAL := $(ECO_BANK_FINAL)

@@ -2,6 +2,9 @@ STUCK_BUILD := build/stuck
 STUCK_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 STUCK_TOP_NETLIST ?= $(TOP_HANDOFF)/6_final.v
 
+# The bench of the release, the patched copy's once an ECO changes it.
+RELEASE_TB ?= tb/dingo_l1d_tb.sv
+
 .PHONY: stuck-rtl stuck-netlist stuck-mutant uncorr-rtl uncorr-release uncorr-netlist uncorr-release-netlist uncorr-mutant
 
 # STUCK TAG WORDS
@@ -14,11 +17,11 @@ STUCK_RTL_TIMEOUT ?= 120
 STUCK_NETLIST_TIMEOUT ?= 600
 
 stuck-rtl: $(RELEASE_DESIGN)
-	python3 scripts/stuck_tag.py --design $(RELEASE_DESIGN) --plain --sim "$(NETLIST_SIM)" --timeout $(STUCK_RTL_TIMEOUT) \
-	  --out $(STUCK_BUILD)/rtl
+	python3 scripts/stuck_tag.py --design $(RELEASE_DESIGN) --bench $(RELEASE_TB) --plain --sim "$(NETLIST_SIM)" \
+	  --timeout $(STUCK_RTL_TIMEOUT) --out $(STUCK_BUILD)/rtl
 
 stuck-netlist:
-	python3 scripts/stuck_tag.py --netlist $(STUCK_TOP_NETLIST) $(STUCK_BANK_NETLIST) --sim "$(NETLIST_SIM)" \
+	python3 scripts/stuck_tag.py --netlist $(STUCK_TOP_NETLIST) $(STUCK_BANK_NETLIST) --bench $(RELEASE_TB) --sim "$(NETLIST_SIM)" \
 	  --timeout $(STUCK_NETLIST_TIMEOUT) --out $(STUCK_BUILD)/netlist
 
 # A copy of the RTL whose gang control loads the command register without waiting for the
@@ -45,15 +48,16 @@ UNCORR_BANK_NETLIST ?= $(STUCK_BANK_NETLIST)
 UNCORR_RELEASE_TOP_NETLIST ?= $(TOP_BUDGET_RESULTS)/6_final.v
 UNCORR_RELEASE_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
 UNCORR_SIM = python3 scripts/uncorr_tag.py --sim "$(NETLIST_SIM)"
+UNCORR_RELEASE_SIM = $(UNCORR_SIM) --bench $(RELEASE_TB)
 
 uncorr-rtl: eco-src
-	$(UNCORR_SIM) --design $(ECO_SRC)/design.json --plain --timeout $(STUCK_RTL_TIMEOUT) --out $(UNCORR_BUILD)/rtl
+	$(UNCORR_RELEASE_SIM) --design $(ECO_SRC)/design.json --plain --timeout $(STUCK_RTL_TIMEOUT) --out $(UNCORR_BUILD)/rtl
 
 uncorr-release:
 	$(UNCORR_SIM) --design design.json --expect-fail --timeout $(STUCK_RTL_TIMEOUT) --out $(UNCORR_BUILD)/release
 
 uncorr-netlist:
-	$(UNCORR_SIM) --netlist "$(UNCORR_TOP_NETLIST)" "$(UNCORR_BANK_NETLIST)" --timeout $(STUCK_NETLIST_TIMEOUT) \
+	$(UNCORR_RELEASE_SIM) --netlist "$(UNCORR_TOP_NETLIST)" "$(UNCORR_BANK_NETLIST)" --timeout $(STUCK_NETLIST_TIMEOUT) \
 	  --out $(UNCORR_BUILD)/netlist
 
 uncorr-release-netlist:
@@ -71,5 +75,5 @@ uncorr-mutant: eco-src
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/design.json $(UNCORR_BUILD)/mutant_rtl/
 	sed -i "$(UNCORR_MUTANT_EDIT)" $(UNCORR_BUILD)/mutant_rtl/rtl/l1d_gang_ctl.sv
 	! cmp -s $(ECO_SRC)/rtl/l1d_gang_ctl.sv $(UNCORR_BUILD)/mutant_rtl/rtl/l1d_gang_ctl.sv
-	$(UNCORR_SIM) --design $(UNCORR_BUILD)/mutant_rtl/design.json --expect-fail \
+	$(UNCORR_RELEASE_SIM) --design $(UNCORR_BUILD)/mutant_rtl/design.json --expect-fail \
 	  --expect-reason "did not hold off the command register" --timeout $(STUCK_RTL_TIMEOUT) --out $(UNCORR_BUILD)/mutant

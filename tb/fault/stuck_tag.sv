@@ -44,10 +44,55 @@ module stuck_tag_fault;
   int uncorrectable [2];
   int retried [2];
 
+  // A WORD HELD FROM THE START
+  // With +held_way (and +held_bank, +held_set) the word of that way is held from the
+  // first clock edge, whatever line the way holds, for cases that name no line. Its
+  // set's error reports are counted and printed at the end of the run.
+  int fixed_bank;
+  int fixed_way;
+  int fixed_set;
+  int fixed_corrected;
+  int fixed_uncorrectable;
+
+  initial begin
+    fixed_bank = 0;
+    fixed_way = -1;
+    fixed_set = 0;
+    fixed_corrected = 0;
+    fixed_uncorrectable = 0;
+    void'($value$plusargs("held_bank=%d", fixed_bank));
+    void'($value$plusargs("held_way=%d", fixed_way));
+    void'($value$plusargs("held_set=%d", fixed_set));
+    if (fixed_way >= 0) begin
+      @(posedge bench.clk);
+      if (stuck_value < 0 || second_bit >= 0) begin
+        $display("FAULT ERROR: a word held from the start takes one bit at a fixed value");
+      end else begin
+        held_set[fixed_bank][fixed_way] = 5'(fixed_set);
+        held_mask[fixed_bank][fixed_way] = 46'b1 << stuck_bit;
+        held_bits[fixed_bank][fixed_way] = 46'(stuck_value[0]) << stuck_bit;
+        held[fixed_bank][fixed_way] = 1;
+        $display("FAULT HOLD bank %0d way %0d set %0d: bit %0d held at %0d from cycle %0d",
+          fixed_bank, fixed_way, fixed_set, stuck_bit, stuck_value, bench.cycle);
+      end
+    end
+  end
+
+  final begin
+    if (fixed_way >= 0) begin
+      $display("FAULT HELD WORD bank %0d way %0d set %0d: %0d corrected and %0d uncorrectable events of its set",
+        fixed_bank, fixed_way, fixed_set, fixed_corrected, fixed_uncorrectable);
+    end
+  end
+
   // Events of the word's bank while a slot is armed: the sequencer's error reports for
   // the word's set, and loads answered retry at the bank's pins.
   function automatic void note_bank(int bank, logic [1:0] error, logic [34:0] line, logic rsp_valid,
                                     logic [1:0] rsp_src, logic [2:0] rsp_status);
+    if (fixed_way >= 0 && bank == fixed_bank && line[4:0] == 5'(fixed_set)) begin
+      if (error[0] === 1'b1) fixed_corrected++;
+      if (error[1] === 1'b1) fixed_uncorrectable++;
+    end
     for (int slot = 0; slot < 2; slot++) begin
       if (armed[slot] && armed_way[slot] >= 0 && armed_bank[slot] == bank) begin
         if (line[4:0] == 5'(armed_set[slot])) begin
