@@ -91,7 +91,7 @@ signoff-bank: eco-bank $(HANDOFF_BANK_BUDGETS)
 	@mkdir -p build
 	flock build/.signoff.lock $(SIGNOFF) run $(BANK_SIGNOFF_CONFIG) -j $(BANK_SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
-signoff-top: eco-top $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
+signoff-top: eco-top eco-top-equiv $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
 	@mkdir -p build
 	flock build/.signoff.lock $(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 

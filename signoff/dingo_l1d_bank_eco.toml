@@ -1,35 +1,43 @@
 include = ["signoff/dingo_l1d.limits.toml", "signoff/dingo_l1d.bumps.toml", "signoff/dingo_l1d.common.toml"]
 
-# The top of release 1.2: the routed top of release 1.1, unchanged, with the bank of the
-# R4-1 ECO in all eight placements (flow/eco_bank.mk). The design holds the patched
-# bank RTL and bench. The top's own netlist is release 1.1's, since the bank is a box
-# in the top's synthesis.
+# The top of release 1.2: release 1.1's routed top with the ECO of the store port
+# (flow/dingo_l1d/eco_store_open.tcl) and the bank of release 1.2 in all eight placements
+# (flow/eco_bank.mk). The design holds the patched RTL and bench, and the top's netlist is
+# the patched RTL's own synthesis.
 design = "build/eco/dingo_l1d.json"
 
 [vars]
 final = "build/eco/dingo_l1d/final"
 
 [files]
-synth = "build/dingo_l1d/synth/dingo_l1d.v"
+synth = "build/eco/dingo_l1d_synth/synth/dingo_l1d.v"
 def = "$final/dingo_l1d.def"
 gds = "$final/dingo_l1d.gds"
 
-# The top's DEF is release 1.1's, byte for byte, and the frozen check refuses a start
-# that is the final layout itself. It starts from release 1.1's routed netlist, so the
-# ports, every cell and connection, the clock tree and the logic are compared.
+# Ports, pins, pin order, outline, clock tree and placement are kept: no start cell moves,
+# is resized or goes. The logic is not kept, since the store port's valid and ready are
+# gated.
 [frozen]
-start = "build/dingo_l1d/results/asap7/dingo_l1d/budget/6_final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
+start = "build/dingo_l1d/final_budget/dingo_l1d.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The trial on the same databases (record dingo_l1d-21) counted no cell added, removed
-# or resized; the netlist start has no wires, so no net is counted as rerouted.
+# The ECO's own targets, from the trial on release 1.1's routed top (record dingo_l1d-22):
+# 3 cells added, none moved or resized, 36 nets rerouted by the frozen check's count.
 [[goal]]
 figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
 
 # BANK
 [[macro]]

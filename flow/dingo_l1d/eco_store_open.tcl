@@ -101,6 +101,24 @@ if {$source ne "" && [is_port_buffer [$source getInst]] && [llength [$ready_net 
 utl::info FLW 242 "reload flop [[lindex $flops 0] getName], valid [$valid_net getName], ready [$ready_net getName]"
 
 # CELLS
+# The repair kept some cells under dont_touch. A pin of such a cell is moved with the
+# mark lifted, and the mark is set again.
+proc move_pin {term net} {
+    set inst ""
+    if {[$term getTypeName] eq "dbITerm"} {
+        set inst [$term getInst]
+    }
+    set held [expr {$inst ne "" && [$inst isDoNotTouch]}]
+    if {$held} {
+        $inst setDoNotTouch 0
+    }
+    $term disconnect
+    $term connect $net
+    if {$held} {
+        $inst setDoNotTouch 1
+    }
+}
+
 set new_insts {}
 set touched [list $valid_net $ready_net $reload_qn]
 
@@ -127,8 +145,7 @@ set inverter [eco_cell eco_store_open_inv INVx2_ASAP7_75t_R]
 set valid_gate [eco_cell eco_store_valid_and AND2x2_ASAP7_75t_R]
 foreach iterm [$valid_net getITerms] {
     if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $valid_gated
+        move_pin $iterm $valid_gated
     }
 }
 [$valid_gate findITerm A] connect $valid_net
@@ -136,8 +153,7 @@ foreach iterm [$valid_net getITerms] {
 [$valid_gate findITerm Y] connect $valid_gated
 
 set ready_gate [eco_cell eco_store_ready_and AND2x2_ASAP7_75t_R]
-$ready_sink disconnect
-$ready_sink connect $ready_gated
+move_pin $ready_sink $ready_gated
 [$ready_gate findITerm A] connect $ready_net
 [$ready_gate findITerm B] connect $open_net
 [$ready_gate findITerm Y] connect $ready_gated
@@ -204,13 +220,19 @@ set eco_nets [dict create]
 foreach net [list $open_net $valid_gated $ready_gated] {
     dict set eco_nets [$net getName] 1
 }
+set held_nets {}
 foreach net [$block getNets] {
-    if {![dict exists $eco_nets [$net getName]]} {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+    } elseif {![dict exists $eco_nets [$net getName]]} {
         $net setDoNotTouch 1
     }
 }
+set held_insts {}
 foreach inst [$block getInsts] {
-    if {[dict exists $original [$inst getName]]} {
+    if {[$inst isDoNotTouch]} {
+        lappend held_insts $inst
+    } elseif {[dict exists $original [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -220,6 +242,12 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $held_insts {
+    $inst setDoNotTouch 1
 }
 legalize_new
 check_placement -verbose
