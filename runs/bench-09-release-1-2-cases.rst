@@ -200,12 +200,19 @@ that passes under ``--expect-fail``.
 Open points
 -----------
 
-* ``reset_loads``, ``uncorr_dirty``, ``scrub_uncorr``, ``scrub_again`` and
-  ``select_alias`` are in the patched design's list of bench runs
-  (``eco/reset_loads-design.patch``, ``eco/tag_scrub-design.patch``), so ``make
-  bench-sim`` and the sign-off bench run them; the two held-word runs need the fault
-  harness and run only in ``make cases-release`` and ``make cases-rtl``, which are in
-  CI.
+* The sign-off command takes at most 12 bench runs, so ``uncorr_dirty``,
+  ``scrub_uncorr``, ``scrub_again``, ``select_alias`` and ``reset_loads`` also run, in
+  that order, inside the ``uncorr`` run (``eco/tag_scrub_run-bench.patch``). Before each
+  the bench waits for quiet, resets the core and checks that STATUS, CTRL, SWAR, CWAR and
+  ECC_INJECT are at their reset values; a copy without the STATUS clear and one with
+  ECC_INJECT left set both failed. Combined, the run passes on the patched copy (33,466
+  cycles) and fails on release 1.0 (104 errors; with the print limit raised, all 13
+  reasons that the judge lists for the five cases appear after their markers). In the
+  combined run the scrub cases use banks 2 to 6 instead of 0 to 2. The two held-word runs
+  need the fault harness and run only in ``make cases-release`` and ``make cases-rtl``,
+  which are in CI.
+* On a broken design the ``uncorr`` run's own failures fill the bench's 40 printed
+  errors, and later cases show only in the error count.
 * A load in the first cycle after a core reset is answered from edge 8 after its accept
   (edge 7 in the second cycle), alone and in both releases, two edges later than a load
   without bank conflict otherwise. The specification gives no figure for it, so
@@ -237,6 +244,6 @@ cycles after the release. On the patched RTL the store is taken 46 to 47 cycles 
 release with ``apb_pclk`` running. With the RTL patch left out, all 12 runs of ``make
 bench-sim`` failed ("st_req_ready rose 2 cycles after rst_n rose, with the load readies,
 before the reload could land"); a copy that opened 20 cycles late and one that never
-opened failed too. ``make bench-sim`` (17 runs), ``make cases-release``, ``make
+opened failed too. ``make bench-sim`` (12 runs), ``make cases-release``, ``make
 cases-rtl``, ``make stuck-rtl`` and ``make uncorr-rtl`` pass on the patched copy, and the
 sign-off command's bench check passed 16 of 16 items.
