@@ -68,7 +68,7 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 
 # CONTINUOUS INTEGRATION
 ci: lock pytest bench mutants bank-place-check bank-equiv bank-equiv-placed floorplan-check early-bank bank-abstract early-top-synth \
-  latency-check stuck-rtl stuck-mutant eco-bank-equiv eco-top-synth uncorr-release uncorr-rtl uncorr-mutant \
+  latency-check stuck-rtl stuck-mutant eco-bank-equiv eco-bank-place eco-top-synth uncorr-release uncorr-rtl uncorr-mutant \
   cases-release cases-rtl
 
 # SIGN-OFF OF EVERY LEVEL
@@ -97,7 +97,8 @@ signoff-top: eco-top eco-top-equiv $(HANDOFF_TOP)/dingo_l1d.south_pins.txt
 
 # The project's own checks of what the sign-off command does not measure. They read the
 # routed levels and both sign-off reports, so they follow the two runs.
-OWN_CHECKS := floorplan-check top-floorplan-check scan-shift-bank scan-shift-top \
+BANK_FLOORPLAN_CHECK ?= floorplan-check
+OWN_CHECKS := $(BANK_FLOORPLAN_CHECK) top-floorplan-check scan-shift-bank scan-shift-top \
   reset-x reset-x-bank reset-x-top-netlist slvt-check ir-split-check latency-check flat-timing flat-report \
   stuck-rtl stuck-netlist uncorr-rtl uncorr-netlist
 

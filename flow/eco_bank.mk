@@ -1,7 +1,8 @@
-# Included by the root Makefile after flow/eco.mk. Release 1.2 changes the bank's function
-# for review finding R4-1 as an ECO on release 1.0's routed bank. rtl/, the flow and the
-# constraints stay those of release 1.0, and the patches in eco/ are applied to a copy.
-# The top of release 1.1 takes the new bank in all eight placements.
+# Included by the root Makefile after flow/eco.mk. Release 1.2 mends six defects of the
+# cache. rtl/, the flow and the constraints stay those of release 1.0, and the patches in
+# eco/ are applied to a copy. The bank is laid out again from the patched copy, and
+# release 1.1's routed top takes an ECO of the store port and the new bank in all eight
+# placements.
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
@@ -17,7 +18,7 @@ define eco_stamp
 	  if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 endef
 
-.PHONY: eco-src eco-bank-synth eco-bank-equiv eco-bank-splice-equiv eco-bank-layout eco-bank eco-bank-abstract eco-top eco-top-synth \
+.PHONY: eco-src eco-bank-synth eco-bank-equiv eco-bank-place eco-floorplan-check eco-bank-layout eco-bank eco-bank-abstract eco-top eco-top-synth \
   eco-top-equiv
 
 # PATCHED SOURCES
@@ -62,129 +63,53 @@ $(ECO_BANK_NETLIST): $(ECO_STAMPS)/bank_synth.hash
 
 eco-bank-synth: $(ECO_BANK_NETLIST)
 
-# THE ECO LOGIC
-# eco/r4_1_delta.sv holds what the ECO puts in front of the registers whose next state
-# the patch changes, written from release 1.0's register outputs and old D inputs.
-ECO_DELTA := $(ECO_BANK_BUILD)/delta/l1d_bank_eco_r4_1.v
-ECO_DELTA_SOURCES := rtl/l1d_pkg.sv eco/r4_1_delta.sv
-
-$(ECO_STAMPS)/delta.hash: FORCE
-	$(call eco_stamp,$@,$(ECO_DELTA_SOURCES) eco/r4_1_delta.sdc $(TOOLS_DIR)/synth.tcl,$(FLOW_THREADS))
-
-$(ECO_DELTA): $(ECO_STAMPS)/delta.hash
-	@mkdir -p $(dir $@) $(ECO_BANK_BUILD)/logs
-	DESIGN_NAME=l1d_bank_eco_r4_1 SYNTH_RTL_FILES="$(ECO_DELTA_SOURCES)" SYNTH_SDC=eco/r4_1_delta.sdc \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS_DIR=$(ECO_BANK_BUILD)/delta/reports \
-	$(SYNTH_RUN) > $(ECO_BANK_BUILD)/logs/delta.log 2>&1 || { tail -20 $(ECO_BANK_BUILD)/logs/delta.log; exit 1; }
-
-# $(call eco_splice,NETLIST,OPTIONS): the ECO logic in front of the patched registers
-ECO_SPLICE_INPUTS := $(ECO_DELTA) eco/r4_1_points.txt flow/scripts/eco_splice.py flow/scripts/eco_netlist.py
-define eco_splice
-	$(PYTHON) flow/scripts/eco_splice.py --netlist $(1) --top l1d_bank --delta $(ECO_DELTA) \
-	  --delta-top l1d_bank_eco_r4_1 --points eco/r4_1_points.txt --prefix eco_r4_1 $(2)
-endef
-
 # EQUIVALENCE
-# Two proofs. The patched netlist against the patched RTL, as for every synthesis.
-# Release 1.0's own netlist with the ECO logic spliced in against the patched RTL, which
-# shows that the logic left unchanged is release 1.0's and that the ECO logic makes up
-# the difference, since the splice changes only the D inputs of the listed registers.
+# The patched netlist against the patched RTL, as for every synthesis.
 $(ECO_BANK_BUILD)/equiv/passed: $(ECO_BANK_NETLIST)
 	@rm -f $@
 	$(EQUIV_RUN) l1d_bank $< $(ECO_BANK_BUILD)/synth_stages $(ECO_BANK_BUILD)/equiv $(ECO_BANK_RTL_FILES) \
 	  > $(ECO_BANK_BUILD)/logs/equiv.log 2>&1 || { tail -5 $(ECO_BANK_BUILD)/logs/equiv.log; exit 1; }
 	grep -h "Verdict" $(ECO_BANK_BUILD)/logs/equiv.log | tee $@
 
-# Release 1.0's synthesized netlist, copied without the record of its sources, which
-# names release 1.0's files and would stop the proofs against the patched ones.
-ECO_RELEASE_NETLIST := $(ECO_BANK_BUILD)/release/l1d_bank.v
-
-$(ECO_RELEASE_NETLIST): $(BANK_RESULTS)/1_2_yosys.v
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(ECO_BANK_BUILD)/spliced/l1d_bank.v: $(ECO_RELEASE_NETLIST) $(ECO_SPLICE_INPUTS)
-	@mkdir -p $(dir $@)
-	$(call eco_splice,$<,--out-netlist $@ --report $(ECO_BANK_BUILD)/spliced/splice.txt)
-
-$(ECO_BANK_BUILD)/equiv_spliced/passed: $(ECO_BANK_BUILD)/spliced/l1d_bank.v $(ECO_SRC)/design.json
-	@rm -f $@
-	$(EQUIV_RUN) l1d_bank $< $(BANK_BUILD)/synth_stages $(ECO_BANK_BUILD)/equiv_spliced $(ECO_BANK_RTL_FILES) \
-	  > $(ECO_BANK_BUILD)/logs/equiv_spliced.log 2>&1 || { tail -5 $(ECO_BANK_BUILD)/logs/equiv_spliced.log; exit 1; }
-	grep -h "Verdict" $(ECO_BANK_BUILD)/logs/equiv_spliced.log | tee $@
-
 eco-bank-equiv: $(ECO_BANK_BUILD)/equiv/passed
 
-# The layout stage below takes the spliced netlist, so its proof comes first there.
-eco-bank-splice-equiv: $(ECO_BANK_BUILD)/equiv_spliced/passed
+# BANK OF RELEASE 1.2
+# The mends add 273 flops and about 2,400 cells of logic, more than release 1.0's routed
+# bank takes as an ECO (record l1d_bank-10), so the bank is laid out again by its own
+# flow from the patched RTL, in a build folder of its own. The floorplan, pin, macro and
+# grid scripts are release 1.0's, so the outline, pins and pin order are kept, which the
+# bank's sign-off compares with release 1.0's layout. The flow's own proofs of the
+# synthesized and placed netlists run on the way.
+RELEASE_BANK_BUILD := build/l1d_bank_12
+RELEASE_BANK_MAKE = $(MAKE) --no-print-directory BANK_BUILD=$(RELEASE_BANK_BUILD) BANK_RTL_FILES="$(ECO_BANK_RTL_FILES)"
+ECO_BANK_RESULTS := $(RELEASE_BANK_BUILD)/results/asap7/l1d_bank/base
+ECO_BANK_FINAL := $(RELEASE_BANK_BUILD)/final
+ECO_BANK_VIEWS := $(RELEASE_BANK_BUILD)/abstract
 
-# LAYOUT
-# A stage of its own on release 1.0's final bank, in the flow's variant "eco": the ECO
-# logic is spliced into the routed netlist, placed beside what it joins with every start
-# cell locked, sized and buffered on its own nets, and its nets routed again; then fill,
-# the final report and the GDS.
-ECO_BANK_RESULTS := $(BANK_BUILD)/results/asap7/l1d_bank/eco
-ECO_BANK_REPORTS := $(BANK_BUILD)/reports/asap7/l1d_bank/eco
-ECO_BANK_LOGS := $(BANK_BUILD)/logs/asap7/l1d_bank/eco
-ECO_BANK_SETUP_MARGIN := 60
+# The folder's own rules decide what is stale, so the recursion always runs and leaves
+# the files untouched when nothing changed. Inside the recursion these names are the
+# bank flow's own targets.
+ifneq ($(BANK_BUILD),$(RELEASE_BANK_BUILD))
+$(ECO_BANK_FINAL)/l1d_bank.gds: $(ECO_SRC)/design.json FORCE
+	$(RELEASE_BANK_MAKE) bank-final bank-equiv bank-equiv-placed
 
-$(ECO_BANK_BUILD)/layout/splice.tcl: $(BANK_RESULTS)/6_final.gds $(ECO_SPLICE_INPUTS) $(ECO_BANK_BUILD)/equiv_spliced/passed
-	@mkdir -p $(dir $@)
-	$(call eco_splice,$(BANK_RESULTS)/6_final.v,--out-tcl $@ --report $(ECO_BANK_BUILD)/layout/splice.txt)
-
-$(ECO_BANK_RESULTS)/6_1_fill.odb: $(ECO_BANK_BUILD)/layout/splice.tcl flow/l1d_bank/eco_splice.tcl
-	@mkdir -p $(ECO_BANK_RESULTS) $(ECO_BANK_REPORTS) $(ECO_BANK_LOGS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
-	ECO_SOURCE_DB=$(BANK_RESULTS)/6_final.odb ECO_SPLICE_TCL=$< ECO_SDC=constraints/l1d_bank.flow.sdc \
-	ECO_DONT_USE="$(BANK_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_BANK_SETUP_MARGIN) ECO_DRC=$(ECO_BANK_REPORTS)/eco_drc.rpt \
-	ECO_OUT_DB=$@.tmp $(PNR_RUN) flow/l1d_bank/eco_splice.tcl > $(ECO_BANK_LOGS)/6_0_eco.log 2>&1 \
-	  || { tail -5 $(ECO_BANK_LOGS)/6_0_eco.log; exit 1; }
-	grep -h "FLW-020[5789]\|Number of violations" $(ECO_BANK_LOGS)/6_0_eco.log | tail -5
-	cp $(BANK_RESULTS)/6_1_fill.sdc $(ECO_BANK_RESULTS)/6_1_fill.sdc
-	mv $@.tmp $@
-
-$(ECO_BANK_RESULTS)/6_final.gds: $(ECO_BANK_RESULTS)/6_1_fill.odb
-	$(BANK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-
-ECO_BANK_FINAL := $(BANK_BUILD)/final_eco
-
-$(ECO_BANK_FINAL)/l1d_bank.gds: $(ECO_BANK_RESULTS)/6_final.gds flow/scripts/routed_report.tcl flow/scripts/clock_report.tcl
-	@mkdir -p $(ECO_BANK_FINAL)
-	cp $(ECO_BANK_RESULTS)/6_final.def $(ECO_BANK_FINAL)/l1d_bank.def
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_DB=$(ECO_BANK_RESULTS)/6_final.odb \
-	LEVEL_SDC=constraints/l1d_bank.flow.sdc LEVEL_REPORTS=$(ECO_BANK_REPORTS)/final \
-	LEVEL_SPEF=$(ECO_BANK_RESULTS)/6_final.spef \
-	$(PNR_RUN) flow/scripts/routed_report.tcl > $(ECO_BANK_LOGS)/6_3_routed_report.log 2>&1 \
-	  || { tail -5 $(ECO_BANK_LOGS)/6_3_routed_report.log; exit 1; }
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_DB=$(ECO_BANK_RESULTS)/6_final.odb \
-	LEVEL_SDC=constraints/l1d_bank.flow.sdc LEVEL_REPORTS=$(ECO_BANK_REPORTS)/final \
-	LEVEL_SPEF=$(ECO_BANK_RESULTS)/6_final.spef \
-	$(PNR_RUN) flow/scripts/clock_report.tcl > $(ECO_BANK_LOGS)/6_4_clock_report.log 2>&1 \
-	  || { tail -5 $(ECO_BANK_LOGS)/6_4_clock_report.log; exit 1; }
-	cp $< $@
-	head -8 $(ECO_BANK_REPORTS)/final/routed_timing.rpt
+$(ECO_BANK_VIEWS)/l1d_bank.lef: $(ECO_BANK_FINAL)/l1d_bank.gds FORCE
+	$(RELEASE_BANK_MAKE) bank-abstract
+endif
 
 eco-bank-layout: $(ECO_BANK_FINAL)/l1d_bank.gds
-
-# VIEWS
-# The abstract and each corner's Liberty of the bank with the ECO, each corner in a
-# session of its own, as for release 1.0.
-ECO_BANK_VIEWS := $(BANK_BUILD)/abstract_eco
-
-$(ECO_BANK_VIEWS)/l1d_bank.lef: $(ECO_BANK_FINAL)/l1d_bank.gds $(BANK_SDC_FILES) flow/scripts/write_views.tcl
-	@mkdir -p $(ECO_BANK_VIEWS)
-	for corner in $(BANK_VIEW_CORNERS); do \
-	  DESIGN_NAME=l1d_bank PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner \
-	  VIEW_DB=$(ECO_BANK_RESULTS)/6_final.odb VIEW_TREE_BUILT=1 VIEW_SDC=constraints/l1d_bank.flow.sdc \
-	  VIEW_SPEF=$(ECO_BANK_RESULTS)/6_final.spef \
-	  VIEW_DIR=$(ECO_BANK_VIEWS) $(PNR_RUN) flow/scripts/write_views.tcl > $(ECO_BANK_LOGS)/views_$$corner.log 2>&1 \
-	    || { tail -5 $(ECO_BANK_LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	echo "6_final.odb" > $(ECO_BANK_VIEWS)/source.txt
 
 eco-bank-abstract: $(ECO_BANK_VIEWS)/l1d_bank.lef
 
 eco-bank: eco-bank-equiv eco-bank-layout eco-bank-abstract
+
+# CI places this bank, proves its synthesized and placed netlists and checks its
+# floorplan, as it does release 1.0's.
+eco-bank-place: $(ECO_SRC)/design.json
+	$(RELEASE_BANK_MAKE) bank-place-check bank-equiv bank-equiv-placed floorplan-check
+
+eco-floorplan-check: $(ECO_SRC)/design.json
+	$(RELEASE_BANK_MAKE) floorplan-check
 
 # TOP WITH THE NEW BANK
 # Release 1.1's routed top takes the ECO of the store port (flow/dingo_l1d/eco_store_open.tcl)
@@ -251,9 +176,11 @@ eco-top-equiv: $(ECO_TOP_WORK)/equiv/passed
 
 # RELEASE 1.2
 # Sign-off, the project's own checks and the hand-off read the levels of release 1.2:
-# the bank with the ECO, and release 1.1's top with that bank. Release 1.0's and 1.1's
-# configurations stay as they were and can still be run by name.
+# the bank laid out from the patched copy, and release 1.1's top with its ECO and that
+# bank. Release 1.0's and 1.1's configurations stay as they were and can still be run by
+# name.
 BANK_SIGNOFF_CONFIG := signoff/l1d_bank_eco.toml
+BANK_FLOORPLAN_CHECK := eco-floorplan-check
 TOP_SIGNOFF_CONFIG := signoff/dingo_l1d_bank_eco.toml
 TOP_HANDOFF := $(ECO_TOP_RESULTS)
 ECO_BANK_SIGNOFF := build/signoff/l1d_bank_eco

@@ -42,7 +42,7 @@ max = 50
 # BANK
 [[macro]]
 name = "l1d_bank"
-lef = "build/l1d_bank/abstract_eco/l1d_bank.lef"
-gds = "build/l1d_bank/final_eco/l1d_bank.gds"
-lib = { slow = "build/l1d_bank/abstract_eco/l1d_bank_slow.lib", fast = "build/l1d_bank/abstract_eco/l1d_bank_fast.lib", typical = "build/l1d_bank/abstract_eco/l1d_bank_typical.lib" }
+lef = "build/l1d_bank_12/abstract/l1d_bank.lef"
+gds = "build/l1d_bank_12/final/l1d_bank.gds"
+lib = { slow = "build/l1d_bank_12/abstract/l1d_bank_slow.lib", fast = "build/l1d_bank_12/abstract/l1d_bank_fast.lib", typical = "build/l1d_bank_12/abstract/l1d_bank_typical.lib" }
 report = "build/signoff/l1d_bank_eco/report.json"

@@ -1,36 +1,30 @@
 include = ["signoff/l1d_bank.limits.toml", "signoff/l1d_bank.common.toml"]
 
-# The bank of release 1.2: release 1.0's routed bank with the functional ECO for review
-# finding R4-1 (flow/eco_bank.mk). The design is the patched copy of the RTL and bench,
-# and equivalence compares the layout with the patched RTL's own synthesis.
+# The bank of release 1.2, laid out by the bank's flow from the patched copy of the RTL
+# (flow/eco_bank.mk), with release 1.0's floorplan, pin, macro and grid scripts. The
+# design is the patched copy of the RTL and bench.
 design = "build/eco/l1d_bank.json"
 
 [files]
-synth = "build/eco/l1d_bank/synth/l1d_bank.v"
-def = "build/l1d_bank/final_eco/l1d_bank.def"
-gds = "build/l1d_bank/final_eco/l1d_bank.gds"
+synth = "build/l1d_bank_12/synth/l1d_bank.v"
+def = "build/l1d_bank_12/final/l1d_bank.def"
+gds = "build/l1d_bank_12/final/l1d_bank.gds"
 
-# Ports, pins, pin order, outline, clock tree and placement are kept: no start cell moves,
-# is resized or goes. The logic is not kept, since the ECO changes the next state of 39
-# registers.
+# The outline, ports, pins and their order are release 1.0's, which the top's eight
+# placements and the bank budget rest on. Placement, clock tree and logic are new.
 [frozen]
 start = "build/l1d_bank/final/l1d_bank.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# The ECO's own targets, set before its whole runs from the trial on the same databases
-# (record l1d_bank-09): 339 cells added, 0 moved, 823 nets rerouted by the frozen check's
-# count, which includes the nets whose wires the router moved to make way.
+# Goals from the trial on the same databases (record l1d_bank-11), where the frozen check
+# counted 4,460 cells added and 3,275 removed against release 1.0's bank.
 [[goal]]
 figure = "cells_added"
-max = 360
+max = 4600
 
 [[goal]]
-figure = "nets_rerouted"
-max = 900
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "cells_removed"
+max = 3400
 
 # HAND-OFF FILES
 [[rebuilt]]
