@@ -49,6 +49,14 @@ CASES = {
         r"the same line: load sent again after the second scrub: status [12], expected 0",
         r"an S copy made in a scrubbed way: commit of ctx 0: status 4, expected 0"]),
     "select_alias": Case("select_alias", [r"a_select_onehot"]),
+    "retired_pair": Case("retired_pair", [
+        r"stuck S copy: creation beside the retired way: 0 line\(s\) left the cache, expected 1"]),
+    "retired_set": Case("retired_set", [
+        r"retired ways: speculative store of ctx 0 with every way of a copy retired: status \d, expected 5",
+        r"retired ways: load after a fill into a set with every way retired: status 0, expected 1"]),
+    "retired_s_ways": Case("retired_s_ways", [
+        r"stuck S copies of ctx 2 in set 2: speculative store with both s-ways retired: status \d, expected 5",
+        r"stuck S copies of ctx 2 in set 10: speculative store with both s-ways retired: status \d, expected 5"]),
     "reset_loads": Case("reset_loads", [
         r"cycle 1 after a core reset, apb_pclk running, beside a store of its bank: load answered from edge \d+ after",
         r"cycle 2 after a core reset, apb_pclk running, beside a store of its bank: load answered from edge \d+ after",
