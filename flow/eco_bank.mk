@@ -112,7 +112,7 @@ eco-floorplan-check: $(ECO_SRC)/design.json
 	$(RELEASE_BANK_MAKE) floorplan-check
 
 # TOP WITH THE NEW BANK
-# Release 1.1's routed top takes the ECO of the store port (flow/dingo_l1d/eco_store_open.tcl)
+# Release 1.1's routed top takes the ECO of the store port (flow/dingo_l1d/eco_release_1_2.tcl)
 # and is streamed with the new bank's GDS in every placement, in a flow folder of its own.
 # It stays outside the top's build folder, whose rules pin the top's thread count for
 # everything that they depend on, and with it the bank's stamps.
@@ -122,14 +122,14 @@ ECO_TOP_REPORTS := $(ECO_TOP_WORK)/reports/asap7/dingo_l1d/bank_eco
 ECO_TOP_LOGS := $(ECO_TOP_WORK)/logs/asap7/dingo_l1d/bank_eco
 ECO_TOP_FINAL := $(ECO_TOP_WORK)/final
 
-$(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_BUDGET_FINAL)/dingo_l1d.gds $(ECO_BANK_VIEWS)/l1d_bank.lef flow/dingo_l1d/eco_store_open.tcl
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_BUDGET_FINAL)/dingo_l1d.gds $(ECO_BANK_VIEWS)/l1d_bank.lef flow/dingo_l1d/eco_release_1_2.tcl
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS) $(ECO_TOP_LOGS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BANK_LEF=$(ECO_BANK_VIEWS)/l1d_bank.lef \
 	BANK_SLOW=$(ECO_BANK_VIEWS)/l1d_bank_slow.lib DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(TOP_FILL_CELLS)" \
 	ECO_SOURCE_DB=$(TOP_BUDGET_RESULTS)/6_1_fill.odb ECO_SDC=constraints/dingo_l1d.func.sdc \
 	ECO_RESULTS=$(ECO_TOP_RESULTS) ECO_REPORTS=$(ECO_TOP_REPORTS) \
-	$(PNR_RUN) flow/dingo_l1d/eco_store_open.tcl > $(ECO_TOP_LOGS)/6_0_eco.log 2>&1 \
+	$(PNR_RUN) flow/dingo_l1d/eco_release_1_2.tcl > $(ECO_TOP_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -5 $(ECO_TOP_LOGS)/6_0_eco.log; exit 1; }
 	grep -h "FLW-024[0-5]\|Number of violations" $(ECO_TOP_LOGS)/6_0_eco.log | tail -8
 	cp $(TOP_BUDGET_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc

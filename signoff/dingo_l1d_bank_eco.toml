@@ -1,7 +1,8 @@
 include = ["signoff/dingo_l1d.limits.toml", "signoff/dingo_l1d.bumps.toml", "signoff/dingo_l1d.common.toml"]
 
-# The top of release 1.2: release 1.1's routed top with the ECO of the store port
-# (flow/dingo_l1d/eco_store_open.tcl) and the bank of release 1.2 in all eight placements
+# The top of release 1.2: release 1.1's routed top with its ECO for the store port and
+# the new bank's pins (flow/dingo_l1d/eco_release_1_2.tcl) and the bank of release 1.2 in
+# all eight placements
 # (flow/eco_bank.mk). The design holds the patched RTL and bench, and the top's netlist is
 # the patched RTL's own synthesis.
 design = "build/eco/dingo_l1d.json"
@@ -16,16 +17,17 @@ gds = "$final/dingo_l1d.gds"
 
 # Ports, pins, pin order, outline, clock tree and placement are kept: no start cell moves,
 # is resized or goes. The logic is not kept, since the store port's valid and ready are
-# gated.
+# gated and eleven bank pins get a buffer.
 [frozen]
 start = "build/dingo_l1d/final_budget/dingo_l1d.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The ECO's own targets, from the trial on release 1.1's routed top (record dingo_l1d-22):
-# 3 cells added, none moved or resized, 36 nets rerouted by the frozen check's count.
+# The ECO's own targets, from the trial on release 1.1's routed top with release 1.2's
+# bank (record dingo_l1d-22): 14 cells added, none moved or resized, 46 nets rerouted by
+# the frozen check's count.
 [[goal]]
 figure = "cells_added"
-max = 3
+max = 14
 
 [[goal]]
 figure = "cells_moved"
@@ -37,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 60
 
 # BANK
 [[macro]]

@@ -1,7 +1,9 @@
-# FUNCTIONAL ECO: THE STORE PORT OPENS AFTER THE RELOAD
+# RELEASE 1.2 ON RELEASE 1.1'S ROUTED TOP
 # After a core reset the store port's valid and ready are gated with the gang control's
-# reload flop (alloc_loaded), as in the patched RTL. One inverter and two AND gates are
-# added beside the cells that they join. No start cell moves or is resized.
+# reload flop (alloc_loaded), as in the patched RTL: one inverter and two AND gates
+# beside the cells that they join. Release 1.2's bank loads some of its pins more than
+# release 1.0's did, and those pins get a buffer next to them. No start cell moves or is
+# resized.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -52,7 +54,7 @@ proc only_load {net} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+    if {[llength $loads] == 1} {
         return [lindex $loads 0]
     }
     return ""
@@ -157,6 +159,78 @@ move_pin $ready_sink $ready_gated
 [$ready_gate findITerm A] connect $ready_net
 [$ready_gate findITerm B] connect $open_net
 [$ready_gate findITerm Y] connect $ready_gated
+global_connect
+
+# BANK PIN BUFFERS
+# Release 1.2's bank reaches some input pins through a longer wire to its input buffer
+# (gang_ctx[1] takes 16.6 fF, against 2.2 fF in release 1.0's bank), and some of its
+# outputs see the top's long wires. Every bank pin whose slew reads over 85% of its limit
+# on the router's extraction, which reads these nets about 15% short of the sign-off
+# parasitics, gets a BUFx4 next to it, so the pin drives or is driven over a short wire.
+# An input's limit is the bank's own, from its Liberty view; an output's is the top's.
+read_sdc $::env(ECO_SDC)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
+set liberty [open $::env(BANK_SLOW)]
+set limits [dict create]
+foreach {match name limit} [regexp -all -inline {pin\("([^"]+)"\)\s*\{[^\}]*?max_transition\s*:\s*([0-9.]+)} [read $liberty]] {
+    dict set limits $name $limit
+}
+close $liberty
+set top_limit 320.0
+set bank_pins {}
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne "l1d_bank"} {
+        continue
+    }
+    foreach iterm [$bank getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set term [[$iterm getMTerm] getName]
+        set limit $top_limit
+        if {[$iterm isInputSignal] && [dict exists $limits $term]} {
+            set limit [dict get $limits $term]
+        }
+        set slew [get_property [get_pins "[$bank getName]/$term"] slew_max]
+        if {$slew > 0.85 * $limit} {
+            lappend bank_pins "[$bank getName]/$term"
+        }
+    }
+}
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set index 0
+foreach pin_name [lsort -unique $bank_pins] {
+    regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name
+    set bank [$block findInst $inst_name]
+    set pin [$bank findITerm $term_name]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_bank_pin_$index"]
+    set side [odb::dbNet_create $block "eco_bank_pin_${index}_net"]
+    lappend new_insts $buffer
+    if {[$pin isInputSignal]} {
+        move_pin $pin $side
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $side
+    } else {
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $pin && [$iterm isInputSignal]} {
+                move_pin $iterm $side
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            move_pin $bterm $side
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $side
+    }
+    lappend touched $net $side
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x [expr {$y - 2 * [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 246 "$pin_name gets a buffer"
+    incr index
+}
+utl::info FLW 247 "$index bank pins buffered"
 global_connect
 
 # PLACEMENT
