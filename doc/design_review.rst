@@ -359,11 +359,12 @@ those of ``make model`` in the *Protocol models*, section Results.
        (*Interface specification*, section Load, as of release 1.1), so the context's
        commit can still be answered done with its S data gone.
      - high
-     - Fixed in release 1.2 by a functional ECO of the bank (``eco/r4_1-rtl.patch``,
-       record l1d_bank-09). The set is read a second time, and a way still S or C at
-       that read alerts its owner, whose other pairs in the set end as a restore; the
-       busy wait holds off the command register until the alert has been taken. Readers
-       of a lost way are alerted too. First rated medium; wrong data makes it high.
+     - Fixed in release 1.2 (``eco/r4_1-rtl.patch``; the bank is laid out again from
+       the patched RTL, record l1d_bank-11). The set is read a second time, and a way
+       still S or C at that read alerts its owner, whose other pairs in the set end as a
+       restore; the busy wait holds off the command register until the alert has been
+       taken. Readers of a lost way are alerted too. First rated medium; wrong data makes
+       it high.
      - fault sweep with two stuck bits of one word (``make uncorr-release``,
        ``uncorr-release-netlist``, ``uncorr-rtl``, ``uncorr-netlist``); test=uncorr
      - on release 1.0, 119 of 212 points fail, 77 of them R4-1, on the RTL and on the

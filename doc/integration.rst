@@ -8,32 +8,37 @@ the west edge. The ports, registers and ordering rules are in the *Interface
 specification*, and the structure and budgets in the *Design plan*.
 
 The figures below come from release 1.2, unless a figure names another run: ``make
-signoff`` from a clean checkout rebuilt releases 1.0 and 1.1, applied the bank's
-functional ECO and signed off both levels of release 1.2 (record release-03). Release
-1.2 keeps release 1.1's top layout as it is, so the top's own figures are release
-1.1's (record release-02) wherever they do not depend on the bank.
+signoff`` from a clean checkout rebuilt releases 1.0 and 1.1, laid out release 1.2's
+bank, applied the top's ECO and signed off both levels (record release-04).
 
 Changes in release 1.2
 ----------------------
 
-Release 1.2 changes the bank's function for review finding R4-1 (*Design review*) by
-an ECO on release 1.0's routed bank (record l1d_bank-09):
+Release 1.2 mends six defects of the cache (*Interface specification*, sections Load,
+Fill, Store, Resets; records bench-06, bench-09):
 
-* An uncorrectable tag word now alerts the context that owns a lost S or C way, and the
-  context's other pairs in that set end as a restore, so its next commit fails; readers
-  of a lost way are alerted too (*Interface specification*, section Load). Software sees
-  the error in ``STATUS.UNCORR`` and ``ERR_ADDR`` as before, and now also a failed commit
-  or an alert on ``spec_``. An uncorrectable set is read twice, so a request that meets
-  the bank during that sequence is retried for three cycles longer than in release 1.0.
-* The bank's LEF abstract is unchanged byte for byte: pins, outline, obstructions and
-  supply pins. The Liberty views are written again from the ECO's layout, one corner a
-  session. The functional delays of the bank budget are unchanged; the budget is now one
-file for each mode.
-* The bank's GDS and netlist hold 339 new cells (``eco_r4_1.*``: the ECO logic and three
-  buffers); no other cell moved, was resized or went, and the clock tree and scan
-  chains are release 1.0's.
-* The top's DEF is release 1.1's byte for byte. Its GDS is streamed again with the new
-  bank in all eight placements, and its views are built again from that database.
+* An uncorrectable tag word in an S or C member of a pair alerts the owner and ends the
+  owner's pairs in the set as a restore, so its next commit fails; readers of a lost way
+  are alerted too (review finding R4-1). An uncorrectable set is read twice, so a request
+  that meets the bank during that sequence is retried for three cycles longer.
+* A scrubbed word that reads back uncorrectable is a stuck word: its line leaves with the
+  corrected tag, written back if dirty, and ``STATUS.UNCORR`` and ``ERR_ADDR`` report it.
+* A stuck word retires its way until the next core reset. Fills and version creations
+  avoid it; a fill into a set with every way retired is dropped, and a store whose copy
+  needs a kind with every way retired is answered error (5).
+* A later correctable error in a scrubbed way is scrubbed again instead of being taken as
+  stuck.
+* After a core reset ``st_req_ready`` stays low until the reload of the configuration has
+  landed (within 50 core cycles of the release with ``apb_pclk`` running), and loads are
+  sent at once.
+
+The bank is laid out again from the patched RTL by release 1.0's flow and scripts (record
+l1d_bank-11). Its LEF abstract equals release 1.0's byte for byte: outline, pins,
+obstructions and supply pins. Its Liberty views, netlist, GDS and parasitics are new,
+and the bank budget's delays are unchanged. The top is release 1.1's routed top with an
+ECO of 14 cells: the store port's gates and a buffer beside eleven bank pins that the
+new bank loads more (record dingo_l1d-22). No cell of release 1.1's top moved or was
+resized, and the clock tree is release 1.1's.
 
 Pins
 ----

@@ -104,8 +104,8 @@ Run                     Release 1.0                                     Patched
                         every answer right
 ``reset_loads``         beside the store the load is answered from      pass, edge 10
                         edge 53 after ``rst_n`` rises (alone 10), and   in every round
-                        not within 200 cycles with the APB side stopped
-                        or in reset
+                        not within 200 cycles with the APB side
+                        stopped or in reset
 ======================  ==============================================  ============
 
 Lines of ``build/cases/release/report.txt``::

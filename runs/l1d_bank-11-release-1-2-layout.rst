@@ -19,13 +19,13 @@ Figure                                 Release 1.0 bank    Release 1.2 bank
 =====================================  ==================  ===================
 synthesized cells                      21,708              22,631
 registers                              4,138               4,398
-starting utilization (floorplan check) 56.2%               56.8%
+starting utilization                   56.2%               56.8%
 global route                           no edge short       742 edges over the
                                                            adjusted capacity,
                                                            all with free tracks
 detailed route violations              0                   0
-setup, flow's extraction, SS           (release-02)        +1.6 ps
-hold, flow's extraction                (release-02)        +8.4 ps
+setup, flow's extraction, SS           not recorded        +1.6 ps
+hold, flow's extraction                not recorded        +8.4 ps
 setup, sign-off, SS                    +39.8 ps            +20.9 ps
 hold, sign-off, FF                     +9.0 ps             +8.3 ps
 register clock insertion, SS mean      223.2 ps            221.8 ps

@@ -38,15 +38,15 @@ ended unchecked with 986 points undecided, so the check failed, as it must::
 Record l1d_bank-09 and attempt 2 had 0 undecided with the same checker version at the
 same commit. The same job run again by hand on this machine, with the same inputs:
 
-==============================================  ===========  =================
-Run                                             Undecided    Wall time (s)
-==============================================  ===========  =================
-three copies side by side, 8 threads each       2,789 / 2,791 / 2,807   37-39
-alone on an idle machine, 8 threads             2,800        34
-max_reported_differences 64 (all 39 named)      11,280       45
-4 threads                                       6,055        49
-budget_wall_s 7200                              6,008        48
-==============================================  ===========  =================
+==============================================  =======================  ==============
+Run                                             Undecided                Wall time (s)
+==============================================  =======================  ==============
+three copies side by side, 8 threads each       2,789 / 2,791 / 2,807    37-39
+alone on an idle machine, 8 threads             2,800                    34
+max_reported_differences 64 (all 39 named)      11,280                   45
+4 threads                                       6,055                    49
+budget_wall_s 7200                              6,008                    48
+==============================================  =======================  ==============
 
 Every run names the 39 patched registers and no other, and every one leaves points
 undecided; the count changes from run to run, and the frame of the first difference
