@@ -538,3 +538,75 @@ failing test.
      - none
      - none
      - not ended: two attempts stopped by machine restarts (the bank's recorded sign-off passed in both), the third failed at the negative equivalence check of the bank's ECO, whose diagnosis left 986 points undecided on this machine (0 before); release 1.2 not signed off
+   * - bench-07
+     - analysis of the sequencer and a directed simulation
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - a sequence holds its bank's ready low for at most 168 cycles while the L2 takes everything at once, written into the specification's timing section
+   * - bench-08
+     - bench probe, RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - the way select measured inside all eight banks at 1 edge from the tag read; the check fails on copies with 2 and 5
+   * - bench-09
+     - bench and fault cases, RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - every case of release 1.2's six mends fails on release 1.0 for its own reason and passes with the patches; bank mutants back to 16 of 20 control
+   * - l1d_bank-10
+     - generated ECO logic, routed
+     - -539 (estimate)
+     - not read
+     - none
+     - none
+     - 23,191
+     - 2,438 cells and 273 flops added
+     - logic from the patched synthesis proved equal, but release 1.0's bank cannot take it as an ECO; the bank is laid out again
+   * - l1d_bank-11
+     - release 1.2's bank, routed, partial sign-off
+     - +20.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - none
+     - 0
+     - 17,142 (59%)
+     - the bank's flow on the patched copy keeps outline, pins and pin order; LEF abstract equal to release 1.0's
+   * - dingo_l1d-22
+     - top ECO of release 1.2, partial sign-off
+     - +6.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - none
+     - 0
+     - 14 cells added
+     - store port gated by the reload flop and eleven bank pins buffered; proved equal to the patched RTL
+   * - ci-04
+     - continuous integration, clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ``bash .ci/run`` on a fresh clone of commit 52ee227: 24 of 24 steps pass
+   * - release-04
+     - ``make signoff`` from a clean checkout
+     - +20.9 bank, +6.0 top, +5.7 flat
+     - 0
+     - +8.3 bank, +8.8 top, +8.3 flat
+     - none
+     - 0
+     - 297,609 placed cells
+     - status 0 at commit 52ee227; SIGNOFF PASS at both levels from whole recorded runs, the bank also with ``--release``; own checks pass with the utilization miss open
