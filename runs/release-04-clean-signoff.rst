@@ -104,9 +104,17 @@ uncorr-rtl, -netlist      every point of the two-bit sweep passes
 The layout flow's own report of the top read -53.0 ps of setup and +5.2 ps of hold on
 its own extraction; the sign-off command's parasitics give the figures above.
 
+Hand-off
+--------
+
+``make handoff`` on the same databases, 09:02 to 09:05, built every view (bank LEF,
+Liberty at three corners, netlist, SPEF and both budgets; the top's GDS, LEF, Liberty,
+netlists, SPEF, SDC by mode and pin order; the flat timing reports) and its comparison
+passed: the committed south-edge pin order and both bank budgets equal the built ones.
+
 What was not run
 ----------------
 
-The top's ``signoff run --release``, the held-word cases on the routed netlists, and
-the hand-off run's comparison belong to the lines below where given.
-
+The top's ``signoff run --release`` of release 1.2 was not run: it takes about as long
+as the recorded run, which ended at 08:57. The held-word cases of the retired way ran on
+the RTL only, not on the routed netlists.
