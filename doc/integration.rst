@@ -399,17 +399,20 @@ through a macro in the Liberty views of either level is an estimate too.
 Known limits and open items
 ---------------------------
 
-Both levels have SIGNOFF PASS from whole recorded runs on the databases of ``make
-signoff`` from a clean checkout, and from ``signoff run --release`` at each level
-(record release-02). ``signoff/pending`` is empty.
+Release 1.2 has SIGNOFF PASS at both levels from whole recorded runs on the databases of
+``make signoff`` from a clean checkout (record release-04). The bank also has SIGNOFF
+PASS from ``signoff run --release``; the top's release run was not run. One target is
+missed and listed in ``signoff/pending``: the bank's starting utilization, 56.8% against
+53% +- 3.
 
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
   nothing beyond the rules that stock blocks break.
 * The layout flow's own clock report, on its own extraction, puts banks 1 and 3 at 8.6
   and 8.5 ps behind the top's registers at FF, over the target of 8 ps; flat timing on
   the sign-off command's parasitics puts every bank within 4.5 ps (section Clocking).
-* The layout flow's own timing report, on its own extraction, reads -51.2 ps of setup on
-  the top with the budget ECO; sign-off and flat timing read +6.0 and +5.7 ps.
+* The layout flow's own timing report, on its own extraction, reads -53.0 ps of setup on
+  the top; sign-off and flat timing, on the sign-off command's parasitics, read +6.0 and
+  +5.7 ps.
 * The SRAM views are typical only, and the macro power is the specification's estimate
   of 3.0 mW and 0.6 mW a macro, so timing through the macros, power and IR drop are
   estimates.

@@ -309,8 +309,9 @@ port accepts the gang operation.
 
 A hit returns the matched line's 32 bytes, with ``ldN_rsp_conflict`` from the table
 above. ECC is taken first: a request that meets an error in any way of its set whose
-version state is not I is answered only as the first two rows say. The sequencer also
-ignores errors in ways whose version state is I.
+version state is not I is answered only as the first two rows say, unless it is retried
+for a cause of section Timing. The sequencer also ignores errors in ways whose version
+state is I.
 
 Store
 ~~~~~
