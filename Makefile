@@ -69,7 +69,7 @@ floorplan-check: $(BANK_RESULTS)/3_place.def
 # CONTINUOUS INTEGRATION
 ci: lock pytest bench mutants bank-place-check bank-equiv bank-equiv-placed floorplan-check early-bank bank-abstract early-top-synth \
   latency-check stuck-rtl stuck-mutant eco-bank-equiv eco-bank-place eco-top-synth uncorr-release uncorr-rtl uncorr-mutant \
-  cases-release cases-rtl
+  cases-release cases-rtl cases-release-1-2
 
 # SIGN-OFF OF EVERY LEVEL
 # Release 1.2 is release 1.0's bank with its functional ECO and release 1.1's top with

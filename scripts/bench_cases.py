@@ -23,6 +23,10 @@ HARNESS = "tb/fault/stuck_tag.sv"
 # in whatever line the way holds.
 HELD_WORD = ["+stuck_bit=40", "+stuck_value=1", "+held_bank=0", "+held_way=2", "+held_set=9"]
 
+# Bits 45 and 44 are zero bits too. A case arms the word of its own line while it needs it.
+ARMED_CORRECTABLE = ["+stuck_bit=45", "+stuck_value=1"]
+ARMED_UNCORRECTABLE = ["+stuck_bit=45", "+stuck_bit2=44", "+stuck_value=1"]
+
 
 @dataclass
 class Case:
@@ -62,6 +66,14 @@ CASES = {
         r"cycle 2 after a core reset, apb_pclk running, beside a store of its bank: load answered from edge \d+ after",
         r"cycle 1 after a core reset, apb_pclk stopped, beside a store of its bank: load not answered within",
         r"cycle 1 after a core reset, APB domain in reset, beside a store of its bank: load not answered within"]),
+    "partner_tag": Case("partner_tag", [
+        r"pair of ctx 2: speculative store of ctx 2 after the stuck C copy left: status 2, expected 1",
+        r"pair of ctx 3: load of ctx 0 after the stuck S copy left: status 0 conflict 1, expected a hit without conflict"]),
+    "false_partner": Case("false_partner", [
+        r"false partner: load of the twin by ctx 2: status 1, expected 0"], ARMED_CORRECTABLE),
+    "probe_corrected": Case("probe_corrected", [
+        r"probe beside an uncorrectable word: invalidate probe of X answered hit 0 state \d error 1",
+        r"probe beside an uncorrectable word: load of X after the probe: status 2, expected 1"], ARMED_UNCORRECTABLE),
 }
 
 
@@ -76,6 +88,12 @@ def held_events(text):
     return (int(match.group(1)), int(match.group(2))) if match else None
 
 
+def armed_events(text):
+    """Corrected and uncorrectable events of each armed word, one pair a release."""
+    return [(int(corrected), int(uncorrectable)) for corrected, uncorrectable in
+            re.findall(r"^FAULT RELEASE .*: (\d+) corrected and (\d+) uncorrectable events of the word", text, re.M)]
+
+
 def judge(name, case, text, status, timed_out, expect_fail):
     """(ok, notes) for one run."""
     notes = []
@@ -86,7 +104,14 @@ def judge(name, case, text, status, timed_out, expect_fail):
         return False, [f"no bench verdict (exit {status})"]
     if re.search(r"^FAULT ERROR", text, re.M):
         return False, ["the fault harness reported an error"]
-    if case.harness:
+    if case.harness and not any(arg.startswith("+held_way=") for arg in case.harness):
+        releases = armed_events(text)
+        if not releases or not re.search(r"^FAULT ARM ", text, re.M):
+            return False, ["the harness armed and released no word"]
+        if sum(corrected + uncorrectable for corrected, uncorrectable in releases) == 0:
+            return False, ["no access met the armed word"]
+        notes.append(f"armed word met {sum(sum(pair) for pair in releases)} times")
+    elif case.harness:
         events = held_events(text)
         if events is None or not re.search(r"^FAULT HOLD ", text, re.M):
             return False, ["the held word was not armed and reported"]

@@ -79,6 +79,31 @@ def test_held_word_not_armed():
     assert "not armed" in notes[0]
 
 
+def test_armed_word_pass():
+    ok, notes = judge("false_partner", "armed_pass.log")
+    assert ok
+    assert notes == ["armed word met 2 times"]
+
+
+def test_armed_word_failure():
+    ok, notes = judge("false_partner", "armed_fail.log", status=1, expect_fail=True)
+    assert ok
+    assert "load of the twin by ctx 2: status 1, expected 0" in notes[1]
+
+
+def test_armed_word_without_harness():
+    assert not judge("false_partner", "armed_plain.log", status=1)[0]
+    ok, notes = judge("false_partner", "armed_plain.log", status=1, expect_fail=True)
+    assert not ok
+    assert notes == ["the harness armed and released no word"]
+
+
+def test_armed_word_must_be_met():
+    ok, notes = judge("false_partner", "armed_unmet.log")
+    assert not ok
+    assert notes == ["no access met the armed word"]
+
+
 # WHOLE RUNS
 def design(tmp_path):
     root = tmp_path / "src"
@@ -111,6 +136,14 @@ def test_main_expect_fail(tmp_path, monkeypatch):
     assert "RESULT PASS" in report
     filelist = (tmp_path / "out" / "held_way_store.f").read_text()
     assert "+held_way=2" in filelist and filelist.rstrip().endswith("+test=held_way_store")
+
+
+def test_main_armed_case(tmp_path, monkeypatch):
+    status, report = main(tmp_path, monkeypatch, {"false_partner": "armed_fail.log"},
+                          "--expect-fail", "--cases", "false_partner")
+    assert status == 0, report
+    filelist = (tmp_path / "out" / "false_partner.f").read_text()
+    assert "stuck_tag.sv" in filelist and "+stuck_bit=45" in filelist and "+held_way" not in filelist
 
 
 def test_main_one_case_not_failing(tmp_path, monkeypatch):
