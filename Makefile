@@ -20,7 +20,7 @@ BANK_SIGNOFF_CONFIG ?= signoff/l1d_bank.toml
 
 # SPECIFICATION TESTS
 # Coverage is judged with the bench from RTL freeze on. The bench and mutants run on the
-# design of the release, release 1.2's patched copy (flow/eco_bank.mk).
+# design of the release, release 1.3's patched copy (flow/eco_bank.mk).
 lock:
 	$(SIGNOFF) lock
 
@@ -72,8 +72,8 @@ ci: lock pytest bench mutants bank-place-check bank-equiv bank-equiv-placed floo
   cases-release cases-rtl cases-release-1-2
 
 # SIGN-OFF OF EVERY LEVEL
-# Release 1.2 is release 1.0's bank with its functional ECO and release 1.1's top with
-# that bank (flow/eco_bank.mk). Both earlier releases are rebuilt on the way, since each
+# Release 1.3 is the bank laid out from the patched copy and release 1.1's top with its
+# ECO and that bank (flow/eco_bank.mk). Both earlier releases are rebuilt on the way, since each
 # ECO starts from the routed database of the one before. A whole run writes its record
 # into runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
@@ -106,8 +106,8 @@ own-checks: signoff-bank signoff-top
 	$(MAKE) -j1 --no-print-directory $(OWN_CHECKS)
 
 # The bank's routed views come first, in runs of their own, since release 1.1's top is
-# built against them. The bank with the ECO is then built and signed off beside that
-# top's layout, and the top of release 1.2 last.
+# built against them. The patched bank is then built and signed off beside that top's
+# layout, and the top of release 1.3 last.
 signoff:
 	$(MAKE) --no-print-directory bank-final
 	$(MAKE) --no-print-directory bank-abstract

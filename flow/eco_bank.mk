@@ -1,6 +1,6 @@
-# Included by the root Makefile after flow/eco.mk. Release 1.2 mends six defects of the
-# cache. rtl/, the flow and the constraints stay those of release 1.0, and the patches in
-# eco/ are applied to a copy. The bank is laid out again from the patched copy, and
+# Included by the root Makefile after flow/eco.mk. Releases 1.2 and 1.3 mend defects of
+# the cache. rtl/, the flow and the constraints stay those of release 1.0, and the patches
+# in eco/ are applied to a copy. The bank is laid out again from the patched copy, and
 # release 1.1's routed top takes an ECO of the store port and the new bank in all eight
 # placements.
 
@@ -73,14 +73,15 @@ $(ECO_BANK_BUILD)/equiv/passed: $(ECO_BANK_NETLIST)
 
 eco-bank-equiv: $(ECO_BANK_BUILD)/equiv/passed
 
-# BANK OF RELEASE 1.2
-# The mends add 273 flops and about 2,400 cells of logic, more than release 1.0's routed
-# bank takes as an ECO (record l1d_bank-10), so the bank is laid out again by its own
-# flow from the patched RTL, in a build folder of its own. The floorplan, pin, macro and
+# BANK OF THE RELEASE
+# The mends add 318 registers and about 1,100 cells to the synthesized bank (record
+# l1d_bank-12), more than release 1.0's routed bank takes as an ECO (record l1d_bank-10),
+# so the bank is laid out again by its own flow from the patched RTL, in a build folder of
+# its own. The floorplan, pin, macro and
 # grid scripts are release 1.0's, so the outline, pins and pin order are kept, which the
 # bank's sign-off compares with release 1.0's layout. The flow's own proofs of the
 # synthesized and placed netlists run on the way.
-RELEASE_BANK_BUILD := build/l1d_bank_12
+RELEASE_BANK_BUILD := build/l1d_bank_release
 RELEASE_BANK_MAKE = $(MAKE) --no-print-directory BANK_BUILD=$(RELEASE_BANK_BUILD) BANK_RTL_FILES="$(ECO_BANK_RTL_FILES)"
 ECO_BANK_RESULTS := $(RELEASE_BANK_BUILD)/results/asap7/l1d_bank/base
 ECO_BANK_FINAL := $(RELEASE_BANK_BUILD)/final
@@ -112,7 +113,8 @@ eco-floorplan-check: $(ECO_SRC)/design.json
 	$(RELEASE_BANK_MAKE) floorplan-check
 
 # TOP WITH THE NEW BANK
-# Release 1.1's routed top takes the ECO of the store port (flow/dingo_l1d/eco_release_1_2.tcl)
+# Release 1.1's routed top takes the ECO of the store port and the bank pins
+# (flow/dingo_l1d/eco_release_1_2.tcl)
 # and is streamed with the new bank's GDS in every placement, in a flow folder of its own.
 # It stays outside the top's build folder, whose rules pin the top's thread count for
 # everything that they depend on, and with it the bank's stamps.
@@ -174,8 +176,8 @@ $(ECO_TOP_WORK)/equiv/passed: $(ECO_TOP_NETLIST) eco-top-synth
 
 eco-top-equiv: $(ECO_TOP_WORK)/equiv/passed
 
-# RELEASE 1.2
-# Sign-off, the project's own checks and the hand-off read the levels of release 1.2:
+# RELEASE 1.3
+# Sign-off, the project's own checks and the hand-off read the levels of release 1.3:
 # the bank laid out from the patched copy, and release 1.1's top with its ECO and that
 # bank. Release 1.0's and 1.1's configurations stay as they were and can still be run by
 # name.

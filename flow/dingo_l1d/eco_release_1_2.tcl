@@ -1,7 +1,7 @@
-# RELEASE 1.2 ON RELEASE 1.1'S ROUTED TOP
+# STORE PORT AND BANK PINS ON RELEASE 1.1'S ROUTED TOP
 # After a core reset the store port's valid and ready are gated with the gang control's
 # reload flop (alloc_loaded), as in the patched RTL: one inverter and two AND gates
-# beside the cells that they join. Release 1.2's bank loads some of its pins more than
+# beside the cells that they join. The patched bank loads some of its pins more than
 # release 1.0's did, and those pins get a buffer next to them. No start cell moves or is
 # resized.
 set platform $::env(PLATFORM_DIR)
@@ -162,12 +162,12 @@ move_pin $ready_sink $ready_gated
 global_connect
 
 # BANK PIN BUFFERS
-# Release 1.2's bank reaches some input pins through a longer wire to its input buffer
-# (gang_ctx[1] takes 16.6 fF, against 2.2 fF in release 1.0's bank), and some of its
-# outputs see the top's long wires. Every bank pin whose slew reads over 85% of its limit
-# on the router's extraction, which reads these nets about 15% short of the sign-off
-# parasitics, gets a BUFx4 next to it, so the pin drives or is driven over a short wire.
-# An input's limit is the bank's own, from its Liberty view; an output's is the top's.
+# The patched bank reaches some input pins through a longer wire to its input buffer
+# (the gang inputs of the south banks most), and some of its outputs may see the top's
+# long wires. Every bank pin whose slew reads over 85% of its limit on the router's
+# extraction, which reads these nets about 15% short of the sign-off parasitics, gets a
+# BUFx4 next to it, so the pin drives or is driven over a short wire. An input's limit is
+# the bank's own, from its Liberty view; an output's is the top's.
 read_sdc $::env(ECO_SDC)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -exact -for_timing
 set liberty [open $::env(BANK_SLOW)]
