@@ -10,7 +10,7 @@
    endtask
  
    // UNCORRECTABLE WORDS UNDER VERSION PAIRS
-@@ -7132,6 +7135,237 @@
+@@ -7132,6 +7135,239 @@
      end
    endtask
  
@@ -111,14 +111,16 @@
 +
 +  // Context 2's pair is made from way 0 into its c-way 4 or 5 and its s-way 6 or 7.
 +  // Context 3's s-ways 0 and 1 come first in fill order, so a filler takes way 0 and the
-+  // line way 4, and the S copy goes to way 1 below the C copy in way 6 or 7. Between them
-+  // the rounds must meet a stuck C copy and a stuck S copy.
++  // line way 4, and the S copy goes to way 1 below the C copy in way 6 or 7. In every bank
++  // the two rounds must meet a stuck C copy and a stuck S copy.
 +  task automatic test_partner_tag();
 +    bit c_stuck [2];
-+    partner_round(5, 12, 2'd2, 0, c_stuck[0]);
-+    partner_round(6, 13, 2'd3, 1, c_stuck[1]);
-+    expect_true($sformatf("partner tags: both rounds ended with a stuck %s copy", c_stuck[0] ? "C" : "S"),
-+      c_stuck[0] != c_stuck[1]);
++    for (int bank = 0; bank < 8; bank++) begin
++      partner_round(bank, 12, 2'd2, 0, c_stuck[0]);
++      partner_round(bank, 13, 2'd3, 1, c_stuck[1]);
++      expect_true($sformatf("partner tags in bank %0d: both rounds ended with a stuck %s copy", bank, c_stuck[0] ? "C" : "S"),
++        c_stuck[0] != c_stuck[1]);
++    end
 +  endtask
 +
 +  // FALSE PARTNER
@@ -248,7 +250,7 @@
    // START-UP
    task automatic init_bench();
      rst_n = 1'b0;
-@@ -7411,6 +7645,9 @@
+@@ -7411,6 +7647,9 @@
        "retired_set": test_retired_set();
        "retired_s_ways": test_retired_s_ways();
        "scrub_two_sets": test_scrub_two_sets();
