@@ -1,5 +1,5 @@
 The top with its lanes closed through legalization, and an ECO on sign-off's parasitics
-=====================================================================================
+=======================================================================================
 
 The whole sign-off of record dingo_l1d-17 failed on the slew of 16 span receivers, a
 port without buffer, 12.8 ps of setup at bank 7's responses and 0.2 ps of hold. This run
@@ -127,24 +127,24 @@ the bank's recorded run of record l1d_bank-07)::
     PASS  goals        2 of 2 items passed
     SIGNOFF PASS dingo_l1d: 30 passed; not applicable: frozen, antenna, faults, record
 
-=====================================  ==================  ==================
-Figure                                 dingo_l1d-17        dingo_l1d-18
-=====================================  ==================  ==================
-Verdict                                not finished        SIGNOFF PASS
-Setup slack, SS, func                  -12.8 ps            +9.5 ps
-Hold slack, FF, func                   -0.2 ps             +6.5 ps
-Slew over 320 ps                       16 pins             none
-Ports without buffer                   1                   none
-IR drop, VDD / VSS                     1.50% / 1.69%       1.50% / 1.69%
-DRC                                    not judged          0 (740 windows)
-Power, workload                        not written         607.5 mW
-Clock latency / skew, SS               not written         488 / 43 ps
-Mutants, all / control                 27 of 30 / 17 of   27 of 30 / 17 of
-                                       20                  20
-Coverage, lines / branches             not written         99.73% / 99.44%
-Wire                                   not written         2.84 m
-Placed cells                           74,333              71,845
-=====================================  ==================  ==================
+=====================================  ====================  ==================
+Figure                                 dingo_l1d-17          dingo_l1d-18
+=====================================  ====================  ==================
+Verdict                                not finished          SIGNOFF PASS
+Setup slack, SS, func                  -12.8 ps              +9.5 ps
+Hold slack, FF, func                   -0.2 ps               +6.5 ps
+Slew over 320 ps                       16 pins               none
+Ports without buffer                   1                     none
+IR drop, VDD / VSS                     1.50% / 1.69%         1.50% / 1.69%
+DRC                                    not judged            0 (740 windows)
+Power, workload                        not written           607.5 mW
+Clock latency / skew, SS               not written           488 / 43 ps
+Mutants, all / control                 27 of 30 / 17 of   2  7 of 30 / 17 of
+                                       20                    20
+Coverage, lines / branches             not written           99.73% / 99.44%
+Wire                                   not written           2.84 m
+Placed cells                           74,333                71,845
+=====================================  ====================  ==================
 
 ``runs/signoff.csv`` holds the run's figures. After it, ``make ir-split-check`` passes:
 the bank's and the top's drops add to 1.83% on VDD and 2.10% on VSS (limit 3.0%, top

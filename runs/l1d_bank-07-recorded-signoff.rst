@@ -20,18 +20,18 @@ Result
     figures: bench_load_hit_latency_cycles=6 bench_gang_latency_cycles=3 synth_cells=21591
              power_mw=74.199 setup_slack_ns=0.027998 hold_slack_ns=0.006711
 
-==========================  ==================  ==================
-Figure                      l1d_bank-05         l1d_bank-07
-==========================  ==================  ==================
-Setup slack, SS             +17.2 ps            +28.0 ps
-Hold slack, FF              +8.5 ps             +6.7 ps
-IR drop, VDD / VSS          0.32% / 0.36%       0.32% / 0.41%
-Power, workload             74.0 mW             74.2 mW
-Clock latency / skew        209 / 37 ps         225 / 54 ps
-Synthesized cells           20,600              21,591
-Load hit / gang latency     5 / 2 cycles        6 / 3 cycles
-Mutants, all / control      27 of 30 / 16 of 20 28 of 30 / 16 of 20
-==========================  ==================  ==================
+==========================  ===================  ===================
+Figure                      l1d_bank-05          l1d_bank-07
+==========================  ===================  ===================
+Setup slack, SS             +17.2 ps             +28.0 ps
+Hold slack, FF              +8.5 ps              +6.7 ps
+IR drop, VDD / VSS          0.32% / 0.36%        0.32% / 0.41%
+Power, workload             74.0 mW              74.2 mW
+Clock latency / skew        209 / 37 ps          225 / 54 ps
+Synthesized cells           20,600               21,591
+Load hit / gang latency     5 / 2 cycles         6 / 3 cycles
+Mutants, all / control      27 of 30 / 16 of 20  28 of 30 / 16 of 20
+==========================  ===================  ===================
 
 Open
 ----
