@@ -395,7 +395,8 @@ those of ``make model`` in the *Protocol models*, section Results.
        Victims). The text of section Load now says so.
      - test=stuck_commit, stuck_restore, stuck_c_line with one bit held (make stuck-rtl,
        stuck-netlist)
-     - pass on release 1.0 (record bench-04) and on release 1.2 (record release-04)
+     - pass on release 1.0 (record bench-04), release 1.2 (record release-04) and release
+       1.3 (record release-05)
    * - R5-3
      - The boundary between a load whose sequence holds off the gang operation and one
        that does not was given in bank stages and relative to G, which a bench at the

@@ -7,12 +7,21 @@ and 128 SRAM macros. The load-store unit and the L2 connect on the south edge an
 the west edge. The ports, registers and ordering rules are in the *Interface
 specification*, and the structure and budgets in the *Design plan*.
 
-The figures below come from release 1.2, unless a figure names another run: ``make
-signoff`` from a clean checkout rebuilt releases 1.0 and 1.1, laid out release 1.2's
-bank, applied the top's ECO and signed off both levels (record release-04).
+The figures below come from release 1.3, unless a figure names another run: ``make
+signoff`` from a clean checkout rebuilt releases 1.0 and 1.1, laid out release 1.3's
+bank, applied the top's ECO and signed off both levels (record release-05).
 
-Changes in release 1.2
-----------------------
+Changes in releases 1.2 and 1.3
+-------------------------------
+
+Release 1.3 mends one more case of the stuck-word path (*Interface specification*,
+sections Load, Victims and Probe; record bench-10). Where the sequencer looks up a
+victim's partner, or a probe's line after an uncorrectable word of the set was
+invalidated, a word with a correctable error in its tag field is compared by its
+corrected tag. A stuck member of a pair whose partner's word has such an error now ends
+the pair as a restore, and no other line is taken for the partner. Such a sequence takes
+one more cycle for each way with a correctable word, at most nine; the longest busy time
+of a sequence (section Timing) is unchanged.
 
 Release 1.2 mends six defects of the cache (*Interface specification*, sections Load,
 Fill, Store, Resets; records bench-06, bench-09):
@@ -33,12 +42,13 @@ Fill, Store, Resets; records bench-06, bench-09):
   sent at once.
 
 The bank is laid out again from the patched RTL by release 1.0's flow and scripts (record
-l1d_bank-11). Its LEF abstract equals release 1.0's byte for byte: outline, pins,
-obstructions and supply pins. Its Liberty views, netlist, GDS and parasitics are new,
-and the bank budget's delays are unchanged. The top is release 1.1's routed top with an
-ECO of 14 cells: the store port's gates and a buffer beside eleven bank pins that the
-new bank loads more (record dingo_l1d-22). No cell of release 1.1's top moved or was
-resized, and the clock tree is release 1.1's.
+l1d_bank-12). Its LEF abstract equals release 1.0's byte for byte: outline, pins,
+obstructions and supply pins. Its Liberty views, netlist, GDS and parasitics are new.
+The bank budget's delays are unchanged, and its header gives the bank's clock insertion
+of 226.8 ps at SS and 121.0 ps at FF. The top is release 1.1's routed top with an ECO of
+18 cells: the store port's gates and a buffer beside fifteen gang input pins of the
+south banks, which the new bank loads more (record dingo_l1d-23). No cell of release
+1.1's top moved or was resized, and the clock tree is release 1.1's.
 
 Pins
 ----
@@ -116,8 +126,10 @@ of both levels, puts them 6.6 and 4.5 ps behind and every bank within 7.3 ps, an
 the figure of record. The budget ECO of release 1.1 keeps the clock tree (its cells,
 places and sinks, by the frozen check of record release-02), so the table stands. The
 top's sign-off gives 489 ps at SS with 35 ps of skew, and flat timing reads 488.9 ps at
-SS and 293.4 ps at FF at the top's registers, with every bank between 24.1 ps ahead and
-4.7 ps behind at SS and 4.5 ps ahead and 4.3 ps behind at FF (record release-02).
+SS and 293.4 ps at FF at the top's registers. With release 1.3's bank, whose registers
+sit about 5 ps later behind its clock pin than release 1.2's, every bank lies between
+18.9 ps ahead and 8.5 ps behind at SS and between 0.9 ps ahead and 7.6 ps behind at FF
+(record release-05).
 
 Note that the core's tree should meet these means at each corner, not at SS alone.
 Whatever difference is left between the load-store unit's registers and the cache's
@@ -399,20 +411,19 @@ through a macro in the Liberty views of either level is an estimate too.
 Known limits and open items
 ---------------------------
 
-Release 1.2 has SIGNOFF PASS at both levels from whole recorded runs on the databases of
-``make signoff`` from a clean checkout (record release-04). The bank also has SIGNOFF
-PASS from ``signoff run --release``; the top's release run was not run. One target is
-missed and listed in ``signoff/pending``: the bank's starting utilization, 56.8% against
-53% +- 3.
+Release 1.3 has SIGNOFF PASS at both levels from whole recorded runs on the databases of
+``make signoff`` from a clean checkout (record release-05). The bank's ``signoff run
+--release`` was not run, and the top's is not recorded. One target is missed and listed
+in ``signoff/pending``: the bank's starting utilization, 56.9% against 53% +- 3.
 
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
   nothing beyond the rules that stock blocks break.
 * The layout flow's own clock report, on its own extraction, puts banks 1 and 3 at 8.6
   and 8.5 ps behind the top's registers at FF, over the target of 8 ps; flat timing on
   the sign-off command's parasitics puts every bank within 4.5 ps (section Clocking).
-* The layout flow's own timing report, on its own extraction, reads -53.0 ps of setup on
-  the top; sign-off and flat timing, on the sign-off command's parasitics, read +6.0 and
-  +5.7 ps.
+* The layout flow's own timing report, on its own extraction, reads -56.4 ps of setup on
+  the top (record release-05); sign-off and flat timing, on the sign-off
+  command's parasitics, read +6.0 and +5.7 ps (record release-05).
 * The SRAM views are typical only, and the macro power is the specification's estimate
   of 3.0 mW and 0.6 mW a macro, so timing through the macros, power and IR drop are
   estimates.

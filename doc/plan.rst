@@ -480,9 +480,10 @@ of height. The outline is fixed from the first synthesis count.
 
 The outline is frozen with the RTL. The bank's copy register of record l1d_bank-06 added
 143 um2 of cells to it, which took the bank to 56.2% at the start, outside the
-specification's 53% +- 3. It still routes with no violation and meets timing (record
-l1d_bank-07), but the figure is a miss: the floorplan check holds the bank to 53% and
-lists it as open in the pending list.
+specification's 53% +- 3, and the mends of releases 1.2 and 1.3 took it to 56.9% (record
+l1d_bank-12). It still routes with no violation and meets timing, but the figure is a
+miss: the floorplan check holds the bank to 53% and lists it as open in the pending
+list.
 
 Top
 ~~~

@@ -610,3 +610,48 @@ failing test.
      - 0
      - 297,609 placed cells
      - status 0 at commit 52ee227; SIGNOFF PASS at both levels from whole recorded runs, the bank also with ``--release``; own checks pass with the utilization miss open
+   * - bench-10
+     - bench and fault cases, RTL
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - the three cases of the tag-compare mend fail on release 1.2 for their own reasons and pass with it; partner_tag runs in every bank
+   * - l1d_bank-12
+     - release 1.3's bank, routed, partial sign-off
+     - +33.9 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - none
+     - 0
+     - 17,123 (59%)
+     - the bank's flow on the copy with the tag-compare mend; outline, pins and pin order kept, LEF abstract equal to release 1.0's
+   * - dingo_l1d-23
+     - top ECO of release 1.3, partial sign-off
+     - +6.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - none
+     - 0
+     - 18 cells added
+     - the same ECO script buffers fifteen gang pins of the new bank; proved equal to the patched RTL
+   * - ci-05
+     - continuous integration, clean checkout
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ``bash .ci/run`` on a fresh clone of commit 2c1b1f4: 25 of 25 steps pass
+   * - release-05
+     - ``make signoff`` from a clean checkout
+     - +33.9 bank, +6.0 top, +5.7 flat
+     - 0
+     - +8.7 bank, +8.8 top, +8.6 flat
+     - none
+     - 0
+     - 294,285 placed cells
+     - status 0 at commit 2c1b1f4; SIGNOFF PASS at both levels from whole recorded runs; own checks pass with the utilization miss open; make handoff and its comparison pass

@@ -21,7 +21,7 @@ dingo_l1d_bank_eco,bench_cycles,2451
 dingo_l1d_bank_eco,bench_gang_latency_cycles,3
 dingo_l1d_bank_eco,bench_load_hit_latency_cycles,6
 dingo_l1d_bank_eco,bench_throughput_gbps,86.41
-dingo_l1d_bank_eco,cell_area_um2,10827.6
+dingo_l1d_bank_eco,cell_area_um2,10828
 dingo_l1d_bank_eco,core_area_um2,366860
 dingo_l1d_bank_eco,die_area_um2,369800
 dingo_l1d_bank_eco,excepted_endpoints,8428
@@ -29,11 +29,11 @@ dingo_l1d_bank_eco,exceptions,14
 dingo_l1d_bank_eco,hold_slack_ns,0.008782
 dingo_l1d_bank_eco,max_delays_ns,16.111
 dingo_l1d_bank_eco,period_ns,1.111
-dingo_l1d_bank_eco,power_mw,607.929
-dingo_l1d_bank_eco,setup_slack_ns,0.005969
+dingo_l1d_bank_eco,power_mw,608.394
+dingo_l1d_bank_eco,setup_slack_ns,0.005971
 dingo_l1d_bank_eco,synth_cells,39812
 dingo_l1d_bank_eco,timed_endpoints,59234
-dingo_l1d_bank_eco,wire_length_um,2.78905e+06
+dingo_l1d_bank_eco,wire_length_um,2.78906e+06
 dingo_l1d_eco,bench_cycles,2427
 dingo_l1d_eco,bench_gang_latency_cycles,3
 dingo_l1d_eco,bench_load_hit_latency_cycles,6
@@ -73,15 +73,15 @@ l1d_bank_eco,bench_cycles,2451
 l1d_bank_eco,bench_gang_latency_cycles,3
 l1d_bank_eco,bench_load_hit_latency_cycles,6
 l1d_bank_eco,bench_throughput_gbps,86.41
-l1d_bank_eco,cell_area_um2,4050.27
+l1d_bank_eco,cell_area_um2,4031.02
 l1d_bank_eco,core_area_um2,29110.4
 l1d_bank_eco,die_area_um2,29484
 l1d_bank_eco,excepted_endpoints,0
 l1d_bank_eco,exceptions,2
-l1d_bank_eco,hold_slack_ns,0.008287
+l1d_bank_eco,hold_slack_ns,0.008732
 l1d_bank_eco,period_ns,1.111
-l1d_bank_eco,power_mw,74.2118
-l1d_bank_eco,setup_slack_ns,0.02092
-l1d_bank_eco,synth_cells,22615
-l1d_bank_eco,timed_endpoints,23518
-l1d_bank_eco,wire_length_um,505913
+l1d_bank_eco,power_mw,74.27
+l1d_bank_eco,setup_slack_ns,0.033937
+l1d_bank_eco,synth_cells,22813
+l1d_bank_eco,timed_endpoints,23750
+l1d_bank_eco,wire_length_um,498641
