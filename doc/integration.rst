@@ -412,8 +412,8 @@ Known limits and open items
 ---------------------------
 
 Release 1.3 has SIGNOFF PASS at both levels from whole recorded runs on the databases of
-``make signoff`` from a clean checkout (record release-05). The bank's ``signoff run
---release`` was not run, and the top's is not recorded. One target is missed and listed
+``make signoff`` from a clean checkout (record release-05). The top also has SIGNOFF PASS
+from ``signoff run --release``; the bank's release run was not run. One target is missed and listed
 in ``signoff/pending``: the bank's starting utilization, 56.9% against 53% +- 3.
 
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found

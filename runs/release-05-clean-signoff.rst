@@ -122,10 +122,24 @@ netlists, SPEF, SDC by mode and pin order; the flat timing reports), and ``make
 handoff-compare`` passed: the committed south-edge pin order and both bank budgets equal
 the built ones.
 
+Top release run
+---------------
+
+``signoff run signoff/dingo_l1d_bank_eco.toml --release -j 14 --out
+build/signoff/dingo_l1d_bank_eco.release`` ran by hand on the same databases, from a
+second checkout of 2c1b1f4 beside the locked limits, with this record's
+``runs/signoff.csv``, 17:51 to 19:08::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dingo_l1d_bank_eco: 32 passed; not applicable: antenna, faults
+
+A first start at 17:34 stopped 38 s in on a full disk, which older build folders had
+filled; they were removed and the run started again.
+
 What was not run
 ----------------
 
 * The bank's ``signoff run --release`` of release 1.3 was not run; its recorded whole
   run is above.
-* The top's release run is given in the README with its result, where it finished.
 * The held-word and tag-compare cases ran on the RTL only, not on the routed netlists.

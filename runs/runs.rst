@@ -654,4 +654,4 @@ failing test.
      - none
      - 0
      - 294,285 placed cells
-     - status 0 at commit 2c1b1f4; SIGNOFF PASS at both levels from whole recorded runs; own checks pass with the utilization miss open; make handoff and its comparison pass
+     - status 0 at commit 2c1b1f4; SIGNOFF PASS at both levels from whole recorded runs, the top also with ``--release``; own checks pass with the utilization miss open; make handoff and its comparison pass
