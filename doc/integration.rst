@@ -116,20 +116,20 @@ banks' registers, mean of each bank   8       491.6 (479.4 to 502.5)    294.0 (2
 APB registers (``apb_pclk``)          198     204.1 (202.8 to 210.6)    135.5 (134.1 to 136.8)
 ====================================  ======  ========================  ========================
 
-The table is the routed clock report of the ECO database of the release run, record
-release-01 (``flow/dingo_l1d/clock_report.tcl``, run by ``make top-eco``), on the
-layout flow's own extraction. A bank's figure is the arrival at its clock pin plus the
-bank's own insertion of 223.2 ps at SS and 117.7 ps at FF, from the bank's routed clock
-report. That report marks banks 1 and 3 at 8.6 and 8.5 ps behind the top's registers at
-FF, over the target of 8 ps; flat timing, which reads the sign-off command's parasitics
-of both levels, puts them 6.6 and 4.5 ps behind and every bank within 7.3 ps, and is
-the figure of record. The budget ECO of release 1.1 keeps the clock tree (its cells,
-places and sinks, by the frozen check of record release-02), so the table stands. The
-top's sign-off gives 489 ps at SS with 35 ps of skew, and flat timing reads 488.9 ps at
-SS and 293.4 ps at FF at the top's registers. With release 1.3's bank, whose registers
-sit about 5 ps later behind its clock pin than release 1.2's, every bank lies between
-18.9 ps ahead and 8.5 ps behind at SS and between 0.9 ps ahead and 7.6 ps behind at FF
-(record release-05).
+The table is the layout flow's routed clock report, on its own extraction, of the ECO
+database of record release-01 (``flow/dingo_l1d/clock_report.tcl``, run by
+``make top-eco``), made with release 1.0's bank. A bank's figure is the arrival at its
+clock pin plus that bank's own insertion of 223.2 ps at SS and 117.7 ps at FF, from its
+routed clock report; release 1.3's bank inserts 226.8 ps at SS and 121.0 ps at FF
+(record l1d_bank-12, and the header of the hand-off budget). The ECOs of releases 1.1
+and 1.3 move, resize and remove no cell of the top (the frozen checks of records
+release-02 and release-05), so the top's clock tree is the one that the table measured,
+and its rows of the top's and APB registers stand. The figure of record is flat timing,
+which reads the sign-off command's parasitics of both levels: with release 1.3's bank,
+every bank lies between 18.9 ps ahead of the top's registers and 8.5 ps behind at SS,
+and between 0.9 ps ahead and 7.6 ps behind at FF, within the targets of 33 ps and 8 ps
+(record release-05). The top's sign-off gives a clock latency of 488.9 ps at SS with
+34.9 ps of skew (record release-05).
 
 Note that the core's tree should meet these means at each corner, not at SS alone.
 Whatever difference is left between the load-store unit's registers and the cache's
@@ -186,13 +186,12 @@ This is the rebudget of the *Partition budget*, section The rebudget, made once 
 timing of all eight placements of the top of record dingo_l1d-18 and the bank of record
 l1d_bank-07, on the sign-off command's parasitics. The bank's constraints carry it
 (``constraints/l1d_bank.common.tcl``), as does its sign-off configuration, and the
-hand-off budget below is written from them. The bank was closed against it (record
-l1d_bank-08), and flat timing of the top built against that
-bank (record dingo_l1d-19, and again in the release run, record release-01) passes in
-every placement: +20.1 ps of setup at SS and +8.1 ps of hold at FF at worst. The mean
-arrival at each bank's registers lies within 24.3 ps of the top's at SS and 7.3 ps at
-FF, inside the targets of 33 ps and 8 ps. Both levels have SIGNOFF PASS on the rebudget
-from whole recorded runs (record release-01).
+hand-off budget below is written from them. Release 1.3's bank is closed against it
+(record l1d_bank-12), and flat timing of release 1.3's top with that bank passes in every
+placement: +5.7 ps of setup at SS and +8.6 ps of hold at FF at worst (record
+release-05). The mean arrival at each bank's registers against the top's is given once,
+in section Clocking. Both levels have SIGNOFF PASS on the rebudget from whole recorded
+runs (record release-05).
 
 The hand-off budget is one SDC file for each mode, written by ``make handoff`` from the
 constraints of that mode on the bank's routed netlist and committed in ``handoff/``.
@@ -418,9 +417,11 @@ in ``signoff/pending``: the bank's starting utilization, 56.9% against 53% +- 3.
 
 * The top's drc check judged the 740 windows that it draws of the die's 3,698, and found
   nothing beyond the rules that stock blocks break.
-* The layout flow's own clock report, on its own extraction, puts banks 1 and 3 at 8.6
-  and 8.5 ps behind the top's registers at FF, over the target of 8 ps; flat timing on
-  the sign-off command's parasitics puts every bank within 4.5 ps (section Clocking).
+* The layout flow's own clock report, on its own extraction, of record release-01 with
+  release 1.0's bank, puts banks 1 and 3 at 8.6 and 8.5 ps behind the top's registers at
+  FF, over the target of 8 ps; flat timing on the sign-off command's parasitics puts
+  every bank within its target, at most 7.6 ps behind at FF and 8.5 ps at SS (record
+  release-05).
 * The layout flow's own timing report, on its own extraction, reads -56.4 ps of setup on
   the top (record release-05); sign-off and flat timing, on the sign-off
   command's parasitics, read +6.0 and +5.7 ps (record release-05).
